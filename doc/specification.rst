@@ -29,7 +29,7 @@ No signal crosses between ``core_clk`` and ``xfer_clk``. Each functional clock p
 Values, pages and rows
 ----------------------
 
-A data beat (``s_axis_tuser`` low) is a row. Field k, bits 64k+63 to 64k of ``s_axis_tdata``, goes to lane k. A page of a lane is a run of n consecutive values, 1 to 512. A page ends at its 512th value, or earlier at a row with ``s_axis_tlast`` high, which is then the page's last row in every lane. Rows 513 and later of a stream without ``tlast`` start a new page. All eight lanes always hold pages of the same rows.
+A data beat (``s_axis_tuser`` low) is a row. Field k, bits 64k+63 to 64k of ``s_axis_tdata``, goes to lane k. A page of a lane is a run of n consecutive values, 1 to 512. A page ends at its 512th value, or earlier at a row with ``s_axis_tlast`` high, which is then the page's last row in every lane. The lane counts the 512 values itself, and ``in_last`` on a 512th value changes nothing. Rows 513 and later of a stream without ``tlast`` start a new page. All eight lanes always hold pages of the same rows.
 
 Hash
 ----
@@ -199,7 +199,7 @@ A value read in L1 in the cycle after a write to its set sees the old contents o
 Page hand-off and drain
 -----------------------
 
-A finished page is handed to the drain when the drain is free. At the hand-off the frequency table is copied into the drain's snapshot, and the three sizes, n, W, K, the form mask and the page sequence number are latched with it. The page buffer pair and slot RAM of the page pass to the drain, and the next page uses the other pair. The next page's first value reaches L3 only after the hand-off. If the drain is still busy when a page is 16 values from its end, the lane lowers ``in_room`` until the hand-off. From the receipt of a page's last value until its hand-off, the lane holds ``in_page_free`` low.
+A finished page is handed to the drain when the drain is free. A page's form mask and sequence number are taken when its first value reaches the lane (``cfg_form_mask`` is sampled with that value). At the hand-off the frequency table is copied into the drain's snapshot, and the three sizes, n, W, K, the form mask and the page sequence number are latched with it. The page buffer pair and slot RAM of the page pass to the drain, and the next page uses the other pair. The next page's first value reaches L3 only after the hand-off. If the drain is still busy when a page is 16 values from its end, the lane lowers ``in_room`` until the hand-off. From the receipt of a page's last value until its hand-off, the lane holds ``in_page_free`` low.
 
 The drain reads two values and two slot entries a cycle, forms up to two codes and packs them into 512-bit beats. The dictionary and count RAMs belong to the page being filled, and the drain never reads them.
 
@@ -210,7 +210,7 @@ The top registers each field once more in the central channel next to its lane c
 
 After the edge at which a lane lowers ``in_room``, at most k = 9 more values reach that lane's input: the row register in the west strip, four channel registers to column 4, and four rows issued while the lowered ``in_room`` travels back through four channel registers (k = 2c + 1 at column c). The lane withdraws room 16 values before a page's end, which covers k. The top stops issuing rows (and ``s_axis_tready`` falls) as soon as any lane's registered ``in_room`` is low.
 
-After it issues a row with ``s_axis_tlast``, the top issues no further row for 10 cycles, the round trip to column 4 and back (2 x 4 + 2), and then only when every lane's ``in_page_free`` is high. Only pages shorter than 512 rows pay this stall.
+After it issues a row with ``s_axis_tlast``, the top issues no further row for 10 cycles, the round trip to column 4 and back (2 x 4 + 2), and then only when every lane's ``in_page_free`` is high. Pages that end at their 512th row without ``s_axis_tlast`` never pay this stall.
 
 Output collection
 -----------------

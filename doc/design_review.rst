@@ -1,0 +1,59 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it, each working concrete cases through one kind of fault. The table keeps every finding with its fix and the test or run that covers it. Test names are runs of the lane bench (``lane:``) and the top bench (``top:``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Forwarding keyed on the set alone gives wrong hits and counts. Values A and B share a set, page 0 leaves B in way 0, and page 1 starts with A, B: B's read returns the stale B and hits falsely. A column alternating 0 and 0x81 lets each value take the other's forwarded count. A constant column across a page end carries count 512 into the next page and wraps at 1024. After reset a first value of 0 hits a zeroed forwarding register.
+     - serious
+     - Forwarding is per way (set and way). The match with the forwarded way comes from L1's compare with the previous value, and that way counts as occupied otherwise. Valid flags are read in L2 and cleared, with the forwarding register, at the edge that moves a page's first value into L2 (winning over the last allocation) and at reset.
+     - ``lane:r1`` (cases a to d, 0/0x81 alternation, constant column across a page end), ``lane:collide`` and ``top:random`` (forced set collisions), decoded against the reference model. RTL assertion that no count exceeds 512.
+   * - R2
+     - One frequency snapshot per lane copied at every page end. With ``m_axis_tready`` low for 600 cycles, or eight incompressible frequency-form lanes, page N+1's end overwrites the snapshot that page N's drain still reads.
+     - serious
+     - A page is handed to the drain only when the drain is free. Snapshot, sizes, n, W, K, mask and sequence are latched at the hand-off, and the lane withdraws ``in_room`` 16 values before the page's end while the drain is busy.
+     - ``top:backpressure`` and ``lane:backpressure`` (output held off across two page ends on frequency-form pages). RTL assertion that no hand-off is given while the drain is busy.
+   * - R3
+     - Short pages. Page N is draining, page N+1 ends after 100 rows, and the rows in flight for page N+2 find no free page buffer, slot RAM or table. One-row pages back to back fail the same way.
+     - serious
+     - Lanes drive a registered ``in_page_free``. After a row with ``tlast`` the top holds the next row for the 10-cycle round trip and then until every lane's ``in_page_free`` is high.
+     - ``top:short_pages`` and ``lane:short_pages`` (a full page, a 100-row page, full pages; 20 one-row pages; ``tlast`` on every row for 64 rows with the output held off for 1000 cycles). RTL assertion that the writer never touches a pair or slot RAM that the drain owns.
+   * - R4
+     - The plan made pass-through bit 528 a valid strobe. With bit 528 low and bit 0 toggling, ``xfer_out[0]`` holds stale data, and the requirements define no bit of the bus.
+     - serious
+     - Plain two-stage pipeline on ``xfer_clk`` that loads every cycle, with no reset and no gating.
+     - Every top run checks ``xfer_out`` against ``xfer_in`` two ``xfer_clk`` cycles earlier with every bit random, also while ``core_rst_n`` is low (``top:reset``).
+   * - R5
+     - Eleven lane macros in one row need 125 um of edge (155 um with pin channels) on a 110 um lane, and widening the lane breaks the 1.6:1 outline.
+     - serious
+     - The macros form an L: page buffers and slot RAMs along the edge away from the central channel, register files in two facing columns along a side edge.
+     - The floorplan check in CI (macros inside the outline, keep-outs, orientation, pin sides) and ``signoff run --early`` on the placed lane.
+   * - R6
+     - A 110 x 144 um lane at 53% leaves 0.083 um2 a cell, below an AO22x1. Realistic cells give 54 to 55%, and 58 to 59% at depth 24.
+     - serious
+     - The lane area comes from the first synthesis at 53% utilization, and width and height from the 1.6:1 outline formula.
+     - First-synthesis area record in runs/, utilization in the CI floorplan check, the top's aspect ratio in the same check.
+   * - R7
+     - The locked cell ceilings of 52,000 and 32,000 let synthesis reach 78,000 and 48,000 under the size check's factor of 1.5.
+     - serious (not taken)
+     - Not taken. The cell counts of the requirements are estimates, and synthesis settings alone move them by half, so the ceilings sit at twice each estimate. ``FREQ_DEPTH`` sets the size at the first synthesis, and the placed-cell count is reported against 26,000 and 16,000.
+     - First synthesis at depths 8, 16 and 24 in runs/, placed-cell figures in the README.
+   * - R8
+     - With the delta form disabled a page reaches 66 beats (33,344 bits dictionary alone, 33,464 bits frequency alone at depth 24), so eight lanes offer 528 beats a page and the page interval is about 540 cycles.
+     - minor
+     - Figures corrected. The header's payload field and the beat counters cover 33,464 bits.
+     - ``top:incompressible`` (eight incompressible lanes with each form alone), printing ``page_interval_cycles`` against 640; ``lane:forms`` for the 66-beat pages.
+   * - R9
+     - ``in_room`` of the far lanes, ``cfg_*`` and the splitter's fields cross up to 480 um to and from the west strip, and the registers added to cover that change the in-flight count k.
+     - minor
+     - Registered in the central channel at every column. k = 2c + 1 at column c, 9 at most, and the lane withdraws room 16 values ahead.
+     - Flat timing after the top's global placement, ``top:room`` (one lane withdraws room mid-page while the others run) and ``lane:room`` (top emulated with exactly k values in flight), checking that no value is lost or repeated.
