@@ -199,7 +199,7 @@ A value read in L1 in the cycle after a write to its set sees the old contents o
 Page hand-off and drain
 -----------------------
 
-A finished page is handed to the drain when the drain is free. A page's form mask and sequence number are taken when its first value reaches the lane (``cfg_form_mask`` is sampled with that value). At the hand-off the frequency table is copied into the drain's snapshot, and the three sizes, n, W, K, the form mask and the page sequence number are latched with it. The page buffer pair and slot RAM of the page pass to the drain, and the next page uses the other pair. The next page's first value reaches L3 only after the hand-off. If the drain is still busy when a page is 16 values from its end, the lane lowers ``in_room`` until the hand-off. From the receipt of a page's last value until its hand-off, the lane holds ``in_page_free`` low.
+A finished page is handed to the drain when the drain is free. A page's form mask and sequence number are taken when its first value reaches the lane (``cfg_form_mask`` is sampled with that value). At the hand-off the frequency table is copied into the drain's snapshot, and the three sizes, n, W, K, the form mask and the page sequence number are latched with it. The page buffer pair and slot RAM of the page pass to the drain, and the next page uses the other pair. The next page's first value reaches L3 only after the hand-off. While the drain is busy and 16 or fewer of the page's 512 values remain, the lane holds ``in_room`` low. It raises it again as soon as the drain is free, since the page can only end once its remaining values arrive. From the receipt of a page's last value until its hand-off, the lane holds ``in_page_free`` low.
 
 The drain reads two values and two slot entries a cycle, forms up to two codes and packs them into 512-bit beats. The dictionary and count RAMs belong to the page being filled, and the drain never reads them.
 
