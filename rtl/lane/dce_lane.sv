@@ -1,7 +1,7 @@
 // Majalengka-DCE lane
 
 module dce_lane #(
-  parameter int FREQ_DEPTH = 16
+  parameter int FREQ_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

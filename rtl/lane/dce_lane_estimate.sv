@@ -1,7 +1,7 @@
 // Page size estimators
 
 module dce_lane_estimate #(
-  parameter int FREQ_DEPTH = 16
+  parameter int FREQ_DEPTH = 8
 ) (
   input  logic        clk,
 

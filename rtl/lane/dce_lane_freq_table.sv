@@ -1,7 +1,7 @@
 // Frequency table of the most referenced entries
 
 module dce_lane_freq_table #(
-  parameter int FREQ_DEPTH = 16
+  parameter int FREQ_DEPTH = 8
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -1,0 +1,28 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. The table lists them in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 2026-12-23 first synthesis at depth 8, 16, 24
+     - lane
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,930 (depth 8, with macros)
+     - ``2026-12-23_lane_first_synthesis.rst``
