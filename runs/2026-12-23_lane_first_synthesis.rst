@@ -1,7 +1,7 @@
 Lane first synthesis and frequency table depth
 ==============================================
 
-The lane was synthesized with the project's ORFS settings (slow corner, LVT first, then RVT and SLVT, no adder map, DFFHQx4 kept out so every flop has a scan twin) at the three ends of the accepted ``FREQ_DEPTH`` range. The RTL was that of commit 7fadbae with the depth given as a top parameter (``VERILOG_TOP_PARAMS``). Each count is the yosys statistic of ``1_2_yosys.v``.
+The lane was synthesized with the project's ORFS settings (slow corner, LVT first, then RVT and SLVT, no adder map, DFFHQx4 kept out so every flop has a scan twin) at the three ends of the accepted ``FREQ_DEPTH`` range. The RTL was commit 7fadbae with a retiming of the drain's code stage in progress in the working tree, and the depth was given as a top parameter (``VERILOG_TOP_PARAMS``). The counts are therefore within a few hundred cells of the committed drain, and the decision below does not rest on that difference. Each count is the yosys statistic of ``1_2_yosys.v``.
 
 .. list-table::
    :header-rows: 1
