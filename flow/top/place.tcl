@@ -1,0 +1,38 @@
+# Top placement
+
+source [file join [file dirname [info script]] libraries.tcl]
+set build_dir $::env(TOP_BUILD)
+read_db $build_dir/3_pdn.odb
+read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+
+# Place globally, timing driven
+# The lanes and the pass-through registers are fixed, so the rest gathers in
+# the central channel, the strips and the channels.
+global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Buffer the ports, give every tied pin its own tie cell, and repair slew,
+# capacitance and fanout
+# Free scan_en and test_mode meanwhile: the resizer leaves a net under case
+# analysis alone, yet both cross the die to every lane and clock gate. Then
+# hold them again as the functional constraints do.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Repair setup at the slow and fast corners
+# The margins here and above cover what legalization takes back.
+repair_timing -setup -skip_pin_swap -setup_margin 25
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build_dir/4_place.odb

@@ -1,0 +1,83 @@
+# Top build, through placement
+
+TOP_BUILD ?= build/top
+TOP_THREADS = 4
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
+TOP_WRAPPERS = rtl/common/dce_clock_mux.sv rtl/common/dce_clock_gate.sv
+TOP_SDC = flow/top/dce_top_flow.sdc flow/sdc/dce_top_func.sdc flow/sdc/dce_top_shift.sdc
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Lane abstract (LEF and Liberty at the slow, typical and fast corners)
+TOP_LANE_VIEWS ?= build/lane/views
+TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib)
+
+TOP_ENV = PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+          LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
+          TOP_NETLIST=$(abspath $(TOP_BUILD))/1_synth.v TOP_DONT_USE="$(TOP_DONT_USE)"
+
+# Content stamps
+# A stage reruns when the content of its inputs or settings changes, never
+# for a newer date alone: each stamp is rewritten only when its hash differs.
+# The stage before is hashed as well, so an unchanged result stops the chain.
+define top_stamp
+$(TOP_BUILD)/stamps/$(1).sha256: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@for file in $(2) $(4); do test -f $$$$file || { echo "top $(1): $$$$file is missing"; exit 1; }; done
+	@{ cat $(2) $(4) | sha256sum; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
+endef
+
+TOP_COMMON_TCL = flow/top/libraries.tcl $(TOP_LANE_FILES)
+
+$(eval $(call top_stamp,synth,$(TOP_WRAPPERS) $(TOP_RTL) flow/top/config.mk $(TOP_SDC) $(TOP_LANE_FILES),$(TOP_RTL) $(TOP_DONT_USE)))
+$(eval $(call top_stamp,floorplan,flow/top/floorplan.tcl $(TOP_COMMON_TCL),$(TOP_THREADS),$(TOP_BUILD)/1_synth.v))
+$(eval $(call top_stamp,pdn,flow/top/pdn.tcl,$(TOP_THREADS),$(TOP_BUILD)/2_floorplan.odb))
+$(eval $(call top_stamp,place,flow/top/place.tcl $(TOP_COMMON_TCL) $(TOP_SDC),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/3_pdn.odb))
+$(eval $(call top_stamp,report,flow/top/report.tcl $(TOP_COMMON_TCL) $(TOP_SDC),$(TOP_THREADS),$(TOP_BUILD)/4_place.odb))
+
+# Synthesis (ORFS), with the lanes as black boxes
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+           WORK_HOME=$(abspath $(TOP_BUILD))/orfs FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) \
+           TOP_RTL="$(abspath $(TOP_RTL))" LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
+           DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/dce_top/base
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth.sha256
+	@echo "== top synthesis"
+	$(if $(TOP_RTL),,$(error no top RTL: rtl/top/*.sv is empty))
+	$(TOP_ORFS) clean_synth > /dev/null
+	$(TOP_ORFS) synth > $(TOP_BUILD)/1_synth.log 2>&1 || (tail -20 $(TOP_BUILD)/1_synth.log; exit 1)
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+
+# Layout stages (own Tcl)
+define top_stage
+$(TOP_BUILD)/$(2): $(TOP_BUILD)/stamps/$(1).sha256
+	@echo "== top $(1)"
+	@mkdir -p $(TOP_BUILD)/logs
+	@start=$$$$(date +%s); \
+	env $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top/$(1).tcl \
+	  > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
+endef
+
+$(eval $(call top_stage,floorplan,2_floorplan.odb))
+$(eval $(call top_stage,pdn,3_pdn.odb))
+$(eval $(call top_stage,place,4_place.odb))
+$(eval $(call top_stage,report,reports/4_place.txt))
+
+# Picture of the placed top
+$(TOP_BUILD)/reports/4_place.png: $(TOP_BUILD)/reports/4_place.txt flow/top/image.py
+	$(PYTHON_EXE) flow/top/image.py $(TOP_BUILD)/reports/4_place.boxes $@
+
+# Targets
+.PHONY: top-synth top-floorplan top-place top-report top-early top FORCE
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+top-report: $(TOP_BUILD)/reports/4_place.txt $(TOP_BUILD)/reports/4_place.png
+top: top-report top-early
+FORCE:
+
+# Check constraints and taps before routing
+top-early: $(TOP_BUILD)/4_place.odb
+	signoff run signoff/dce_top.toml --early $(TOP_BUILD)/4_place.odb
