@@ -88,7 +88,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dce_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,5 +1,25 @@
 include = "signoff/dce_top.limits.toml"
+name = "dce_top"
 design = "design.json"
+
+[vars]
+lane_views = "build/lane/views"
+
+[files]
+synth = "build/top/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/dce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/dce_top_shift.sdc"]
+
+[[macro]]
+name = "dce_lane"
+lef = "$lane_views/dce_lane.lef"
+lib = { slow = "$lane_views/dce_lane_slow.lib", typical = "$lane_views/dce_lane_typ.lib", fast = "$lane_views/dce_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -18,3 +38,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL drives scan_out low until then"
+
+# Ports that the specification gives no budget: scan ports in both modes, and
+# every port in shift, with 40% of their clock's period outside
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 40]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
