@@ -1,7 +1,7 @@
 // Lane drain
 
 module dce_lane_drain #(
-  parameter int FREQ_DEPTH = 16
+  parameter int FREQ_DEPTH = 8
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -34,6 +34,7 @@ module dce_lane_drain #(
   output logic                     out_last
 );
 
+  localparam int INDEX_BITS = $clog2(FREQ_DEPTH);
   localparam int QUEUE_DEPTH = 4;
   localparam int OCCUPANCY_BITS = $clog2(QUEUE_DEPTH + 1);
 
@@ -239,55 +240,71 @@ module dce_lane_drain #(
   end
 
   // Code words
-  logic        word_valid;
-  logic        word_final;
-  logic [63:0] word_a;
-  logic [63:0] word_b;
-  logic        word_a_zigzag;
-  logic        word_b_zigzag;
-  logic        word_a_literal;
-  logic        word_b_literal;
-  logic [31:0] word_a_subtrahend;
-  logic [31:0] word_b_subtrahend;
-  logic        word_a_borrow;
-  logic        word_b_borrow;
-  logic [6:0]  code_a_width;
-  logic [6:0]  code_b_width;
+  logic                  word_valid;
+  logic                  word_final;
+  logic [63:0]           word_a;
+  logic [63:0]           word_b;
+  logic                  word_a_zigzag;
+  logic                  word_b_zigzag;
+  logic                  word_a_literal;
+  logic                  word_b_literal;
+  logic                  word_a_table;
+  logic                  word_b_table;
+  logic [INDEX_BITS-1:0] word_a_index;
+  logic [INDEX_BITS-1:0] word_b_index;
+  logic [63:0]           delta_a;
+  logic [63:0]           delta_b;
+  logic [63:16]          delta_a_less;
+  logic [63:16]          delta_b_less;
+  logic [2:1]            delta_a_borrow_in;
+  logic [2:1]            delta_b_borrow_in;
+  logic [1:0]            delta_a_borrow_out;
+  logic [1:0]            delta_b_borrow_out;
+  logic [6:0]            code_a_width;
+  logic [6:0]            code_b_width;
 
   dce_lane_coder #(
     .FREQ_DEPTH (FREQ_DEPTH)
   ) u_coder (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .form           (form),
-    .width          (page_width),
-    .table_count    (page_table_count),
-    .table_value    (page_table_value),
-    .table_slot     (page_table_slot),
-    .header         (header),
-    .step_header    (step1_header),
-    .step_table     (step1_table),
-    .step_values    (step1_values),
-    .step_final     (step1_final),
-    .step_index     (step1_index),
-    .step_has_b     (step1_has_b),
-    .even_data      (page_even_data),
-    .odd_data       (page_odd_data),
-    .slot_data      (slot_read_data),
-    .code_valid     (word_valid),
-    .code_final     (word_final),
-    .word_a         (word_a),
-    .word_b         (word_b),
-    .word_a_zigzag  (word_a_zigzag),
-    .word_b_zigzag  (word_b_zigzag),
-    .word_a_literal    (word_a_literal),
-    .word_b_literal    (word_b_literal),
-    .word_a_subtrahend (word_a_subtrahend),
-    .word_b_subtrahend (word_b_subtrahend),
-    .word_a_borrow     (word_a_borrow),
-    .word_b_borrow     (word_b_borrow),
-    .code_a_width   (code_a_width),
-    .code_b_width   (code_b_width)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .form               (form),
+    .width              (page_width),
+    .table_count        (page_table_count),
+    .table_value        (page_table_value),
+    .table_slot         (page_table_slot),
+    .header             (header),
+    .step_header        (step1_header),
+    .step_table         (step1_table),
+    .step_values        (step1_values),
+    .step_final         (step1_final),
+    .step_index         (step1_index),
+    .step_has_b         (step1_has_b),
+    .even_data          (page_even_data),
+    .odd_data           (page_odd_data),
+    .slot_data          (slot_read_data),
+    .code_valid         (word_valid),
+    .code_final         (word_final),
+    .word_a             (word_a),
+    .word_b             (word_b),
+    .word_a_zigzag      (word_a_zigzag),
+    .word_b_zigzag      (word_b_zigzag),
+    .word_a_literal     (word_a_literal),
+    .word_b_literal     (word_b_literal),
+    .word_a_table       (word_a_table),
+    .word_b_table       (word_b_table),
+    .word_a_index       (word_a_index),
+    .word_b_index       (word_b_index),
+    .delta_a            (delta_a),
+    .delta_b            (delta_b),
+    .delta_a_less       (delta_a_less),
+    .delta_b_less       (delta_b_less),
+    .delta_a_borrow_in  (delta_a_borrow_in),
+    .delta_b_borrow_in  (delta_b_borrow_in),
+    .delta_a_borrow_out (delta_a_borrow_out),
+    .delta_b_borrow_out (delta_b_borrow_out),
+    .code_a_width       (code_a_width),
+    .code_b_width       (code_b_width)
   );
 
   // Busy until the page's last code enters the packer
@@ -309,30 +326,40 @@ module dce_lane_drain #(
   logic         beat_last;
   logic [511:0] beat_data;
 
-  dce_lane_packer u_packer (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .word_valid     (word_valid),
-    .word_final     (word_final),
-    .word_a         (word_a),
-    .word_b         (word_b),
-    .word_a_zigzag  (word_a_zigzag),
-    .word_b_zigzag  (word_b_zigzag),
-    .word_a_literal    (word_a_literal),
-    .word_b_literal    (word_b_literal),
-    .word_a_subtrahend (word_a_subtrahend),
-    .word_b_subtrahend (word_b_subtrahend),
-    .word_a_borrow     (word_a_borrow),
-    .word_b_borrow     (word_b_borrow),
-    .word_a_width   (code_a_width),
-    .word_b_width   (code_b_width),
-    .queue_room     (queue_room),
-    .chunk_valid    (chunk_valid),
-    .fill           (fill),
-    .flush_pending  (flush_pending),
-    .beat_push      (beat_push),
-    .beat_last      (beat_last),
-    .beat_data      (beat_data)
+  dce_lane_packer #(
+    .INDEX_BITS (INDEX_BITS)
+  ) u_packer (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .word_valid         (word_valid),
+    .word_final         (word_final),
+    .word_a             (word_a),
+    .word_b             (word_b),
+    .word_a_zigzag      (word_a_zigzag),
+    .word_b_zigzag      (word_b_zigzag),
+    .word_a_literal     (word_a_literal),
+    .word_b_literal     (word_b_literal),
+    .word_a_table       (word_a_table),
+    .word_b_table       (word_b_table),
+    .word_a_index       (word_a_index),
+    .word_b_index       (word_b_index),
+    .delta_a            (delta_a),
+    .delta_b            (delta_b),
+    .delta_a_less       (delta_a_less),
+    .delta_b_less       (delta_b_less),
+    .delta_a_borrow_in  (delta_a_borrow_in),
+    .delta_b_borrow_in  (delta_b_borrow_in),
+    .delta_a_borrow_out (delta_a_borrow_out),
+    .delta_b_borrow_out (delta_b_borrow_out),
+    .word_a_width       (code_a_width),
+    .word_b_width       (code_b_width),
+    .queue_room         (queue_room),
+    .chunk_valid        (chunk_valid),
+    .fill               (fill),
+    .flush_pending      (flush_pending),
+    .beat_push          (beat_push),
+    .beat_last          (beat_last),
+    .beat_data          (beat_data)
   );
 
   // Output queue
@@ -357,27 +384,35 @@ module dce_lane_drain #(
   // Issue credit for the next cycle
   // Every step in flight and the two that may issue now and next cycle can add
   // 130 bits each. A page's padded remainder waits for room of its own.
-  logic [2:0] in_flight;
-  logic [1:0] beats_ahead;
-  logic [3:0] beats_needed;
-  logic       issue;
+  // A step stays in flight for seven cycles, from issue to the fill position.
+  localparam int MOST_IN_FLIGHT = 7;
+
+  logic [3:0]  in_flight;
+  logic [10:0] reserved_bits;
+  logic [1:0]  beats_ahead;
+  logic [3:0]  beats_needed;
+  logic        issue;
 
   // Count the steps between issue and the fill position
   assign issue = issue_header | issue_table | issue_values;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      in_flight <= 3'd0;
-    else if (issue && !chunk_valid)
-      in_flight <= in_flight + 3'd1;
-    else if (chunk_valid && !issue)
-      in_flight <= in_flight - 3'd1;
+    if (!rst_n) begin
+      in_flight     <= 4'd0;
+      reserved_bits <= 11'd260;
+    end else if (issue && !chunk_valid) begin
+      in_flight     <= in_flight + 4'd1;
+      reserved_bits <= reserved_bits + 11'd130;
+    end else if (chunk_valid && !issue) begin
+      in_flight     <= in_flight - 4'd1;
+      reserved_bits <= reserved_bits - 11'd130;
+    end
   end
 
-  assign beats_ahead  = 2'(({2'b00, fill} + 11'd130 * ({8'd0, in_flight} + 11'd2)) >> 9);
+  assign beats_ahead  = 2'(({2'b00, fill} + reserved_bits) >> 9);
   assign beats_needed = 4'(occupancy) + {3'b000, beat_push} + {2'b00, beats_ahead};
   assign queue_room   = 4'(occupancy) + {3'b000, beat_push} < 4'(QUEUE_DEPTH);
-  assign packer_quiet = in_flight == 3'd0 && !beat_push && !flush_pending;
+  assign packer_quiet = in_flight == 4'd0 && !beat_push && !flush_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -387,21 +422,40 @@ module dce_lane_drain #(
   end
 
   // Payload size check
+  logic        counted_valid;
+  logic        counted_final;
+  logic [7:0]  counted_bits;
   logic [15:0] emitted_bits;
-  logic [15:0] step_bits;
-
-  assign step_bits = 16'(code_a_width) + 16'(code_b_width);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || word_final)
-      emitted_bits <= 16'd0;
-    else if (word_valid)
-      emitted_bits <= emitted_bits + step_bits;
+    if (!rst_n) begin
+      counted_valid <= 1'b0;
+      counted_final <= 1'b0;
+    end else begin
+      counted_valid <= word_valid;
+      counted_final <= word_final;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    counted_bits <= {1'b0, code_a_width} + {1'b0, code_b_width};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || counted_final)
+      emitted_bits <= 16'd0;
+    else if (counted_valid)
+      emitted_bits <= emitted_bits + 16'(counted_bits);
+  end
+
+  in_flight_bound: assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 4'(MOST_IN_FLIGHT));
+
+  reserved_per_step: assert property (@(posedge clk) disable iff (!rst_n)
+    reserved_bits == 11'd130 * ({7'd0, in_flight} + 11'd2));
 
   payload_size_exact: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !word_final || emitted_bits + step_bits == payload_bits + 16'd64
+    !counted_final || emitted_bits + 16'(counted_bits) == payload_bits + 16'd64
   );
 
 endmodule

@@ -1,7 +1,7 @@
 // Frequency table lookup by slot
 
 module dce_lane_table_lookup #(
-  parameter int FREQ_DEPTH = 16
+  parameter int FREQ_DEPTH = 8
 ) (
   input  logic                          has_slot,
   input  logic [8:0]                    slot,
