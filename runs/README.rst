@@ -26,3 +26,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 8,930 (depth 8, with macros)
      - ``2026-12-23_lane_first_synthesis.rst``
+   * - 2026-12-23 lane floorplan and placement
+     - lane
+     - detailed placement
+     - +54.2
+     - 0
+     - -6.7 (ideal clocks)
+     - 
+     - 
+     - 18,283 (core)
+     - ``2026-12-23_lane_placement.rst``

@@ -1,6 +1,20 @@
 include = "signoff/dce_lane.limits.toml"
 design = "designs/dce_lane.json"
 
+[files]
+synth = "build/lane/1_synth.v"
+odb = "build/lane/3_placed.odb"
+
+# Functional mode (also scan capture), the main mode
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/dce_lane_func.sdc"]
+
+# Scan shift on scan_clk
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/dce_lane_shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
@@ -18,3 +32,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL drives scan_out low until then"
+
+# Port budgets of the lane's own plan (the specification locks none)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3636]
+output_ns = [0.0, 0.3636]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+against = "mean"

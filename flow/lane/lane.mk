@@ -1,0 +1,114 @@
+# Lane build, through placement
+
+include flow/lane/settings.mk
+
+LANE_BUILD ?= build/lane
+NUM_CORES ?= 6
+LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv))
+LANE_WRAPPERS = rtl/common/dce_page_ram.sv rtl/common/dce_slot_ram.sv \
+                rtl/common/dce_dict_ram.sv rtl/common/dce_clock_gate.sv
+LANE_SDC = flow/lane/dce_lane_flow.sdc flow/sdc/dce_lane_func.sdc flow/sdc/dce_lane_shift.sdc
+
+# Liberty for the slow and fast corners, macros included
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_libs = $(foreach vt,$(LANE_VT),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_, \
+               AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+               SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+LANE_MACRO_LIBS = $(foreach macro,$(LANE_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+SLOW_LIB_FILES = $(call asap7_libs,SS) $(LANE_MACRO_LIBS)
+FAST_LIB_FILES = $(call asap7_libs,FF) $(LANE_MACRO_LIBS)
+
+# Settings of every layout stage
+LANE_SETTINGS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) \
+           SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+           LANE_DONT_USE="$(filter-out SDF* ICG*,$(LANE_DONT_USE))" \
+           LANE_UTILIZATION=$(LANE_UTILIZATION) LANE_MACRO_HALO="$(LANE_MACRO_HALO)" \
+           LANE_ROW_ORDER="$(LANE_ROW_ORDER)" LANE_COLUMN_ORDER="$(LANE_COLUMN_ORDER)" \
+           LANE_PAIR_CHANNEL=$(LANE_PAIR_CHANNEL) LANE_REGFILE_CHANNEL=$(LANE_REGFILE_CHANNEL) \
+           LANE_STRAP_WIDTH=$(LANE_STRAP_WIDTH) LANE_STRAP_SPACING=$(LANE_STRAP_SPACING) \
+           LANE_STRAP_PITCH=$(LANE_STRAP_PITCH) LANE_STRAP_OFFSET=$(LANE_STRAP_OFFSET) \
+           LANE_PLACE_DENSITY=$(LANE_PLACE_DENSITY) LANE_SETUP_MARGIN=$(LANE_SETUP_MARGIN)
+LANE_ENV = PROJECT_ROOT=$(CURDIR) LANE_BUILD=$(abspath $(LANE_BUILD)) $(LANE_SETTINGS)
+
+# Content stamps
+# A stage reruns when the content of its inputs or settings changes, never
+# for a newer date alone: each stamp is rewritten only when its hash differs.
+define lane_stamp
+$(LANE_BUILD)/stamps/$(1).sha256: FORCE
+	@mkdir -p $$(@D)
+	@for file in $(2); do test -f $$$$file || { echo "$(1): $$$$file is missing"; exit 1; }; done
+	@{ cat $(2) | sha256sum; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+LANE_COMMON_TCL = flow/lane/open.tcl $(LANE_SDC)
+
+$(eval $(call lane_stamp,synth,$(LANE_WRAPPERS) $(LANE_RTL) flow/lane/config.mk $(LANE_SDC),$(LANE_RTL) $(LANE_MACROS) $(LANE_VT) $(LANE_DONT_USE)))
+$(eval $(call lane_stamp,floorplan,flow/lane/floorplan.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,macros,flow/lane/macros.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,pdn,flow/lane/pdn.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,scan_swap,flow/lane/scan_swap.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,global_place,flow/lane/global_place.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,place,flow/lane/place.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+
+# Synthesis (ORFS)
+LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+            WORK_HOME=$(abspath $(LANE_BUILD))/orfs FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+            LANE_RTL="$(abspath $(LANE_RTL))" DONT_USE_CELLS="$(LANE_DONT_USE)"
+LANE_ORFS_RESULTS = $(LANE_BUILD)/orfs/results/asap7/dce_lane/base
+
+$(LANE_BUILD)/1_synth.odb: $(LANE_BUILD)/stamps/synth.sha256
+	@echo "== lane synthesis"
+	$(if $(LANE_RTL),,$(error no lane RTL: rtl/lane/*.sv is empty))
+	$(LANE_ORFS) clean_synth > /dev/null
+	$(LANE_ORFS) synth > $(LANE_BUILD)/1_synth.log 2>&1 || (tail -20 $(LANE_BUILD)/1_synth.log; exit 1)
+	cp $(LANE_ORFS_RESULTS)/1_2_yosys.v $(LANE_BUILD)/1_synth.v
+	cp $(LANE_ORFS_RESULTS)/1_synth.odb $@
+
+# Layout stages (own Tcl)
+# Each writes its database under a temporary name and renames it when done.
+define lane_stage
+$(LANE_BUILD)/$(2).odb: $(LANE_BUILD)/stamps/$(1).sha256 $(LANE_BUILD)/$(3).odb
+	@echo "== lane $(1)"
+	@mkdir -p $(LANE_BUILD)/logs
+	@start=$$$$(date +%s); \
+	env $(LANE_ENV) LANE_INPUT=$(abspath $(LANE_BUILD))/$(3).odb LANE_OUTPUT=$(abspath $(LANE_BUILD))/$(2).odb \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/lane/$(1).tcl \
+	  > $(LANE_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(LANE_BUILD)/logs/$(2).log; exit 1; }; \
+	echo "$(2): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LANE_BUILD)/logs/times.txt
+endef
+
+$(eval $(call lane_stage,floorplan,2_1_floorplan,1_synth))
+$(eval $(call lane_stage,macros,2_2_macros,2_1_floorplan))
+$(eval $(call lane_stage,pdn,2_3_pdn,2_2_macros))
+$(eval $(call lane_stage,scan_swap,2_4_scan,2_3_pdn))
+$(eval $(call lane_stage,global_place,3_1_global,2_4_scan))
+$(eval $(call lane_stage,place,3_placed,3_1_global))
+
+# Report and picture of the placed lane
+$(LANE_BUILD)/reports/3_placed.txt: $(LANE_BUILD)/3_placed.odb flow/lane/report.tcl
+	@mkdir -p $(@D)
+	env $(LANE_ENV) LANE_INPUT=$(abspath $<) LANE_BOXES=$(abspath $(@:.txt=.boxes)) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/lane/report.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	sed -n '/^== timing/,$$p' $@.log > $@
+
+$(LANE_BUILD)/reports/3_placed.png: $(LANE_BUILD)/reports/3_placed.txt flow/lane/picture.py
+	$(PYTHON_EXE) flow/lane/picture.py $(LANE_BUILD)/reports/3_placed.boxes $@
+
+# Floorplan and scan targets
+$(LANE_BUILD)/check_floorplan.ok: $(LANE_BUILD)/3_placed.odb scripts/check_floorplan.tcl flow/lane/settings.mk
+	env $(LANE_ENV) LANE_INPUT=$(abspath $(LANE_BUILD))/3_placed.odb \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	touch $@
+
+.PHONY: lane-synth lane-floorplan lane-global lane-place lane-check lane-report lane FORCE
+lane-synth: $(LANE_BUILD)/1_synth.odb
+lane-floorplan: $(LANE_BUILD)/2_3_pdn.odb
+lane-global: $(LANE_BUILD)/3_1_global.odb
+lane-place: $(LANE_BUILD)/3_placed.odb
+lane-check: $(LANE_BUILD)/check_floorplan.ok
+lane-report: $(LANE_BUILD)/reports/3_placed.txt $(LANE_BUILD)/reports/3_placed.png
+lane: lane-check lane-report
+FORCE:
