@@ -61,6 +61,22 @@ def double_bits(number):
     return struct.unpack("<Q", struct.pack("<d", number))[0]
 
 
+def zigzag_of_width(width, rng):
+    if width == 0:
+        return 0
+    return 1 << (width - 1) | rng.getrandbits(width - 1)
+
+
+def width_sweep_page(width, rng):
+    """Values whose deltas take every width from 1 to the given one, in random order."""
+    widths = list(range(1, width + 1))
+    rng.shuffle(widths)
+    values = [rng.getrandbits(64)]
+    for code_width in widths:
+        values.append(dce.unzigzag(values[-1], zigzag_of_width(code_width, rng)))
+    return values
+
+
 # Typical time-series columns
 
 class Timestamps:
@@ -627,6 +643,25 @@ def lane_collide(case, rng):
     for mask in (0b010, 0b100):
         case.page([rng.choice(crowded) for _ in range(dce.PAGE_VALUES)], mask)
 
+    # Fill all four ways of every set, then repeat way 3
+    half = dce.SETS // 2
+    ways = [[value_in_set(row, rng) for _ in range(dce.WAYS)] for row in range(dce.SETS)]
+    consecutive = [value for row in range(half) for value in ways[row]]
+    interleaved = [ways[row][way] for way in range(dce.WAYS) for row in range(half, dce.SETS)]
+    fourth = [values[dce.WAYS - 1] for values in ways]
+    case.page(consecutive + fourth[:half], 0b010)
+    case.page(interleaved + fourth[half:][::-1], 0b111)
+
+    # Reopen with the values left in way 3
+    reopened = rng.sample(fourth, dce.SETS)
+    case.page(reopened + reopened[::-1], 0b010)
+    for page in case.model.pages[-3:]:
+        if page.form != dce.DICTIONARY:
+            raise dce.ModelError("way 3 pages are not coded in the dictionary form")
+    for page in case.model.pages[-3:-1]:
+        if not any(kind == "hit" and way == dce.WAYS - 1 for kind, _, way in page.analysis.codes):
+            raise dce.ModelError("way 3 pages have no hit on way 3")
+
 
 def tie_pages(depth):
     """Pages whose two cheapest enabled forms have equal sizes."""
@@ -705,6 +740,12 @@ def lane_forms(case, rng):
         if case.model.pages[-1].form != expected:
             raise dce.ModelError("tie page chose form %d, not %d" % (case.model.pages[-1].form, expected))
         case.page(values, 0b111)
+
+    # Sweep the widest delta from 1 to 64 bits
+    for width in range(1, 65):
+        case.page(width_sweep_page(width, rng), 0b001)
+        if case.model.pages[-1].analysis.w != width:
+            raise dce.ModelError("width sweep page has W %d, not %d" % (case.model.pages[-1].analysis.w, width))
 
 
 def lane_short_pages(case, rng):
