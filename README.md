@@ -1,0 +1,78 @@
+# Majalengka-DCE
+
+Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-series database appliance, in ASAP7 at 1.1 GHz. Rows of eight 64-bit fields arrive on a 512-bit AXI4-Stream. Each field goes to its own lane, which collects a page of up to 512 values, builds a 4-way, 128-set hash dictionary with counts, keeps the most referenced entries in count order and tracks zigzag deltas. Three exact estimators size the page in delta, dictionary and frequency form, and the cheapest enabled form leaves through the lane's bit packer. The top merges the eight lane streams onto one 512-bit output stream and carries a 529-bit pass-through bus across the block. The lane (`dce_lane`, eleven SRAMs) is hardened once and placed eight times under the top (`dce_top`).
+
+<img src="runs/dce_lane_placed.png" width="220" alt="Placed lane">
+
+The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The design is **not signed off**. The RTL is complete at full size and passes both benches, and both levels are placed on their designed floorplans. Clock trees, routing, GDS and the full sign-off run are open.
+
+| Item | State |
+|---|---|
+| Specification, interface, design review table | done |
+| Reference model (encoder and decoder) and generated vectors | done |
+| RTL of lane and top, `FREQ_DEPTH` = 8 from the first synthesis counts | done |
+| Top and lane benches, coverage, mutants | pass (see below) |
+| Constraints by mode and level | done; early sign-off passes on the placed lane |
+| Lane floorplan, grid and placement | done |
+| Top floorplan, grid and placement on the lane's views | see the top placement record |
+| Scan stitching, clock trees, routing, GDS, hand-off views | open |
+| Full `signoff run` at both levels, ECO revision | open |
+
+## Targets and results
+
+| Target | Goal | Result | Run | Commit |
+|---|---|---|---|---|
+| Ingest stall, sustained workload | 0 cycles | 0 (lane and top) | `signoff run --only bench` | acb139e |
+| Page interval | at most 640 cycles | 516 lane, 517 top workload; 528 top incompressible | `signoff run --only bench` | acb139e |
+| Coverage, lines and branches | 90% | 100% at both levels | `signoff run --only coverage` | 2f03a08 |
+| Mutants caught | 85% all, 70% control | lane 28/30, 20/20 (two survivors, listed below); top 30/30, 20/20 | `signoff run --only mutants` | 5de11f7 (lane), acb139e (top) |
+| Lane cells | about 26,000 | 27,968 placed (no buffers, ties, taps) | runs/2026-12-23_lane_placement.rst | 2e1f0ff |
+| Lane utilization | 53% | 52.9% | same | 2e1f0ff |
+| Lane outline | from area and 1.6:1 | 118.800 x 154.980 um | same | 2e1f0ff |
+| Lane placed setup slack at SS | within -45 ps | +54.2 ps (ideal clocks, placement parasitics) | same | 2e1f0ff |
+| Top placed setup slack at SS | within -45 ps | see runs/dce_top_place.rst | | |
+| SLVT share | at most 35% | lane 6.0% | lane placement | 2e1f0ff |
+| core_clk insertion and skew | 595 ps, 100 ps | not built yet | | |
+| Static IR drop | 1.0% lane, 2.0% top | not measured yet | | |
+
+Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
+
+## Layout
+
+| Path | Content |
+|---|---|
+| `rtl/common` | SRAM, clock gate and clock multiplexer wrappers |
+| `rtl/lane`, `rtl/top` | Lane and top RTL, one module a file |
+| `tb` | Top and lane benches, behavioural models of the three SRAMs |
+| `model` | Reference model and vector generator |
+| `tests/cases` | Generated vectors (regenerate with `python3 model/gen_cases.py --depth 8 --out tests/cases`) |
+| `flow/sdc` | Sign-off constraints by level and mode |
+| `flow/lane`, `flow/top` | Synthesis settings and the layout stages of each level |
+| `signoff` | Sign-off configurations and the specification's limits |
+| `scripts` | The floorplan and scan target check |
+| `runs` | Run table, run records and layout pictures |
+
+## Tools
+
+The project needs the tools of the `chip` machine, used where they are installed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with `read_slang`, Verilator, Python 3 and GNU make.
+
+## Test command
+
+```
+make ci
+```
+
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, and runs early sign-off on the placed lane.
+
+Other targets: `make lane` (lane through placement, report and picture), `make top` (top through placement on the lane's views, with early sign-off).
+
+## Known weaknesses
+
+- Two lane mutants survive: the read enable of dictionary way 0 forced on (extra reads in idle cycles, whose data every user ignores because it is qualified by a valid bit), and one bit of the packer's merge mask forced on (it only reaches bits that are already zero at a page's last push). Both were analysed by hand and by a scratch monitor over every bench run; neither is proved.
+- With Verilator's random initialisation (`+verilator+rand+reset+1`), the drain's `in_flight_bound` assertion fails at time 0, before the first reset edge, because `disable iff (!rst_n)` does not hold while the reset input itself is still random.
+- Synthesis merges the top units' third reset registers into one, which drives every top unit's reset across about 300 um.
+- The lane has 6,485 flip-flops, above the plan's 4,700, mainly from the drain's four-beat output queue, open beat and table snapshot.
