@@ -29,7 +29,7 @@ vectors-check:
 	python3 model/gen_cases.py --depth 8 --out $(CI_BUILD)/vectors
 	diff -r -q tests/cases $(CI_BUILD)/vectors
 
-function-%:
+function-lane function-top: function-%:
 	@echo "== sign-off function checks of dce_$*"
 	signoff run signoff/dce_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-$*
 
