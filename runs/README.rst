@@ -36,3 +36,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 18,283 (core)
      - ``2026-12-23_lane_placement.rst``
+   * - 2026-12-23 top placement on the placed lane's views
+     - top
+     - detailed placement
+     - +54.1
+     - 0
+     - -2.9 (ideal clocks)
+     - 
+     - 
+     - 189,613 (die)
+     - ``dce_top_place.rst``

@@ -97,18 +97,46 @@ $(LANE_BUILD)/reports/3_placed.txt: $(LANE_BUILD)/3_placed.odb flow/lane/report.
 $(LANE_BUILD)/reports/3_placed.png: $(LANE_BUILD)/reports/3_placed.txt flow/lane/picture.py
 	$(PYTHON_EXE) flow/lane/picture.py $(LANE_BUILD)/reports/3_placed.boxes $@
 
+# Abstract and timing views of the placed lane
+# Each corner is written in an OpenROAD session of its own. The memories have a
+# typical view only, so every corner's Liberty is an estimate.
+LANE_VIEW_DIR = $(LANE_BUILD)/views
+LANE_VIEW_FILES = $(addprefix $(LANE_VIEW_DIR)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib)
+LANE_TREE_LATENCY = 250
+TYPICAL_LIB_FILES = $(call asap7_libs,TT) $(LANE_MACRO_LIBS)
+LANE_VIEW_ENV = PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) \
+                LANE_INPUT=$(abspath $(LANE_BUILD))/3_placed.odb LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) \
+                LANE_TREE_LATENCY=$(LANE_TREE_LATENCY)
+
+$(eval $(call lane_stamp,views,flow/lane/views.tcl flow/sdc/dce_lane_func.sdc,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(LANE_TREE_LATENCY)))
+
+lane_view = env $(LANE_VIEW_ENV) LANE_VIEW_CORNER=$(1) LANE_VIEW_LIBS="$(2)" \
+  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/lane/views.tcl \
+  > $(LANE_BUILD)/logs/views_$(1).log 2>&1 || { tail -20 $(LANE_BUILD)/logs/views_$(1).log; exit 1; }
+
+$(LANE_VIEW_FILES) &: $(LANE_BUILD)/stamps/views.sha256 $(LANE_BUILD)/3_placed.odb
+	@echo "== lane views"
+	@mkdir -p $(LANE_VIEW_DIR) $(LANE_BUILD)/logs
+	@start=$$(date +%s); \
+	$(call lane_view,slow,$(SLOW_LIB_FILES)); \
+	$(call lane_view,typ,$(TYPICAL_LIB_FILES)); \
+	$(call lane_view,fast,$(FAST_LIB_FILES)); \
+	echo "views: $$(( $$(date +%s) - start )) s" | tee -a $(LANE_BUILD)/logs/times.txt
+
 # Floorplan and scan targets
 $(LANE_BUILD)/check_floorplan.ok: $(LANE_BUILD)/3_placed.odb scripts/check_floorplan.tcl flow/lane/settings.mk
 	env $(LANE_ENV) LANE_INPUT=$(abspath $(LANE_BUILD))/3_placed.odb \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 	touch $@
 
-.PHONY: lane-synth lane-floorplan lane-global lane-place lane-check lane-report lane FORCE
+.PHONY: lane-synth lane-floorplan lane-global lane-place lane-views lane-check lane-report lane FORCE
 lane-synth: $(LANE_BUILD)/1_synth.odb
 lane-floorplan: $(LANE_BUILD)/2_3_pdn.odb
 lane-global: $(LANE_BUILD)/3_1_global.odb
 lane-place: $(LANE_BUILD)/3_placed.odb
+lane-views: $(LANE_VIEW_FILES)
 lane-check: $(LANE_BUILD)/check_floorplan.ok
 lane-report: $(LANE_BUILD)/reports/3_placed.txt $(LANE_BUILD)/reports/3_placed.png
 lane: lane-check lane-report
 FORCE:
+

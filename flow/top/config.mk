@@ -32,6 +32,9 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
+# Units' reset registers kept apart
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_keep.tcl
+
 # Layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

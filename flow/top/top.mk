@@ -8,7 +8,9 @@ TOP_SDC = flow/top/dce_top_flow.sdc flow/sdc/dce_top_func.sdc flow/sdc/dce_top_s
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Lane abstract (LEF and Liberty at the slow, typical and fast corners)
-TOP_LANE_VIEWS ?= build/lane/views
+# By default these are the placed lane's views, which the lane flow writes
+# before any top stage runs.
+TOP_LANE_VIEWS ?= $(LANE_VIEW_DIR)
 TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib)
 
 TOP_ENV = PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -20,7 +22,7 @@ TOP_ENV = PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 # for a newer date alone: each stamp is rewritten only when its hash differs.
 # The stage before is hashed as well, so an unchanged result stops the chain.
 define top_stamp
-$(TOP_BUILD)/stamps/$(1).sha256: FORCE | $(4)
+$(TOP_BUILD)/stamps/$(1).sha256: FORCE | $(4) $(TOP_LANE_FILES)
 	@mkdir -p $$(@D)
 	@for file in $(2) $(4); do test -f $$$$file || { echo "top $(1): $$$$file is missing"; exit 1; }; done
 	@{ cat $(2) $(4) | sha256sum; echo '$(3)'; } | sha256sum > $$@.new
@@ -29,7 +31,7 @@ endef
 
 TOP_COMMON_TCL = flow/top/libraries.tcl $(TOP_LANE_FILES)
 
-$(eval $(call top_stamp,synth,$(TOP_WRAPPERS) $(TOP_RTL) flow/top/config.mk $(TOP_SDC) $(TOP_LANE_FILES),$(TOP_RTL) $(TOP_DONT_USE)))
+$(eval $(call top_stamp,synth,$(TOP_WRAPPERS) $(TOP_RTL) flow/top/config.mk flow/top/synth_keep.tcl $(TOP_SDC) $(TOP_LANE_FILES),$(TOP_RTL) $(TOP_DONT_USE)))
 $(eval $(call top_stamp,floorplan,flow/top/floorplan.tcl $(TOP_COMMON_TCL),$(TOP_THREADS),$(TOP_BUILD)/1_synth.v))
 $(eval $(call top_stamp,pdn,flow/top/pdn.tcl,$(TOP_THREADS),$(TOP_BUILD)/2_floorplan.odb))
 $(eval $(call top_stamp,place,flow/top/place.tcl $(TOP_COMMON_TCL) $(TOP_SDC),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/3_pdn.odb))
@@ -70,7 +72,7 @@ $(TOP_BUILD)/reports/4_place.png: $(TOP_BUILD)/reports/4_place.txt flow/top/imag
 	$(PYTHON_EXE) flow/top/image.py $(TOP_BUILD)/reports/4_place.boxes $@
 
 # Targets
-.PHONY: top-synth top-floorplan top-place top-report top-early top FORCE
+.PHONY: top-synth top-floorplan top-place top-report top-early top-early-synth top FORCE
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
@@ -80,4 +82,8 @@ FORCE:
 
 # Check constraints and taps before routing
 top-early: $(TOP_BUILD)/4_place.odb
-	signoff run signoff/dce_top.toml --early $(TOP_BUILD)/4_place.odb
+	signoff run signoff/dce_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/4_place.odb -D lane_views=$(TOP_LANE_VIEWS)
+
+# Check constraints on the synthesized netlist, for runs that do not place the top
+top-early-synth: $(TOP_BUILD)/1_synth.v lane-views
+	signoff run signoff/dce_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/1_synth.v -D lane_views=$(TOP_LANE_VIEWS)
