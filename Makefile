@@ -15,7 +15,7 @@ all: lane top
 CI_BUILD = build/ci
 
 .PHONY: ci model-test vectors-check function-lane function-top early-lane
-ci: model-test vectors-check function-lane function-top lane-check early-lane
+ci: model-test vectors-check function-lane function-top lane-check early-lane top-early-synth
 	@echo "== ci passed"
 
 model-test:

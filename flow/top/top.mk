@@ -82,8 +82,8 @@ FORCE:
 
 # Check constraints and taps before routing
 top-early: $(TOP_BUILD)/4_place.odb
-	signoff run signoff/dce_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/4_place.odb -D lane_views=$(TOP_LANE_VIEWS)
+	signoff run signoff/dce_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/4_place.odb -D lane_views=$(TOP_LANE_VIEWS) --out build/signoff/dce_top.early-place
 
 # Check constraints on the synthesized netlist, for runs that do not place the top
 top-early-synth: $(TOP_BUILD)/1_synth.v lane-views
-	signoff run signoff/dce_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/1_synth.v -D lane_views=$(TOP_LANE_VIEWS)
+	signoff run signoff/dce_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/1_synth.v -D lane_views=$(TOP_LANE_VIEWS) --out build/signoff/dce_top.early-synth
