@@ -18,7 +18,7 @@ The design is **not signed off**. The RTL is complete at full size and passes bo
 | Top and lane benches, coverage, mutants | pass (see below) |
 | Constraints by mode and level | done; early sign-off passes on the placed lane |
 | Lane floorplan, grid and placement | done |
-| Top floorplan, grid and placement on the lane's views | see the top placement record |
+| Top floorplan, grid and placement on the lane's views | done; early sign-off passes on the placed top |
 | Scan stitching, clock trees, routing, GDS, hand-off views | open |
 | Full `signoff run` at both levels, ECO revision | open |
 
@@ -34,7 +34,9 @@ The design is **not signed off**. The RTL is complete at full size and passes bo
 | Lane utilization | 53% | 52.9% | same | 2e1f0ff |
 | Lane outline | from area and 1.6:1 | 118.800 x 154.980 um | same | 2e1f0ff |
 | Lane placed setup slack at SS | within -45 ps | +54.2 ps (ideal clocks, placement parasitics) | same | 2e1f0ff |
-| Top placed setup slack at SS | within -45 ps | see runs/dce_top_place.rst | | |
+| Top placed setup slack at SS | within -45 ps | +54.1 ps (FF +273.4 ps; lane views from the placed lane, an estimate) | runs/dce_top_place.rst | 8f33ab1 |
+| Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | same | 8f33ab1 |
+| Top cells | about 16,000 | 23,632 after synthesis, 29,057 placed with 6,556 buffers | same | 8f33ab1 |
 | SLVT share | at most 35% | lane 6.0% | lane placement | 2e1f0ff |
 | core_clk insertion and skew | 595 ps, 100 ps | not built yet | | |
 | Static IR drop | 1.0% lane, 2.0% top | not measured yet | | |
@@ -66,7 +68,7 @@ The project needs the tools of the `chip` machine, used where they are installed
 make ci
 ```
 
-`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, and runs early sign-off on the placed lane.
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the lane's views and runs early sign-off on the top's synthesized netlist. It takes about 25 minutes.
 
 Other targets: `make lane` (lane through placement, report and picture), `make top` (top through placement on the lane's views, with early sign-off).
 
@@ -74,5 +76,5 @@ Other targets: `make lane` (lane through placement, report and picture), `make t
 
 - Two lane mutants survive: the read enable of dictionary way 0 forced on (extra reads in idle cycles, whose data every user ignores because it is qualified by a valid bit), and one bit of the packer's merge mask forced on (it only reaches bits that are already zero at a page's last push). Both were analysed by hand and by a scratch monitor over every bench run; neither is proved.
 - With Verilator's random initialisation (`+verilator+rand+reset+1`), the drain's `in_flight_bound` assertion fails at time 0, before the first reset edge, because `disable iff (!rst_n)` does not hold while the reset input itself is still random.
-- Synthesis merges the top units' third reset registers into one, which drives every top unit's reset across about 300 um.
+- The top has 23,632 cells after synthesis against the estimate of 16,000 (within the ceiling of 32,000), mostly the collector's skid registers and the splitter's channel registers.
 - The lane has 6,485 flip-flops, above the plan's 4,700, mainly from the drain's four-beat output queue, open beat and table snapshot.
