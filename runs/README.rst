@@ -46,3 +46,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``dce_top_place.rst``
+   * - 2026-12-23 lane scan chains, clock tree and global routing
+     - lane
+     - global route (stopped at 6,625 overflows)
+     - +12.4 (after the tree, placement parasitics)
+     - 0
+     - +7.7
+     - 6,625
+     - 
+     - 18,283 (core)
+     - ``2026-12-23_lane_route.rst``

@@ -140,3 +140,67 @@ lane-report: $(LANE_BUILD)/reports/3_placed.txt $(LANE_BUILD)/reports/3_placed.p
 lane: lane-check lane-report
 FORCE:
 
+# ---------------------------------------------------------------------------
+# Scan stitching, clock tree, routing and GDS
+# ---------------------------------------------------------------------------
+
+LANE_TREE_TCL = flow/lane/clock_report.tcl $(LANE_COMMON_TCL)
+
+$(eval $(call lane_stamp,scan_stitch,flow/lane/scan_stitch.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,cts,flow/lane/cts.tcl $(LANE_TREE_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,cts_repair,flow/lane/cts_repair.tcl $(LANE_TREE_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,global_route,flow/lane/global_route.tcl $(LANE_TREE_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,fill,flow/lane/fill.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,route,flow/lane/route.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,final,flow/lane/final.tcl $(LANE_TREE_TCL),$(LANE_SETTINGS)))
+
+$(eval $(call lane_stage,scan_stitch,3_3_stitched,3_placed))
+$(eval $(call lane_stage,cts,4_1_cts,3_3_stitched))
+$(eval $(call lane_stage,cts_repair,4_2_repaired,4_1_cts))
+$(eval $(call lane_stage,global_route,5_1_grt,4_2_repaired))
+$(eval $(call lane_stage,fill,5_2_fill,5_1_grt))
+$(eval $(call lane_stage,route,5_3_route,5_2_fill))
+$(eval $(call lane_stage,final,6_final,5_3_route))
+
+# Side products of the stitching and final stages
+$(LANE_BUILD)/3_3_stitched.v $(LANE_BUILD)/reports/scan_chains.txt: $(LANE_BUILD)/3_3_stitched.odb ;
+$(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.boxes: $(LANE_BUILD)/6_final.odb ;
+
+# GDS: the DEF merged with the cells' layouts
+# The memories have no layout and stay empty cells (GDS_ALLOW_EMPTY). The
+# KLayout technology names its LEFs relative to the DEF's folder.
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+LANE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,$(LANE_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+LANE_CELL_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def
+	@echo "== lane gds"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(LANE_BUILD)/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce_lane -rd in_def=$(abspath $<) \
+	  -rd in_files="$(LANE_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(abspath $@).tmp -rd tech_file=$(abspath $(LANE_BUILD))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/6_gds.log; exit 1; }
+	mv $@.tmp $@
+
+# Picture of the routed lane
+$(LANE_BUILD)/reports/6_final.png: $(LANE_BUILD)/6_final.boxes flow/lane/picture.py
+	$(PYTHON_EXE) flow/lane/picture.py $< $@
+
+# Scan shift simulation of the stitched netlist (the final one by default)
+# NUM_CORES is part of every stage's stamp, so the simulation takes its own
+# thread count: changing NUM_CORES reruns the whole layout.
+LANE_SCAN_NETLIST ?= $(LANE_BUILD)/6_final.v
+LANE_SCAN_THREADS ?= 3
+lane-scan-sim: $(LANE_SCAN_NETLIST) $(LANE_BUILD)/reports/scan_chains.txt
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(LANE_SCAN_NETLIST) \
+	  --chains $(LANE_BUILD)/reports/scan_chains.txt --work $(LANE_BUILD)/scan_sim \
+	  --liberty "$(call asap7_libs,TT)" --models "$(wildcard tb/models/*.v)" --threads $(LANE_SCAN_THREADS)
+
+.PHONY: lane-stitch lane-cts lane-route lane-gds lane-scan-sim
+lane-stitch: $(LANE_BUILD)/3_3_stitched.odb
+lane-cts: $(LANE_BUILD)/4_2_repaired.odb
+lane-route: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/reports/6_final.png
+lane-gds: $(LANE_BUILD)/6_final.gds

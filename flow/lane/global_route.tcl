@@ -1,0 +1,81 @@
+# Lane global routing
+
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/lane/open.tcl
+source $::env(PROJECT_ROOT)/flow/lane/clock_report.tcl
+open_stage
+set reports $::env(LANE_BUILD)/reports
+file mkdir $reports
+
+# Route signals on M2 to M5 and the clock on M4 and M5
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# Route and stop on any overflow
+# A congested run keeps its database (5_1_grt_failed.odb) and its congestion
+# report, whose boxes show where the demand exceeds the tracks.
+proc route_globally {name} {
+  utl::teeStringBegin
+  set status [catch {global_route -congestion_report_file $::env(LANE_BUILD)/reports/$name.rpt -verbose} message]
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    set overflow unknown
+  }
+  if {$status || $overflow ne "0"} {
+    write_db $::env(LANE_BUILD)/5_1_grt_failed.odb
+    error "global route: overflow $overflow, see $::env(LANE_BUILD)/reports/$name.rpt ($message)"
+  }
+  puts "global route: overflow 0"
+}
+pin_access
+route_globally 5_1_congestion
+
+# Time with global-route parasitics
+proc report_corners {label} {
+  puts "== timing $label"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+read_sdc $::env(PROJECT_ROOT)/flow/lane/dce_lane_flow.sdc
+estimate_parasitics -global_routing
+report_clock_tree "global route"
+report_corners "at global route, before repair"
+
+# Repair slew and capacitance, then setup and hold, rerouting what moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(LANE_SETUP_MARGIN) -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+
+utl::teeStringBegin
+check_placement -verbose
+set placement [utl::teeStringEnd]
+if {[regexp -line {^.*(ERROR|violation).*$} $placement line]} {
+  error "placement: $line"
+}
+
+# Report the routed lane
+estimate_parasitics -global_routing
+report_clock_tree "global route, repaired"
+report_corners "at global route, repaired"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+
+check_macros
+check_supplies
+check_constraints
+save_stage
