@@ -19,7 +19,9 @@ The design is **not signed off**. The RTL is complete at full size and passes bo
 | Constraints by mode and level | done; early sign-off passes on the placed lane |
 | Lane floorplan, grid and placement | done |
 | Top floorplan, grid and placement on the lane's views | done; early sign-off passes on the placed top |
-| Scan stitching, clock trees, routing, GDS, hand-off views | open |
+| Lane scan stitching, clock tree and repair after it | done (runs/2026-12-23_lane_route.rst) |
+| Lane routing | open: global routing overflows in the page buffers' 6.6 um pin channels; the floorplan is being reworked |
+| Top scan, clock trees, routing, GDS, hand-off views | open |
 | Full `signoff run` at both levels, ECO revision | open |
 
 ## Targets and results
@@ -38,7 +40,8 @@ The design is **not signed off**. The RTL is complete at full size and passes bo
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | same | 8f33ab1 |
 | Top cells | about 16,000 | 23,632 after synthesis, 29,057 placed with 6,556 buffers | same | 8f33ab1 |
 | SLVT share | at most 35% | lane 6.0% | lane placement | 2e1f0ff |
-| core_clk insertion and skew | 595 ps, 100 ps | not built yet | | |
+| Lane clock tree, insertion and skew | 250 ps, 40 ps (the plan's lane budget) | 243.7 ps, 34.2 ps at SS | runs/2026-12-23_lane_route.rst | 50bc9a0 |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | not measured yet (top tree not built) | | |
 | Static IR drop | 1.0% lane, 2.0% top | not measured yet | | |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
