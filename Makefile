@@ -7,6 +7,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/lane/lane.mk
 -include flow/top/top.mk
+include flow/checks.mk
 
 .PHONY: all
 all: lane top

@@ -1,0 +1,48 @@
+# Own checks beyond sign-off
+
+# These read what the build has made and never start a build stage, so a
+# missing netlist or database fails the check instead of rebuilding it. The
+# final databases are read once they exist, the placed ones until then.
+CHECK_BUILD = build/checks
+CHECK_THREADS = 2
+CHECK_LANE_NETLIST ?= $(LANE_BUILD)/1_synth.v
+CHECK_LANE_DB ?= $(firstword $(wildcard $(LANE_BUILD)/*_final.odb) $(LANE_BUILD)/3_placed.odb)
+CHECK_TOP_DB ?= $(firstword $(wildcard $(TOP_BUILD)/*_final.odb) $(TOP_BUILD)/4_place.odb)
+CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+.PHONY: checks four-state-sim cell-report channel-check
+
+# Run every check, and fail at the end if any failed
+checks:
+	@status=0; \
+	for check in four-state-sim cell-report channel-check; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Four-state simulation after a one-cycle reset
+four-state-sim:
+	@echo "== four-state reset simulation"
+	FLOW_HOME=$(FLOW_HOME) scripts/four_state_sim.sh $(CHECK_LANE_NETLIST) $(CHECK_BUILD)/four_state
+
+# Run one OpenROAD check with its log, and fail unless it ends with PASS
+# A crash or a Tcl error leaves no PASS line, so it fails as well.
+define openroad_check
+	@mkdir -p $(CHECK_BUILD)
+	@{ env $(2) $(CHECK_OPENROAD) scripts/$(1).tcl 2>&1; echo $$? > $(CHECK_BUILD)/$(1).status; } | tee $(CHECK_BUILD)/$(1).log
+	@status=$$(cat $(CHECK_BUILD)/$(1).status); \
+	if [ "$$status" != 0 ] || ! tail -1 $(CHECK_BUILD)/$(1).log | grep -q "^$(1): PASS$$"; then \
+	  grep -q "^$(1): FAIL" $(CHECK_BUILD)/$(1).log || echo "$(1): FAIL openroad stopped with status $$status"; \
+	  exit 1; \
+	fi
+endef
+
+# Cell counts, utilisation and SLVT share
+cell-report:
+	@echo "== cell report"
+	$(call openroad_check,cell_report,CELL_REPORT_LANE=$(CHECK_LANE_DB) CELL_REPORT_TOP=$(CHECK_TOP_DB) CELL_REPORT_OUTPUT=$(CHECK_BUILD)/cell_report.txt)
+
+# Outline, lane rows, channels and pin edges of the placed top
+channel-check:
+	@echo "== top channel and pin check"
+	$(call openroad_check,channel_check,CHANNEL_CHECK_INPUT=$(CHECK_TOP_DB) CHANNEL_CHECK_INTERFACE=doc/interface.rst)

@@ -75,6 +75,8 @@ make ci
 
 Other targets: `make lane` (lane through placement, report and picture), `make top` (top through placement on the lane's views, with early sign-off).
 
+`make checks` runs the project's own checks on what is built, on two threads and in about a minute, and fails when a file they read is missing. `make four-state-sim` runs an Icarus four-state simulation of the top (RTL, with the lane from its synthesized netlist) and of the lane, and fails when `s_axis_tready`, `m_axis_tvalid`, `error_flag`, `in_room`, `in_page_free` or `out_valid` is unknown after a one-cycle `core_rst_n`. `make cell-report` counts the placed cells of each level against the estimates, reports utilization and fails when SLVT exceeds 35% of a level's cells (report in `build/checks/cell_report.txt`). `make channel-check` holds the placed top to its floorplan: lane orientation by row, channels of at most 12 um, an aspect ratio of 1.6 ± 0.02 and every pin on the edge that the interface document gives it. The last two read the final databases once they exist.
+
 ## Known weaknesses
 
 - Two lane mutants survive: the read enable of dictionary way 0 forced on (extra reads in idle cycles, whose data every user ignores because it is qualified by a valid bit), and one bit of the packer's merge mask forced on (it only reaches bits that are already zero at a page's last push). Both were analysed by hand and by a scratch monitor over every bench run; neither is proved.
