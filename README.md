@@ -39,7 +39,8 @@ The design is **not signed off**. The RTL is complete at full size and passes bo
 | Top placed setup slack at SS | within -45 ps | +54.1 ps (FF +273.4 ps; lane views from the placed lane, an estimate) | runs/dce_top_place.rst | 8f33ab1 |
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | same | 8f33ab1 |
 | Top cells | about 16,000 | 23,632 after synthesis, 29,057 placed with 6,556 buffers | same | 8f33ab1 |
-| SLVT share | at most 35% | lane 6.0% | lane placement | 2e1f0ff |
+| SLVT share | at most 35% | lane 6.0%, top 0.0% | `make cell-report` on the placed databases | 92f2d57 |
+| Placed cells in total | about 224,000 | 246,213 (8 x 27,968 + 22,469, no buffers, ties or taps) | same | 92f2d57 |
 | Lane clock tree, insertion and skew | 250 ps, 40 ps (the plan's lane budget) | 243.7 ps, 34.2 ps at SS | runs/2026-12-23_lane_route.rst | 50bc9a0 |
 | core_clk insertion and skew, flat | 595 ps, 100 ps | not measured yet (top tree not built) | | |
 | Static IR drop | 1.0% lane, 2.0% top | not measured yet | | |
@@ -82,4 +83,5 @@ Other targets: `make lane` (lane through placement, report and picture), `make t
 - Two lane mutants survive: the read enable of dictionary way 0 forced on (extra reads in idle cycles, whose data every user ignores because it is qualified by a valid bit), and one bit of the packer's merge mask forced on (it only reaches bits that are already zero at a page's last push). Both were analysed by hand and by a scratch monitor over every bench run; neither is proved.
 - With Verilator's random initialisation (`+verilator+rand+reset+1`), the drain's `in_flight_bound` assertion fails at time 0, before the first reset edge, because `disable iff (!rst_n)` does not hold while the reset input itself is still random.
 - The top has 23,632 cells after synthesis against the estimate of 16,000 (within the ceiling of 32,000), mostly the collector's skid registers and the splitter's channel registers.
+- The four-state simulation runs the lane from its synthesized netlist, because Icarus rejects the output queue's vector that is driven partly by an assign and partly by a register.
 - The lane has 6,485 flip-flops, above the plan's 4,700, mainly from the drain's four-beat output queue, open beat and table snapshot.
