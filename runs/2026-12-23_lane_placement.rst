@@ -33,6 +33,8 @@ The die is one row taller than the core at the south and north edges, so that th
 Macros
 ------
 
+The table and figures below describe the first floorplan. The floorplan that replaced it for routing (a macro row across the full width, with blocked channels, and a lower east column of register files) is given in the lane routing record, and the picture at the end shows it.
+
 The page buffers and slot RAMs stand in a row along the north edge, and the register files in two columns along the west edge below it. Each pair faces its pin edges across a channel (6.6 um in the row, 15.0 um between the register file columns), and the slot pair's channel opens into the register files' one.
 
 .. list-table::

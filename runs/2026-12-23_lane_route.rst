@@ -1,7 +1,7 @@
 Lane scan chains, clock tree and global routing
 ===============================================
 
-The placed lane (``3_placed.odb`` of the lane placement record) was carried through scan stitching, the clock tree and timing repair, and into global routing, with ``make lane-cts``, ``make lane-scan-sim LANE_SCAN_NETLIST=build/lane/3_3_stitched.v`` and ``make lane-route`` on 6 threads. The working tree was commit b497da2 with the new stage scripts (``flow/lane/scan_stitch.tcl``, ``cts.tcl``, ``clock_report.tcl``, ``cts_repair.tcl``, ``global_route.tcl``, ``fill.tcl``, ``route.tcl``, ``final.tcl``) and ``scripts/scan_shift_sim.py``. Global routing did not converge (6,625 overflows), so detailed routing, fill, the GDS and a full sign-off run were not reached. The cause is in the floorplan and is described below.
+The placed lane (``3_placed.odb`` of the lane placement record) was carried through scan stitching, the clock tree and timing repair, and into global routing, with ``make lane-cts``, ``make lane-scan-sim LANE_SCAN_NETLIST=build/lane/3_3_stitched.v`` and ``make lane-route`` on 6 threads. The working tree was commit b497da2 with the new stage scripts (``flow/lane/scan_stitch.tcl``, ``cts.tcl``, ``clock_report.tcl``, ``cts_repair.tcl``, ``global_route.tcl``, ``fill.tcl``, ``route.tcl``, ``final.tcl``) and ``scripts/scan_shift_sim.py``. On the first floorplan global routing did not converge (6,625 overflows). The cause was in the floorplan, which was revised as described under "Floorplan for routing": global routing then converged with no overflow.
 
 Scan chains
 -----------
@@ -159,10 +159,112 @@ The placer also filled the macro row's channels with logic: 967 cells in the cha
 
 The floorplan has to change before routing can go on: a channel shared by two page buffers needs at least 8.3 um of vertical tracks for its pins alone, or 11.2 um at the platform's adjustment, and more for the logic and hold buffers that sit there. Alternatively each page buffer's pin edge can face a channel of its own, and placement blockages can keep unrelated logic out of the channels. The plan's channel of at least 5 um for a pair is too narrow for the page buffers with M5 as the top layer.
 
+Floorplan for routing
+---------------------
+
+The scan chain, clock tree and repair figures above describe the first floorplan. The macro row now spans the full lane width, so that the two page buffer channels take the 14.8 um that the first floorplan left east of the row. The outline (118.800 x 154.980 um), the pins and the order of the macros are unchanged, and every macro is still R0 or MY on the site and M4 track grid. ``LANE_PAIR_CHANNEL`` gives the three pair channels west to east (6.48, 13.824 and 13.824 um, which the grid snaps to 6.760, 13.952 and 13.952 um). A hard placement blockage fills the middle of each pair channel and leaves a strip of 1.08 um along each pin edge, outside the 0.864 um halo, for the inputs' hold buffers. The placer had filled the first channels with logic whose nets competed with the macro pins at the mouth.
+
+With the row alone changed, the pair channels routed clean, and 401 overflows were left around the register files: 324 horizontal ones over the east column (way 3 and the count file), where M2 and M4 are blocked, and 33 vertical ones in the register file channel. Nets from logic in that channel had no way east except over the column. The east column therefore stands 8.64 um below the macro row instead of 2.16 um, which opens a passage on M2 and M4 above it, and the middle of the register file channel beside the east column is blocked like the pair channels. The register files now stand at y 76.56 to 110.16, 42.96 to 76.56 and 9.36 to 42.96 in the west column, and 70.08 to 103.68 (way 3) and 36.48 to 70.08 (count) in the east column. The row is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x (um)
+   * - ``u_slot0``
+     - MY
+     - 0.000 to 8.360
+   * - ``u_slot1``
+     - R0
+     - 15.120 to 23.480
+   * - ``u_page_even0``
+     - MY
+     - 23.760 to 40.480
+   * - ``u_page_odd0``
+     - R0
+     - 54.432 to 71.152
+   * - ``u_page_even1``
+     - MY
+     - 71.280 to 88.000
+   * - ``u_page_odd1``
+     - R0
+     - 101.952 to 118.672
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First floorplan
+     - Full-width row
+     - Full-width row, lower east column
+   * - Page pair channels
+     - 6.608 um
+     - 13.952 um
+     - 13.952 um
+   * - Slot pair channel
+     - 6.760 um
+     - 6.760 um
+     - 6.760 um
+   * - Register file channel, east column below the row
+     - 14.968 um, 2.16 um
+     - 14.968 um, 2.16 um
+     - 14.968 um, 8.64 um
+   * - Placement blockages
+     - none
+     - pair channels
+     - pair channels and register file channel
+   * - Overflow M2, M3, M4, M5
+     - 4,393, 1,442, 615, 175
+     - 31, 48, 305, 17
+     - 0, 0, 0, 0
+   * - Overflow total
+     - 6,625
+     - 401
+     - 0
+   * - Utilisation after placement
+     - 52.9%
+     -
+     - 52.9%
+   * - Setup WNS at SS after placement (ideal clocks)
+     - +54.2 ps
+     -
+     - +17.7 ps
+   * - After the tree and repair: setup WNS at SS, hold WNS at SS and FF
+     - +12.4, +24.5, +7.7 ps
+     - +15.1, +25.4, +5.7 ps
+     - +12.3, +25.8, +8.7 ps
+   * - Hold buffers after the tree
+     - 2,874
+     - 2,818
+     - 2,833
+   * - Tree at SS after repair: insertion, skew
+     - 243.7, 34.2 ps
+     - 255.4, 58.7 ps
+     - 240.4, 41.9 ps
+   * - At global route, before repair: setup WNS (TNS) at SS, hold WNS at FF
+     - not reached
+     - not reached
+     - -122.4 ps (-7,059 ps), -14.2 ps
+   * - At global route, repaired: setup WNS (TNS) at SS, setup WNS at FF
+     - not reached
+     - not reached
+     - -4.0 ps (-72.8 ps), +164.5 ps
+   * - At global route, repaired: hold WNS at SS, FF
+     - not reached
+     - not reached
+     - +28.9 ps, +10.0 ps
+
+Global routing took 30 s, with no extra iterations, and the reroute after repair (12 buffers for setup, 181 for hold, 76 cells resized) stayed clean. Setup is still 4.0 ps short at SS after repair, on 137 endpoints before repair. The worst path ends at ``u_dict_count.u_macro/wmask_in[50]``, and the worst one after placement runs from way 3 through the dictionary compare chain into the count file, both of which the lower east column lengthens. At global-route parasitics the tree at SS reaches 268.8 ps with 63.1 ps of skew, over the plan's 250 ps and 40 ps. The register files and slot RAMs are its latest sinks (up to 45 ps after the register mean), so their clock buffers need to move earlier on the tree.
+
+``scripts/check_floorplan.tcl`` now also checks each channel between facing pin edges: it must be at least as wide as the channel's distinct nets divided by 24.6 (the vertical tracks a micrometre on M3 and M5 at the router's adjustment of 0.25), plus the halo on both sides. It passes on the revised floorplan (the page pairs need 10.3 and 10.0 um) and fails on the first one (6.608 um for 204 nets against 10.021 um). The rule does not see the register file channel's horizontal escape, which the first revision lacked.
+
 Not reached
 -----------
 
-Detailed routing, antenna repair, fill (decaps and fillers are placed before detailed routing in ``fill.tcl``, since the decaps carry M1 shapes), the final database, DEF, netlist and GDS (``make lane-gds``), extracted timing, the routed picture and the full sign-off run were not reached. The sign-off configuration still names the placed database.
+On the revised floorplan, fill stops at once with DPL-0050 (no fillers found for RVTN): ``fill.tcl`` names only the LVT decaps and fillers, while the lane also uses RVT and SLVT cells, and the filler placer wants fillers for every implant. Fill therefore needs the RVT and SLVT decaps and fillers in its list before detailed routing can run.
+
+Detailed routing, antenna repair, the final database, DEF, netlist and GDS (``make lane-gds``), extracted timing, the routed picture and the full sign-off run were not reached. The sign-off configuration still names the placed database.
 
 Commands and run times
 ----------------------
@@ -172,6 +274,8 @@ Commands and run times
    make lane-cts
    make lane-scan-sim LANE_SCAN_NETLIST=build/lane/3_3_stitched.v
    make lane-route
+
+The revised floorplan was run from synthesis's database with ``make lane-report lane-check lane-route``, which stopped in fill.
 
 .. list-table::
    :header-rows: 1
@@ -186,5 +290,9 @@ Commands and run times
      - 66 s
    * - Global routing (to the failure, with pin access)
      - 7 min
+   * - Floorplan to repair after the tree, revised floorplan
+     - 6 min 23 s (global placement 178 s)
+   * - Global routing with repair, revised floorplan
+     - 338 s
    * - Scan shift simulation (two Verilator builds and runs, 3 threads)
      - about 6 min

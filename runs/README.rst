@@ -56,3 +56,23 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 18,283 (core)
      - ``2026-12-23_lane_route.rst``
+   * - 2026-12-23 lane floorplan for routing (full-width macro row, blocked channels)
+     - lane
+     - global route (fill stopped at DPL-0050)
+     - -4.0 (global route, repaired)
+     - -72.8
+     - +10.0
+     - 0
+     - 
+     - 18,283 (core)
+     - ``2026-12-23_lane_route.rst``
+   * - 2026-12-23 top scan chains, clock trees and global routing
+     - top
+     - global route (overflow 0)
+     - -33.7
+     - -55.6
+     - -136.0 (hold not repaired)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-23_top_route.rst``

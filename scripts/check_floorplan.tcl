@@ -109,6 +109,53 @@ if {$failures == $before} {
   pass "every macro pin edge faces at least 5 um of channel"
 }
 
+# Check that each channel between facing pin edges holds its nets
+# Every net on the pins of a closed channel leaves it on the vertical layers
+# M3 and M5, which give the global router 24.6 tracks a micrometre after its
+# adjustment of 0.25. The channel needs a track for each distinct net, plus
+# the halo along both pin edges.
+set tracks_per_um 24.6
+proc channel_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+set before $failures
+set pairs 0
+foreach inst $macros {
+  if {[$inst getOrient] ne "MY"} continue
+  set box [$inst getBBox]
+  set facing ""
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] || [$box yMin] >= [$other_box yMax] || [$other_box yMin] >= [$box yMax]} continue
+    if {$facing eq "" || [$other_box xMin] < [[$facing getBBox] xMin]} {
+      set facing $other
+    }
+  }
+  if {$facing eq "" || [$facing getOrient] ne "R0"} continue
+  incr pairs
+  set nets [llength [lsort -unique [concat [channel_nets $inst] [channel_nets $facing]]]]
+  set channel [um [expr {[[$facing getBBox] xMin] - [$box xMax]}]]
+  set needed [expr {$nets / $tracks_per_um + 2 * [lindex $::env(LANE_MACRO_HALO) 0]}]
+  set message [format "channel of %s and %s: %.3f um for %d nets (at least %.3f um)" \
+    [$inst getName] [$facing getName] $channel $nets $needed]
+  if {$channel < $needed} {
+    fail $message
+  } else {
+    pass $message
+  }
+}
+if {!$pairs} {
+  fail "no pair of macros faces a shared channel"
+}
+
 # Check the keep-outs: no row and no cell within the halo of a macro
 lassign $::env(LANE_MACRO_HALO) halo_x halo_y
 set halo_x [expr {round($halo_x * $dbu)}]

@@ -7,8 +7,14 @@ open_stage
 # Fill every free site with the platform's decaps and fillers
 # Fill goes in ahead of detailed routing: the decaps carry M1 shapes, which
 # would break spacing to the router's wires if placed after it.
-filler_placement -prefix FILLER_ {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt flavour needs fill of its own implant, or the placer stops (DPL-0050).
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_${flavour}
+  }
+}
+filler_placement -prefix FILLER_ $fillers
 utl::teeStringBegin
 check_placement -verbose
 set placement [utl::teeStringEnd]

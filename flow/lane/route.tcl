@@ -10,14 +10,15 @@ if {![grt::have_routes]} {
 }
 
 # Route along the global guides, up to M5
-detailed_route -output_drc $reports/5_3_route_drc.rpt -top_routing_layer M5 \
+set_routing_layers -signal M2-M5
+detailed_route -output_drc $reports/5_3_route_drc.rpt \
   -drc_report_iter_step 5 -verbose 1
 
 # Repair antennas, if the rules find any
 set violations [check_antennas]
 if {$violations} {
   repair_antennas
-  detailed_route -output_drc $reports/5_3_route_drc.rpt -top_routing_layer M5 -verbose 1
+  detailed_route -output_drc $reports/5_3_route_drc.rpt -verbose 1
   set violations [check_antennas]
 }
 puts "antenna violations: $violations"

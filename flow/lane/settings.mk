@@ -11,14 +11,17 @@ LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
 # Macros are ordered by instance name. The row along the north edge takes the
-# slot pair and the two page pairs from west to east, and the register files
-# fill the west column from the top, then the east one. Macros that match no
-# pattern follow in name order.
+# slot pair and the two page pairs from west to east across the full width,
+# and the register files fill the west column from the top, then the east
+# one. Macros that match no pattern follow in name order.
 LANE_ROW_ORDER = *slot0* *slot1* *page_even0* *page_odd0* *page_even1* *page_odd1*
 LANE_COLUMN_ORDER = *dict_way*0* *dict_way*1* *dict_way*2* *dict_way*3* *dict_count*
 LANE_UTILIZATION = 0.53
 LANE_MACRO_HALO = 0.864 0.54
-LANE_PAIR_CHANNEL = 6.48
+# Pair channels west to east (slot pair, page pairs): a vertical track on M3
+# or M5 at the router's adjustment of 0.25 for each net on the pins that face
+# the channel, the halos, and a strip for hold buffers
+LANE_PAIR_CHANNEL = 6.48,13.824,13.824
 LANE_REGFILE_CHANNEL = 14.904
 
 # Power grid (M5 straps, which are also the supply pins)
