@@ -87,3 +87,47 @@ top-early: $(TOP_BUILD)/4_place.odb
 # Check constraints on the synthesized netlist, for runs that do not place the top
 top-early-synth: $(TOP_BUILD)/1_synth.v lane-views
 	signoff run signoff/dce_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/1_synth.v -D lane_views=$(TOP_LANE_VIEWS) --out build/signoff/dce_top.early-synth
+
+# Stages after placement
+# The lane views come from the placed lane, whose clock pin still carries the
+# ideal clock net (over 2 pF). The top's tree and timing read a run-time copy
+# in which that pin has the input of the lane's clock port buffer (BUFx16f,
+# 2.256 fF), as it will once the lane has its own tree.
+TOP_ROUTE_VIEWS = $(TOP_BUILD)/lane_views
+TOP_ROUTE_ENV = $(subst LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)),LANE_VIEWS=$(abspath $(TOP_ROUTE_VIEWS)),$(TOP_ENV))
+
+$(TOP_ROUTE_VIEWS)/%.lib: $(TOP_LANE_VIEWS)/%.lib
+	@mkdir -p $(@D)
+	sed '/pin("core_clk")/,/capacitance/ s/capacitance : [0-9.]*;/capacitance : 2.256;/' $< > $@
+
+$(TOP_ROUTE_VIEWS)/dce_lane.lef: $(TOP_LANE_VIEWS)/dce_lane.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+TOP_ROUTE_FILES = $(addprefix $(TOP_ROUTE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib)
+TOP_ROUTE_TCL = flow/top/open.tcl flow/top/libraries.tcl flow/top/clock_report.tcl $(TOP_SDC) $(TOP_ROUTE_FILES)
+
+$(eval $(call top_stamp,scan,flow/top/scan.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/4_place.odb))
+$(eval $(call top_stamp,cts,flow/top/cts.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/5_scan.odb))
+$(eval $(call top_stamp,cts_repair,flow/top/cts_repair.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/6_1_cts.odb))
+$(eval $(call top_stamp,global_route,flow/top/global_route.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/6_2_repaired.odb))
+
+define top_route_stage
+$(TOP_BUILD)/$(2): $(TOP_BUILD)/stamps/$(1).sha256 | $(TOP_ROUTE_FILES)
+	@echo "== top $(1)"
+	@mkdir -p $(TOP_BUILD)/logs
+	@start=$$$$(date +%s); \
+	env $(TOP_ROUTE_ENV) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top/$(1).tcl \
+	  > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
+endef
+
+$(eval $(call top_route_stage,scan,5_scan.odb))
+$(eval $(call top_route_stage,cts,6_1_cts.odb))
+$(eval $(call top_route_stage,cts_repair,6_2_repaired.odb))
+$(eval $(call top_route_stage,global_route,7_1_grt.odb))
+
+.PHONY: top-scan top-cts top-grt
+top-scan: $(TOP_BUILD)/5_scan.odb
+top-cts: $(TOP_BUILD)/6_2_repaired.odb
+top-grt: $(TOP_BUILD)/7_1_grt.odb

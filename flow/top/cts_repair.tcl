@@ -1,0 +1,40 @@
+# Top timing repair after the clock trees
+
+# Port budgets now count from the trees' mean arrival (see the SDC).
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+open_stage 6_1_cts.odb
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the constraints again, so that the port delays refer to the built trees
+read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree "before repair"
+report_corners "before repair"
+
+# Repair setup at both corners
+# Hold is not repaired yet. The lane views carry the same 250 ps of lane tree
+# at every corner, while the top's tree is 40% faster at FF, so every lane
+# input missed hold at FF by up to 91 ps, and a repair with a 30 ps margin
+# stopped at the buffer limit (RSZ-0060, 8,588 buffers). Hold waits for lane
+# views with the lane's own tree.
+repair_timing -setup -setup_margin 20 -skip_pin_swap -verbose
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_legal
+
+# Report the repaired top
+estimate_parasitics -placement
+report_clock_tree "after repair"
+report_corners "after repair (placement parasitics, propagated clocks)"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_supplies
+save_stage 6_2_repaired.odb

@@ -1,0 +1,61 @@
+# Top global routing
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+open_stage 6_2_repaired.odb
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+set_wire_rc -clock -layer M5
+
+# Route signals on M2 to M7 and the clocks on M5 to M7
+# Over the lanes only M6 and M7 are free: the floorplan blocks M1 to M5 there
+# but for the pin stubs.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+
+# Route, and keep a congested result with its report
+# A congested run keeps its database (7_1_grt_failed.odb) and its congestion
+# report, whose boxes show where the demand exceeds the tracks.
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $reports/7_1_congestion.rpt -allow_congestion -verbose
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+  set overflow unknown
+}
+puts "global route: overflow $overflow"
+if {$overflow ne "0"} {
+  save_stage 7_1_grt_failed.odb
+  error "global route: overflow $overflow, see $reports/7_1_congestion.rpt"
+}
+
+# Time with global-route parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_clock_tree "global route"
+report_corners "at global route, before repair"
+
+# Repair slew and capacitance, then setup, rerouting what moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repaired.rpt
+check_legal
+
+# Report the routed top
+estimate_parasitics -global_routing
+report_clock_tree "global route, repaired"
+report_corners "at global route, repaired"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+check_supplies
+save_stage 7_1_grt.odb
