@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes both benches, and both levels are placed on their designed floorplans. Clock trees, routing, GDS and the full sign-off run are open.
+The design is **not signed off**. The RTL is complete at full size and passes both benches, both levels are placed on their designed floorplans, and both have scan chains, clock trees and a clean global route as a first pass. Detailed routing, GDS, the hand-off views after routing and the full sign-off run are open, and no `signoff run` has been made in full yet.
 
 | Item | State |
 |---|---|
@@ -20,8 +20,9 @@ The design is **not signed off**. The RTL is complete at full size and passes bo
 | Lane floorplan, grid and placement | done |
 | Top floorplan, grid and placement on the lane's views | done; early sign-off passes on the placed top |
 | Lane scan stitching, clock tree and repair after it | done (runs/2026-12-23_lane_route.rst) |
-| Lane routing | open: global routing overflows in the page buffers' 6.6 um pin channels; the floorplan is being reworked |
-| Top scan, clock trees, routing, GDS, hand-off views | open |
+| Lane routing | global route clean (overflow 0) on the reworked floorplan, SS setup -4.0 ps after repair; detailed routing, fill and GDS open |
+| Top scan, clock trees, global route | done as a first pass (runs/2026-12-23_top_route.rst): overflow 0, SS setup -33.7 ps, hold not repaired, clock targets missed |
+| Top detailed routing, GDS, hand-off views | open |
 | Full `signoff run` at both levels, ECO revision | open |
 
 ## Targets and results
@@ -35,14 +36,14 @@ The design is **not signed off**. The RTL is complete at full size and passes bo
 | Lane cells | about 26,000 | 27,968 placed (no buffers, ties, taps) | runs/2026-12-23_lane_placement.rst | 2e1f0ff |
 | Lane utilization | 53% | 52.9% | same | 2e1f0ff |
 | Lane outline | from area and 1.6:1 | 118.800 x 154.980 um | same | 2e1f0ff |
-| Lane placed setup slack at SS | within -45 ps | +54.2 ps (ideal clocks, placement parasitics) | same | 2e1f0ff |
+| Lane placed setup slack at SS | within -45 ps | +54.2 ps first floorplan (2e1f0ff); +17.7 ps on the floorplan for routing (83df686), ideal clocks, placement parasitics | runs/2026-12-23_lane_route.rst | 83df686 |
 | Top placed setup slack at SS | within -45 ps | +54.1 ps (FF +273.4 ps; lane views from the placed lane, an estimate) | runs/dce_top_place.rst | 8f33ab1 |
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | same | 8f33ab1 |
 | Top cells | about 16,000 | 23,632 after synthesis, 29,057 placed with 6,556 buffers | same | 8f33ab1 |
 | SLVT share | at most 35% | lane 6.0%, top 0.0% | `make cell-report` on the placed databases | 92f2d57 |
 | Placed cells in total | about 224,000 | 246,213 (8 x 27,968 + 22,469, no buffers, ties or taps) | same | 92f2d57 |
 | Lane clock tree, insertion and skew | 250 ps, 40 ps (the plan's lane budget) | 243.7 ps, 34.2 ps at SS | runs/2026-12-23_lane_route.rst | 50bc9a0 |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | not measured yet (top tree not built) | | |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | 848.4 ps, 164.6 ps at SS after global route (lane modelled at 250 ps): missed | runs/2026-12-23_top_route.rst | f2be5d2 |
 | Static IR drop | 1.0% lane, 2.0% top | not measured yet | | |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
