@@ -85,4 +85,6 @@ Other targets: `make lane` (lane through placement, report and picture), `make t
 - With Verilator's random initialisation (`+verilator+rand+reset+1`), the drain's `in_flight_bound` assertion fails at time 0, before the first reset edge, because `disable iff (!rst_n)` does not hold while the reset input itself is still random.
 - The top has 23,632 cells after synthesis against the estimate of 16,000 (within the ceiling of 32,000), mostly the collector's skid registers and the splitter's channel registers.
 - The four-state simulation runs the lane from its synthesized netlist, because Icarus rejects the output queue's vector that is driven partly by an assign and partly by a register.
+- The output skid buffer was placed just north of the middle of the east strip, not in its north-east corner as the plan asks for the ECO revision; the placement needs a region for it.
+- Top ports are centred on the die edge, which the global router reports as partly outside the die (GRT-0036).
 - The lane has 6,485 flip-flops, above the plan's 4,700, mainly from the drain's four-beat output queue, open beat and table snapshot.
