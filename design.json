@@ -80,7 +80,8 @@
       "+case=reset +ready=random +gap_pct=20 +seed=3",
       "+case=config +ready=random +seed=4",
       "+case=random +ready=random +gap_pct=25 +seed=1",
-      "+case=random +ready=random +ready_pct=30 +gap_pct=10 +seed=2"
+      "+case=random +ready=random +ready_pct=30 +gap_pct=10 +seed=2",
+      "+case=corners +ready=high"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,3 +57,23 @@ The plan was reviewed before design work by readers who had no part in it, each 
      - minor
      - Registered in the central channel at every column. k = 2c + 1 at column c, 9 at most, and the lane withdraws room 16 values ahead.
      - Flat timing after the top's global placement, ``top:room`` (one lane withdraws room mid-page while the others run) and ``lane:room`` (top emulated with exactly k values in flight), checking that no value is lost or repeated.
+   * - R10
+     - Page A is in the drain behind a low ``m_axis_tready`` when page B ends at row 100 with ``tlast``. Every ``in_page_free`` is still high from A's hand-off, so a stale level could release page C's first row into a lane whose two page buffers are both taken.
+     - none (the design holds)
+     - No change. The issue stage waits 10 cycles, the round trip to column 4, before it reads the combined ``in_page_free``. Each column also lowers its own level for at least three cycles after the last value, one column after the other, so the combined level is low from the fourth cycle on. A wait of 4 to 9 cycles passes the same test, and a wait of 3 fails it.
+     - ``top:corners`` (only lanes 3 and 7 keep a busy drain, lane 3 frees it at each cycle from 3 before to 10 after B's last value arrives and once far later, and C's rows wait in the ingest buffer). The lane assertion that the writer never touches a pair owned by the drain fires in lane 3 when the wait is cut to 3.
+   * - R11
+     - A one-cycle ``core_rst_n`` in mid-traffic while the collector holds beats. A collector column reset one cycle before its upstream neighbour would take a beat from it and send a fragment of a discarded page after the reset, and ``s_axis_tready`` could rise while a lane or collector stage is still in reset.
+     - none (the design holds)
+     - No change. Every unit and lane has exactly one reset register of its own behind the pin and distribution registers, so every core register is reset and released at the same edge.
+     - ``top:corners`` (one-cycle pulses with the output released from 12 cycles before the pin falls to 4 cycles after it, and once held well past it), which checks that no beat from before a reset leaves after it and that ``s_axis_tready`` and ``m_axis_tvalid`` stay low while the core is in reset. A collector stage with one reset register more, or the output or ingest stage with one fewer, fails it.
+   * - R12
+     - A form mask or sequence base beat arrives after row 300 of page P, or after P's last row while P waits for a busy drain. P must keep the settings it took with its first value.
+     - none (the design holds)
+     - No change. The lane keeps the mask and sequence number that travel with a page's first value and hands them to the drain unchanged.
+     - ``top:corners`` (both timings for mask and base, with pages in which the dictionary form is less than half the delta size, each followed by a delta-only page with the new base), decoded against the reference model. A lane that takes the mask at the hand-off, or lets a base load reach the page already finished, fails it.
+   * - R13
+     - A configuration beat in error: a form mask beat with an empty mask for lane 3 and new masks for the other seven, and each opcode with its lowest or highest reserved bit set. Only ``error_flag`` may change.
+     - none (the design holds)
+     - No change. The mask and base registers load only from a beat that passes the whole check.
+     - ``top:corners`` (pages after every such beat keep the old masks and numbering, and ``error_flag`` is checked after each beat). Loading the settings on the opcode alone fails it.

@@ -251,10 +251,12 @@ Both streams follow AXI4-Stream: a beat moves at a rising edge at which ``tvalid
      - No row is issued, and ``s_axis_tready`` falls once the skid buffer is full
    * - Configuration beat in the middle of a page
      - The page goes on unchanged, and the settings apply from each lane's next page
+   * - Configuration beat after the last row of a page that waits for its hand-off
+     - The waiting page keeps the settings it took with its first value, and the next page takes the new ones
    * - Configuration beats back to back
      - Decoded in order, one a cycle, and the last setting of each field wins
-   * - Form mask beat with a zero mask for one lane
-     - The whole beat is ignored, and ``error_flag`` rises
+   * - Configuration beat in error (unknown opcode, reserved bit set, or a zero form mask for any lane)
+     - The whole beat is ignored, every mask and sequence number stays as it was, and ``error_flag`` rises
    * - ``s_axis_tlast`` on a configuration beat
      - Ignored
    * - Row 513 without ``s_axis_tlast``

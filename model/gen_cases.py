@@ -20,6 +20,7 @@ TOP_RESET = 1
 TOP_PAUSE = 2
 TOP_END = 3
 TOP_CHECK = 4
+TOP_HOLD = 5
 
 LANE_VALUE = 0
 LANE_MASK = 1
@@ -269,6 +270,9 @@ class TopCase:
 
     def pause(self, cycles):
         self.words.append((TOP_PAUSE << 516) | cycles)
+
+    def hold(self, cycles):
+        self.words.append((TOP_HOLD << 516) | cycles)
 
     def check(self, expected=None):
         if expected is not None and expected != self.model.error:
@@ -585,6 +589,131 @@ def top_random(case, rng):
     case.check(0)
 
 
+def short_page_handoff(case, rng):
+    # Give only the lanes of column 4 pages long enough to keep their drains busy
+    columns = [Sensor(rng) for _ in range(dce.LANES)]
+    columns[3] = RandomWords(rng)
+    columns[7] = RandomWords(rng)
+
+    # Send pages A, B and C with the output held so that lane 3 frees its drain from 3 cycles before
+    # to 10 cycles after B's last value reaches it, and once long after the round trip
+    for hold in list(range(148, 162)) + [400]:
+        case.pause(300)
+        case.hold(hold)
+        case.rows_from(columns, 48)
+        case.rows_from(columns, 100)
+        case.rows_from(columns, 4)
+
+
+def reset_under_stall(case, rng):
+    columns = [RandomWords(rng) for _ in range(dce.LANES)]
+
+    # Pulse the reset with beats held in the collector, the output released from 12 cycles before
+    # the reset pin falls to 4 cycles after it, and once held well past it
+    for hold in list(range(57, 74)) + [300]:
+        case.pause(300)
+        case.hold(hold)
+        case.rows_from(columns, 24)
+        case.rows_from(columns, 32, last=False)
+        case.reset(1)
+        case.rows_from(columns, 8)
+
+
+def check_setting_pages(case, first, base):
+    for lane in case.model.lanes:
+        page, after = lane.pages[first[lane.lane]:first[lane.lane] + 2]
+        if page.form == dce.DELTA or not 2 * page.sizes[dce.DICTIONARY] < page.sizes[dce.DELTA]:
+            raise dce.ModelError("lane %d: page before the change does not favour the dictionary" % lane.lane)
+        if after.form != dce.DELTA or after.sequence != base + lane.lane:
+            raise dce.ModelError("lane %d: page after the change misses the new settings" % lane.lane)
+
+
+def settings_at_page_start(case, rng):
+    noise = [RandomWords(rng) for _ in range(dce.LANES)]
+    columns = [Drifting(rng, distinct=6, noise=0.0) for _ in range(dce.LANES)]
+    delta_only = [0b001] * dce.LANES
+    every_form = [0b111] * dce.LANES
+
+    # Change mask and base in the middle of a full page
+    case.masks(every_form)
+    first = [len(lane.pages) for lane in case.model.lanes]
+    case.rows_from(columns, 300, last=False)
+    case.masks(delta_only)
+    case.rows_from(columns, 100, last=False)
+    case.bases([0x5A00 + lane for lane in range(dce.LANES)])
+    case.rows_from(columns, 112, last=False)
+    case.rows_from(columns, 64)
+    check_setting_pages(case, first, 0x5A00)
+    case.masks(every_form)
+    case.rows_from(columns, 8)
+
+    # Change them after the last row of a page that waits behind a drain held by the output
+    case.pause(300)
+    case.hold(400)
+    case.rows_from(noise, 100)
+    first = [len(lane.pages) for lane in case.model.lanes]
+    case.rows_from(columns, 200)
+    case.masks(delta_only)
+    case.bases([0xA500 + lane for lane in range(dce.LANES)])
+    case.rows_from(columns, 64)
+    check_setting_pages(case, first, 0xA500)
+    case.masks(every_form)
+    case.rows_from(columns, 8)
+
+
+def faulty_configuration(case, rng):
+    columns = [LowCardinality(rng, families=4) for _ in range(dce.LANES)]
+    old_masks = [0b010, 0b100, 0b110, 0b010, 0b100, 0b110, 0b010, 0b100]
+    new_masks = [0b001] * dce.LANES
+    new_bases = [0x7700 + lane for lane in range(dce.LANES)]
+
+    # Start from known settings
+    case.masks(old_masks)
+    case.bases([0x2000 + 0x100 * lane for lane in range(dce.LANES)])
+    case.check(0)
+    case.rows_from(columns, 20)
+
+    # Send new masks with an empty one for lane 3
+    masks = list(new_masks)
+    masks[3] = 0
+    case.configure(dce.form_mask_beat(masks))
+    case.check(1)
+    case.rows_from(columns, 20)
+    case.clear()
+    case.check(0)
+
+    # Set the lowest and the highest reserved bit of each opcode
+    for bit in (32, 511):
+        case.configure(dce.form_mask_beat(new_masks) | 1 << bit)
+        case.check(1)
+        case.rows_from(columns, 20)
+        case.clear()
+        case.check(0)
+    for bit in (8, 511):
+        case.configure(dce.OPCODE_ERROR_CLEAR | 1 << bit)
+        case.check(1)
+        case.rows_from(columns, 20)
+        case.configure(dce.OPCODE_ERROR_CLEAR | 1 << bit)
+        case.check(1)
+        case.clear()
+        case.check(0)
+    for bit in (136, 511):
+        case.configure(dce.sequence_base_beat(new_bases) | 1 << bit)
+        case.check(1)
+        case.rows_from(columns, 20)
+        case.clear()
+        case.check(0)
+    case.rows_from(columns, 20)
+
+
+def top_corners(case, rng):
+    short_page_handoff(case, rng)
+    reset_under_stall(case, rng)
+    settings_at_page_start(case, rng)
+    faulty_configuration(case, rng)
+    case.check(0)
+
+
 # Lane-level cases
 
 def lane_r1(case, rng):
@@ -817,6 +946,7 @@ TOP_CASES = [
     ("reset", top_reset),
     ("config", top_config),
     ("random", top_random),
+    ("corners", top_corners),
 ]
 
 LANE_CASES = [

@@ -177,6 +177,22 @@ class Configuration(unittest.TestCase):
         self.assertEqual((top.lanes[3].pages[-1].mask, top.lanes[3].pages[-1].sequence), (7, 0))
         self.assertEqual(len(top.lanes[3].segments), 2)
 
+    def test_beat_in_error_keeps_settings(self):
+        top = dce.TopModel(16)
+        row = dce.row_beat([9] * 8)
+        top.beat(dce.form_mask_beat([2] * 8), True, False)
+        top.beat(dce.sequence_base_beat([100] * 8), True, False)
+        masks = [1] * 8
+        masks[3] = 0
+        for data in (dce.form_mask_beat(masks), dce.form_mask_beat([1] * 8) | 1 << 511,
+                     dce.sequence_base_beat([7] * 8) | 1 << 136, 0x02 | 1 << 31):
+            top.beat(data, True, False)
+            self.assertTrue(top.error)
+            top.beat(row, False, True)
+            top.beat(0x02, True, False)
+        self.assertEqual([(page.mask, page.sequence) for page in top.lanes[3].pages],
+                         [(2, 100), (2, 101), (2, 102), (2, 103)])
+
 
 if __name__ == "__main__":
     unittest.main()

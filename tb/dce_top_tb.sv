@@ -19,6 +19,7 @@ module dce_top_tb;
   localparam logic [3:0] IN_PAUSE = 4'd2;
   localparam logic [3:0] IN_END = 4'd3;
   localparam logic [3:0] IN_CHECK = 4'd4;
+  localparam logic [3:0] IN_HOLD = 4'd5;
 
   localparam logic [3:0] OUT_BEAT = 4'd0;
   localparam logic [3:0] OUT_SEGMENT = 4'd1;
@@ -146,6 +147,7 @@ module dce_top_tb;
   int stall_done = 0;
   int stall_until = -1;
   int stall_mark = 0;
+  int hold_until = -1;
   bit hold_pending = 1'b0;
   logic [511:0] held_data;
   logic held_last;
@@ -388,6 +390,8 @@ module dce_top_tb;
   function automatic logic choose_ready();
     if (stimulus_done && all_lanes_at(OUT_END))
       return 1'b1;
+    if (tick < hold_until)
+      return 1'b0;
     if (ready_mode == "random")
       return random_below(100) < ready_pct;
     if (ready_mode == "throttle")
@@ -562,6 +566,12 @@ module dce_top_tb;
           stimulus_done = 1'b1;
           $display("tick %0d: stimulus done, %0d rows and %0d configuration beats accepted", tick,
                    rows_accepted, configs_accepted);
+        end
+        IN_HOLD: begin
+          stimulus_index++;
+          hold_until = tick + int'(word[15:0]);
+          last_event_tick = tick;
+          $display("tick %0d: m_axis_tready held low for %0d cycles", tick, word[15:0]);
         end
         IN_CHECK: begin
           if (tick < flag_settle_tick)
