@@ -9,14 +9,38 @@ include flow/lane/lane.mk
 -include flow/top/top.mk
 include flow/checks.mk
 
-.PHONY: all
-all: lane top
+.PHONY: all views signoff signoff-lane signoff-top
+all: lane-gds lane-final-views top-gds
+
+# Hand-off views of the lane (GDS, LEF, Liberty at each corner, netlist, SPEF,
+# SDC) and of the top (GDS, netlist, SPEF, SDC)
+views: lane-gds lane-final-views top-gds
+
+# Full sign-off of every level, then the project's own checks
+# Each level's run goes to build/signoff/NAME, where the top's level check
+# finds the lane's result. Every step runs, and the target fails at the end
+# if any step failed.
+signoff: views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	for check in checks lane-scan-sim top-scan-sim; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff-lane:
+	signoff run signoff/dce_lane.toml -j $(NUM_CORES)
+
+signoff-top:
+	signoff run signoff/dce_top.toml -j $(NUM_CORES)
 
 # Checks of continuous integration
 CI_BUILD = build/ci
 
 .PHONY: ci model-test vectors-check function-lane function-top early-lane
-ci: model-test vectors-check function-lane function-top lane-check early-lane top-early-synth
+ci: model-test vectors-check function-lane function-top lane-check early-lane
+	$(MAKE) --no-print-directory top-early-synth TOP_LANE_VIEWS=$(LANE_VIEW_DIR) TOP_BUILD=$(CI_BUILD)/top
 	@echo "== ci passed"
 
 model-test:

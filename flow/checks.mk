@@ -10,12 +10,12 @@ CHECK_LANE_DB ?= $(firstword $(wildcard $(LANE_BUILD)/*_final.odb) $(LANE_BUILD)
 CHECK_TOP_DB ?= $(firstword $(wildcard $(TOP_BUILD)/*_final.odb) $(TOP_BUILD)/4_place.odb)
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: checks four-state-sim cell-report channel-check
+.PHONY: checks four-state-sim cell-report channel-check flat-timing
 
 # Run every check, and fail at the end if any failed
 checks:
 	@status=0; \
-	for check in four-state-sim cell-report channel-check; do \
+	for check in four-state-sim cell-report channel-check flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -46,3 +46,30 @@ cell-report:
 channel-check:
 	@echo "== top channel and pin check"
 	$(call openroad_check,channel_check,CHANNEL_CHECK_INPUT=$(CHECK_TOP_DB) CHANNEL_CHECK_INTERFACE=doc/interface.rst)
+
+# Flat timing across the hierarchy in sta, at each corner
+# Each lane copy is annotated from the routed lane's SPEF, the top from its own.
+# The check fails on a negative slack, on core_clk insertion over 595 ps or skew
+# over 100 ps across every register of top and lanes, or on a missing input.
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/8_final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/8_final.spef
+FLAT_LANE_NETLIST ?= $(LANE_BUILD)/6_final.v
+FLAT_LANE_SPEF ?= $(LANE_BUILD)/6_final.spef
+flat-timing:
+	@echo "== flat timing"
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	for corner in slow fast; do \
+	  case $$corner in slow) libs="$(call asap7_libs,SS) $(LANE_MACRO_LIBS)";; fast) libs="$(call asap7_libs,FF) $(LANE_MACRO_LIBS)";; esac; \
+	  env FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_SDC=flow/sdc/dce_top_func.sdc \
+	    FLAT_OUTPUT=$(CHECK_BUILD)/flat_timing_$$corner.txt \
+	    sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECK_BUILD)/flat_timing_$$corner.log 2>&1; \
+	  code=$$?; \
+	  grep -E "^(corner|setup|core_clk|flat_timing)" $(CHECK_BUILD)/flat_timing_$$corner.log; \
+	  if [ $$code != 0 ] || ! tail -1 $(CHECK_BUILD)/flat_timing_$$corner.log | grep -q "^flat_timing: PASS$$"; then \
+	    grep -q "^flat_timing: FAIL" $(CHECK_BUILD)/flat_timing_$$corner.log || echo "flat_timing: FAIL sta stopped with status $$code at $$corner"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

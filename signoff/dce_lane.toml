@@ -3,7 +3,8 @@ design = "designs/dce_lane.json"
 
 [files]
 synth = "build/lane/1_synth.v"
-odb = "build/lane/3_placed.odb"
+odb = "build/lane/6_final.odb"
+gds = "build/lane/6_final.gds"
 
 # Functional mode (also scan capture), the main mode
 [[mode]]

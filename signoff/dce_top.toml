@@ -3,10 +3,12 @@ name = "dce_top"
 design = "design.json"
 
 [vars]
-lane_views = "build/lane/views"
+lane_views = "build/lane/final_views"
 
 [files]
 synth = "build/top/1_synth.v"
+odb = "build/top/8_final.odb"
+gds = "build/top/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +22,7 @@ sdc = ["flow/sdc/dce_top_shift.sdc"]
 name = "dce_lane"
 lef = "$lane_views/dce_lane.lef"
 lib = { slow = "$lane_views/dce_lane_slow.lib", typical = "$lane_views/dce_lane_typ.lib", fast = "$lane_views/dce_lane_fast.lib" }
+gds = "build/lane/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

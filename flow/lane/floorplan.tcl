@@ -113,14 +113,16 @@ foreach bterm [$block getBTerms] {
 }
 
 # Collect the free M5 tracks along the south edge
-# Tracks under an M5 strap pair, with a track of clearance, are left out.
+# Tracks under an M5 strap pair, or less than 0.15 um before it or 0.1 um
+# after it, are left out. A pin 0.12 um before the pair broke M5 spacing to
+# its VSS strap where the strap meets the die edge.
 set pitch 0.048
 set strap_start $::env(LANE_STRAP_OFFSET)
 set strap_span [expr {2 * $::env(LANE_STRAP_WIDTH) + $::env(LANE_STRAP_SPACING)}]
 set slots {}
 for {set x [expr {0.012 + 10 * $pitch}]} {$x < $width - 10 * $pitch} {set x [expr {$x + $pitch}]} {
   set phase [expr {fmod($x - $strap_start + 100 * $::env(LANE_STRAP_PITCH), $::env(LANE_STRAP_PITCH))}]
-  if {$phase > $::env(LANE_STRAP_PITCH) - 0.1 || $phase < $strap_span + 0.1} {
+  if {$phase > $::env(LANE_STRAP_PITCH) - 0.15 || $phase < $strap_span + 0.1} {
     continue
   }
   lappend slots $x

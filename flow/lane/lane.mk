@@ -101,7 +101,8 @@ $(LANE_BUILD)/reports/3_placed.png: $(LANE_BUILD)/reports/3_placed.txt flow/lane
 # Each corner is written in an OpenROAD session of its own. The memories have a
 # typical view only, so every corner's Liberty is an estimate.
 LANE_VIEW_DIR = $(LANE_BUILD)/views
-LANE_VIEW_FILES = $(addprefix $(LANE_VIEW_DIR)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib)
+LANE_VIEW_FILES = $(addprefix $(LANE_VIEW_DIR)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib \
+                  dce_lane_slow.clock dce_lane_typ.clock dce_lane_fast.clock)
 LANE_TREE_LATENCY = 250
 TYPICAL_LIB_FILES = $(call asap7_libs,TT) $(LANE_MACRO_LIBS)
 LANE_VIEW_ENV = PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) \
@@ -164,7 +165,7 @@ $(eval $(call lane_stage,final,6_final,5_3_route))
 
 # Side products of the stitching and final stages
 $(LANE_BUILD)/3_3_stitched.v $(LANE_BUILD)/reports/scan_chains.txt: $(LANE_BUILD)/3_3_stitched.odb ;
-$(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.boxes: $(LANE_BUILD)/6_final.odb ;
+$(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef $(LANE_BUILD)/6_final.boxes: $(LANE_BUILD)/6_final.odb ;
 
 # GDS: the DEF merged with the cells' layouts
 # The memories have no layout and stay empty cells (GDS_ALLOW_EMPTY). The
@@ -199,7 +200,32 @@ lane-scan-sim: $(LANE_SCAN_NETLIST) $(LANE_BUILD)/reports/scan_chains.txt
 	  --chains $(LANE_BUILD)/reports/scan_chains.txt --work $(LANE_BUILD)/scan_sim \
 	  --liberty "$(call asap7_libs,TT)" --models "$(wildcard tb/models/*.v)" --threads $(LANE_SCAN_THREADS)
 
-.PHONY: lane-stitch lane-cts lane-route lane-gds lane-scan-sim
+# Hand-off views of the routed lane
+# Each corner is written in a session of its own from the extracted lane with
+# a propagated clock, so the arcs hold the lane's own tree at that corner.
+LANE_FINAL_VIEW_DIR = $(LANE_BUILD)/final_views
+LANE_FINAL_VIEW_FILES = $(addprefix $(LANE_FINAL_VIEW_DIR)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib \
+                        dce_lane_slow.clock dce_lane_typ.clock dce_lane_fast.clock)
+
+$(eval $(call lane_stamp,final_views,flow/lane/views.tcl flow/sdc/dce_lane_func.sdc,$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES)))
+
+lane_final_view = env $(LANE_VIEW_ENV) LANE_INPUT=$(abspath $(LANE_BUILD))/6_final.odb \
+  LANE_VIEW_SPEF=$(abspath $(LANE_BUILD))/6_final.spef LANE_VIEWS=$(abspath $(LANE_FINAL_VIEW_DIR)) \
+  LANE_VIEW_CORNER=$(1) LANE_VIEW_LIBS="$(2)" \
+  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/lane/views.tcl \
+  > $(LANE_BUILD)/logs/final_views_$(1).log 2>&1 || { tail -20 $(LANE_BUILD)/logs/final_views_$(1).log; exit 1; }
+
+$(LANE_FINAL_VIEW_FILES) &: $(LANE_BUILD)/stamps/final_views.sha256 $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef
+	@echo "== lane hand-off views"
+	@mkdir -p $(LANE_FINAL_VIEW_DIR) $(LANE_BUILD)/logs
+	@start=$$(date +%s); \
+	$(call lane_final_view,slow,$(SLOW_LIB_FILES)); \
+	$(call lane_final_view,typ,$(TYPICAL_LIB_FILES)); \
+	$(call lane_final_view,fast,$(FAST_LIB_FILES)); \
+	echo "final views: $$(( $$(date +%s) - start )) s" | tee -a $(LANE_BUILD)/logs/times.txt
+
+.PHONY: lane-stitch lane-cts lane-route lane-gds lane-scan-sim lane-final-views
+lane-final-views: $(LANE_FINAL_VIEW_FILES)
 lane-stitch: $(LANE_BUILD)/3_3_stitched.odb
 lane-cts: $(LANE_BUILD)/4_2_repaired.odb
 lane-route: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/reports/6_final.png

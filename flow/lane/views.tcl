@@ -37,26 +37,56 @@ read_sdc $view_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Model the lane's clock tree
-# The placed lane has ideal clocks, so its arcs would carry no tree latency.
-# Add the tree budget as ideal latency: the top's flow constraints move the
-# lane clock pins early by the same amount, so lane and top registers count
-# as balanced at every corner. Views from a lane with its tree propagate the
-# clock instead.
-set_clock_latency $::env(LANE_TREE_LATENCY) [get_clocks core_clk]
-
+# Time the lane's clock tree
+# The routed lane is read with its extracted parasitics and a propagated clock,
+# so every arc holds the lane's own tree latency at this corner. The placed lane
+# has ideal clocks, and its views carry the tree budget as ideal latency
+# instead: the top's flow constraints move the lane clock pins early by the same
+# amount before the top's tree is built.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(LANE_VIEW_SPEF)]} {
+  read_spef $::env(LANE_VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  set_clock_latency $::env(LANE_TREE_LATENCY) [get_clocks core_clk]
+  estimate_parasitics -placement
+}
+
+# Record the registers' clock arrivals from the clock pin
+# The top's clock tree and its flat insertion and skew figures read them. The
+# placed lane's ideal clock gives the tree budget to every register.
+set arrivals {}
+if {[info exists ::env(LANE_VIEW_SPEF)]} {
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+} else {
+  lappend arrivals $::env(LANE_TREE_LATENCY)
+}
+if {[llength $arrivals] == 0} {
+  error "views: no register clock pin has an arrival"
+}
+set sorted [lsort -real $arrivals]
+set sum 0.0
+foreach arrival $arrivals {
+  set sum [expr {$sum + $arrival}]
+}
+set channel [open $views/dce_lane_$corner.clock w]
+puts $channel [format "registers %d earliest %.2f mean %.2f latest %.2f" [llength $arrivals] \
+  [lindex $sorted 0] [expr {$sum / [llength $arrivals]}] [lindex $sorted end]]
+close $channel
+puts "clock arrivals at $corner: [string trim [exec cat $views/dce_lane_$corner.clock]]"
 
 # Write the Liberty view
 set lib_file $views/dce_lane_$corner.lib
 write_timing_model -library_name dce_lane_$corner -cell_name dce_lane $lib_file.tmp
 
 # Zero the clock tree path of the clock pin
-# write_timing_model takes it from the clock gates' delay into their unbuffered
-# loads (about 1 ns), although ideal clocks leave that delay out of every arc.
-# OpenSTA subtracts the path from the lane's arcs wherever the top's clocks are
-# ideal, so it must be zero while the 250 ps stays inside the arcs.
+# write_timing_model takes it from the clock gates' delay into their loads, and
+# OpenSTA subtracts that path from the lane's arcs wherever the top's clocks are
+# ideal, although the arcs already hold the tree latency. It must be zero so
+# that the top times the arcs as written, before and after its own tree.
 set channel [open $lib_file.tmp]
 set liberty [read $channel]
 close $channel

@@ -16,13 +16,11 @@ estimate_parasitics -placement
 report_clock_tree "before repair"
 report_corners "before repair"
 
-# Repair setup at both corners
-# Hold is not repaired yet. The lane views carry the same 250 ps of lane tree
-# at every corner, while the top's tree is 40% faster at FF, so every lane
-# input missed hold at FF by up to 91 ps, and a repair with a 30 ps margin
-# stopped at the buffer limit (RSZ-0060, 8,588 buffers). Hold waits for lane
-# views with the lane's own tree.
+# Repair setup, then hold, at both corners
+# The hold margin covers the step to extracted parasitics. The lane views hold
+# the lane's own tree at each corner, so lane pins need no margin of their own.
 repair_timing -setup -setup_margin 20 -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 20 -hold_margin 15 -skip_pin_swap -verbose
 
 # Legalise
 detailed_placement

@@ -136,20 +136,20 @@ proc nearest_track {layer coordinate} {
   return [ord::dbu_to_microns [expr {$origin + $index * $step}]]
 }
 
-# Place a pin on a die edge at a track
+# Place a pin at a track, inside the die and touching its edge
 proc edge_pin {name edge layer coordinate} {
   global die_width
   set position [nearest_track $layer $coordinate]
   set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
   switch $edge {
     west {
-      place_pin -pin_name $name -layer $layer -location [list 0 $position] -pin_size [list 0.2 $width]
+      place_pin -pin_name $name -layer $layer -location [list 0.1 $position] -pin_size [list 0.2 $width]
     }
     east {
-      place_pin -pin_name $name -layer $layer -location [list $die_width $position] -pin_size [list 0.2 $width]
+      place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - 0.1}] $position] -pin_size [list 0.2 $width]
     }
     south {
-      place_pin -pin_name $name -layer $layer -location [list $position 0] -pin_size [list $width 0.2]
+      place_pin -pin_name $name -layer $layer -location [list $position 0.1] -pin_size [list $width 0.2]
     }
   }
 }

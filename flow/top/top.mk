@@ -7,11 +7,13 @@ TOP_WRAPPERS = rtl/common/dce_clock_mux.sv rtl/common/dce_clock_gate.sv
 TOP_SDC = flow/top/dce_top_flow.sdc flow/sdc/dce_top_func.sdc flow/sdc/dce_top_shift.sdc
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Lane abstract (LEF and Liberty at the slow, typical and fast corners)
-# By default these are the placed lane's views, which the lane flow writes
-# before any top stage runs.
-TOP_LANE_VIEWS ?= $(LANE_VIEW_DIR)
-TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib)
+# Lane abstract (LEF, Liberty at the slow, typical and fast corners, and the
+# registers' clock arrivals). By default these are the routed lane's hand-off
+# views. The placed lane's views serve checks that run before the lane is
+# routed (TOP_LANE_VIEWS=$(LANE_VIEW_DIR)).
+TOP_LANE_VIEWS ?= $(LANE_FINAL_VIEW_DIR)
+TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib \
+                 dce_lane_slow.clock dce_lane_fast.clock)
 
 TOP_ENV = PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
           LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) TOP_BUILD=$(abspath $(TOP_BUILD)) \
@@ -22,7 +24,7 @@ TOP_ENV = PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 # for a newer date alone: each stamp is rewritten only when its hash differs.
 # The stage before is hashed as well, so an unchanged result stops the chain.
 define top_stamp
-$(TOP_BUILD)/stamps/$(1).sha256: FORCE | $(4) $(TOP_LANE_FILES)
+$(TOP_BUILD)/stamps/$(1).sha256: FORCE | $(4) $(TOP_LANE_FILES) $(TOP_ROUTE_FILES)
 	@mkdir -p $$(@D)
 	@for file in $(2) $(4); do test -f $$$$file || { echo "top $(1): $$$$file is missing"; exit 1; }; done
 	@{ cat $(2) $(4) | sha256sum; echo '$(3)'; } | sha256sum > $$@.new
@@ -89,22 +91,25 @@ top-early-synth: $(TOP_BUILD)/1_synth.v lane-views
 	signoff run signoff/dce_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/1_synth.v -D lane_views=$(TOP_LANE_VIEWS) --out build/signoff/dce_top.early-synth
 
 # Stages after placement
-# The lane views come from the placed lane, whose clock pin still carries the
-# ideal clock net (over 2 pF). The top's tree and timing read a run-time copy
-# in which that pin has the input of the lane's clock port buffer (BUFx16f,
-# 2.256 fF), as it will once the lane has its own tree.
+# The placed lane's views give its clock pin the ideal clock net inside the
+# lane (over 2 pF). With those views the top's tree and timing read a run-time
+# copy in which that pin has the input of the lane's clock port buffer
+# (BUFx16f, 2.256 fF), as the routed lane's views give it.
+ifeq ($(abspath $(TOP_LANE_VIEWS)),$(abspath $(LANE_VIEW_DIR)))
 TOP_ROUTE_VIEWS = $(TOP_BUILD)/lane_views
-TOP_ROUTE_ENV = $(subst LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)),LANE_VIEWS=$(abspath $(TOP_ROUTE_VIEWS)),$(TOP_ENV))
 
 $(TOP_ROUTE_VIEWS)/%.lib: $(TOP_LANE_VIEWS)/%.lib
 	@mkdir -p $(@D)
 	sed '/pin("core_clk")/,/capacitance/ s/capacitance : [0-9.]*;/capacitance : 2.256;/' $< > $@
 
-$(TOP_ROUTE_VIEWS)/dce_lane.lef: $(TOP_LANE_VIEWS)/dce_lane.lef
+$(addprefix $(TOP_ROUTE_VIEWS)/,dce_lane.lef dce_lane_slow.clock dce_lane_fast.clock): $(TOP_ROUTE_VIEWS)/%: $(TOP_LANE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
-
-TOP_ROUTE_FILES = $(addprefix $(TOP_ROUTE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib)
+else
+TOP_ROUTE_VIEWS = $(TOP_LANE_VIEWS)
+endif
+TOP_ROUTE_ENV = $(subst LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)),LANE_VIEWS=$(abspath $(TOP_ROUTE_VIEWS)),$(TOP_ENV))
+TOP_ROUTE_FILES = $(addprefix $(TOP_ROUTE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib dce_lane_slow.clock dce_lane_fast.clock)
 TOP_ROUTE_TCL = flow/top/open.tcl flow/top/libraries.tcl flow/top/clock_report.tcl $(TOP_SDC) $(TOP_ROUTE_FILES)
 
 $(eval $(call top_stamp,scan,flow/top/scan.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/4_place.odb))
@@ -125,9 +130,53 @@ endef
 $(eval $(call top_route_stage,scan,5_scan.odb))
 $(eval $(call top_route_stage,cts,6_1_cts.odb))
 $(eval $(call top_route_stage,cts_repair,6_2_repaired.odb))
-$(eval $(call top_route_stage,global_route,7_1_grt.odb))
+$(eval $(call top_stamp,fill,flow/top/fill.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_1_grt.odb))
+$(eval $(call top_stamp,route,flow/top/route.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_2_fill.odb))
+$(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_3_route.odb))
 
-.PHONY: top-scan top-cts top-grt
+$(eval $(call top_route_stage,global_route,7_1_grt.odb))
+$(eval $(call top_route_stage,fill,7_2_fill.odb))
+$(eval $(call top_route_stage,route,7_3_route.odb))
+$(eval $(call top_route_stage,final,8_final.odb))
+$(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef $(TOP_BUILD)/8_final.boxes: $(TOP_BUILD)/8_final.odb ;
+
+# GDS: the DEF merged with the cells' and the lane's layouts
+# The memories inside the lane have no layout and stay empty cells.
+TOP_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,L R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_ROUTE_VIEWS)/dce_lane.lef
+TOP_CELL_GDS = $(foreach vt,L R,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(LANE_BUILD))/6_final.gds
+
+$(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.def $(LANE_BUILD)/6_final.gds
+	@echo "== top gds"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce_top -rd in_def=$(abspath $<) \
+	  -rd in_files="$(TOP_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(abspath $@).tmp -rd tech_file=$(abspath $(TOP_BUILD))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/8_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/8_gds.log; exit 1; }
+	mv $@.tmp $@
+
+# Picture of the routed top
+$(TOP_BUILD)/reports/8_final.png: $(TOP_BUILD)/8_final.boxes flow/top/image.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/top/image.py $< $@
+
+# Scan shift simulation of the routed top with the routed lanes
+# The lanes' chains are read from the lane's own report, and scan_clk drives
+# both clock trees in test mode.
+TOP_SCAN_NETLIST ?= $(TOP_BUILD)/8_final.v
+TOP_SCAN_THREADS ?= 3
+$(TOP_BUILD)/reports/scan_chains.txt: $(TOP_BUILD)/5_scan.odb ;
+
+top-scan-sim: $(TOP_SCAN_NETLIST) $(TOP_BUILD)/reports/scan_chains.txt $(LANE_SCAN_NETLIST) $(LANE_BUILD)/reports/scan_chains.txt
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --top dce_top --clock scan_clk --netlist $(TOP_SCAN_NETLIST) \
+	  --chains $(TOP_BUILD)/reports/scan_chains.txt --lane-netlist $(LANE_SCAN_NETLIST) \
+	  --lane-chains $(LANE_BUILD)/reports/scan_chains.txt --work $(TOP_BUILD)/scan_sim \
+	  --liberty "$(call asap7_libs,TT)" --models "$(wildcard tb/models/*.v)" --threads $(TOP_SCAN_THREADS)
+
+.PHONY: top-scan top-cts top-grt top-route top-gds top-scan-sim
+top-route: $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/reports/8_final.png
+top-gds: $(TOP_BUILD)/8_final.gds
 top-scan: $(TOP_BUILD)/5_scan.odb
 top-cts: $(TOP_BUILD)/6_2_repaired.odb
 top-grt: $(TOP_BUILD)/7_1_grt.odb
