@@ -76,3 +76,33 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-23_top_route.rst``
+   * - 2026-12-23 lane detailed route, first attempt (pins 0.12 um from a strap pair)
+     - lane
+     - detailed route (stopped at 9 markers)
+     - +0.5 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 9
+     - 18,283 (core)
+     - ``2026-12-23_lane_final.rst``
+   * - 2026-12-23 lane routed, slew repair, first full sign-off
+     - lane
+     - GDS, hand-off views, ``signoff run`` in full
+     - +9.4 (extracted)
+     - 0
+     - +6.0 (FF, extracted)
+     - 0
+     - 0
+     - 18,283 (core)
+     - ``2026-12-23_lane_final.rst``
+   * - 2026-12-23 top clock tree rework (three attempts)
+     - top
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 189,613 (die)
+     - ``2026-12-23_top_clock.rst``

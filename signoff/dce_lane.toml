@@ -28,6 +28,14 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# The top selects scan_clk ahead of the lanes, so the lane's test_mode port is
+# read by nothing inside it. The port stays in the interface so that lane and top
+# carry the same test controls.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top's clock multiplexers select the scan clock ahead of the lane, so nothing in the lane reads test_mode"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

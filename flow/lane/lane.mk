@@ -153,6 +153,7 @@ $(eval $(call lane_stamp,cts_repair,flow/lane/cts_repair.tcl $(LANE_TREE_TCL),$(
 $(eval $(call lane_stamp,global_route,flow/lane/global_route.tcl $(LANE_TREE_TCL),$(LANE_SETTINGS)))
 $(eval $(call lane_stamp,fill,flow/lane/fill.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
 $(eval $(call lane_stamp,route,flow/lane/route.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
+$(eval $(call lane_stamp,eco,flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_COMMON_TCL),$(LANE_SETTINGS)))
 $(eval $(call lane_stamp,final,flow/lane/final.tcl $(LANE_TREE_TCL),$(LANE_SETTINGS)))
 
 $(eval $(call lane_stage,scan_stitch,3_3_stitched,3_placed))
@@ -161,7 +162,8 @@ $(eval $(call lane_stage,cts_repair,4_2_repaired,4_1_cts))
 $(eval $(call lane_stage,global_route,5_1_grt,4_2_repaired))
 $(eval $(call lane_stage,fill,5_2_fill,5_1_grt))
 $(eval $(call lane_stage,route,5_3_route,5_2_fill))
-$(eval $(call lane_stage,final,6_final,5_3_route))
+$(eval $(call lane_stage,eco,5_4_eco,5_3_route))
+$(eval $(call lane_stage,final,6_final,5_4_eco))
 
 # Side products of the stitching and final stages
 $(LANE_BUILD)/3_3_stitched.v $(LANE_BUILD)/reports/scan_chains.txt: $(LANE_BUILD)/3_3_stitched.odb ;
@@ -182,9 +184,9 @@ $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def
 	  --output $(LANE_BUILD)/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce_lane -rd in_def=$(abspath $<) \
 	  -rd in_files="$(LANE_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
-	  -rd out_file=$(abspath $@).tmp -rd tech_file=$(abspath $(LANE_BUILD))/klayout.lyt \
+	  -rd out_file=$(abspath $(@:.gds=_tmp.gds)) -rd tech_file=$(abspath $(LANE_BUILD))/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/6_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(@:.gds=_tmp.gds) $@
 
 # Picture of the routed lane
 $(LANE_BUILD)/reports/6_final.png: $(LANE_BUILD)/6_final.boxes flow/lane/picture.py

@@ -137,19 +137,21 @@ proc nearest_track {layer coordinate} {
 }
 
 # Place a pin at a track, inside the die and touching its edge
+# A pin 0.2 um long cut the M5 straps in the south channels short of the
+# bottom row's VSS rail, so pins are 0.12 um long.
 proc edge_pin {name edge layer coordinate} {
   global die_width
   set position [nearest_track $layer $coordinate]
   set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
   switch $edge {
     west {
-      place_pin -pin_name $name -layer $layer -location [list 0.1 $position] -pin_size [list 0.2 $width]
+      place_pin -pin_name $name -layer $layer -location [list 0.06 $position] -pin_size [list 0.12 $width]
     }
     east {
-      place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - 0.1}] $position] -pin_size [list 0.2 $width]
+      place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - 0.06}] $position] -pin_size [list 0.12 $width]
     }
     south {
-      place_pin -pin_name $name -layer $layer -location [list $position 0.1] -pin_size [list $width 0.2]
+      place_pin -pin_name $name -layer $layer -location [list $position 0.06] -pin_size [list $width 0.12]
     }
   }
 }

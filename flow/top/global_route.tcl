@@ -46,7 +46,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
-repair_timing -hold -setup_margin 10 -hold_margin 10 -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 5 -max_buffer_percent 60 -skip_pin_swap -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repaired.rpt

@@ -1,7 +1,7 @@
 # Top build, through placement
 
 TOP_BUILD ?= build/top
-TOP_THREADS = 4
+TOP_THREADS = 8
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 TOP_WRAPPERS = rtl/common/dce_clock_mux.sv rtl/common/dce_clock_gate.sv
 TOP_SDC = flow/top/dce_top_flow.sdc flow/sdc/dce_top_func.sdc flow/sdc/dce_top_shift.sdc
@@ -152,9 +152,9 @@ $(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.def $(LANE_BUILD)/6_final.gds
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP_BUILD)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce_top -rd in_def=$(abspath $<) \
 	  -rd in_files="$(TOP_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
-	  -rd out_file=$(abspath $@).tmp -rd tech_file=$(abspath $(TOP_BUILD))/klayout.lyt \
+	  -rd out_file=$(abspath $(@:.gds=_tmp.gds)) -rd tech_file=$(abspath $(TOP_BUILD))/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/8_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/8_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(@:.gds=_tmp.gds) $@
 
 # Picture of the routed top
 $(TOP_BUILD)/reports/8_final.png: $(TOP_BUILD)/8_final.boxes flow/top/image.py

@@ -1,0 +1,122 @@
+# Lane slew repair on the routed database
+
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/lane/open.tcl
+open_stage
+set block [ord::get_db_block]
+set reports $::env(LANE_BUILD)/reports
+file mkdir $reports
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# Time with the routed wires
+# Global-route parasitics left 13 pins up to 41 ps over the 320 ps slew limit
+# at SS once the nets were routed and extracted.
+proc extract_and_read {database name} {
+  set spef $::env(LANE_BUILD)/$name.spef
+  exec env LANE_EXTRACT_INPUT=$database LANE_EXTRACT_OUTPUT=$spef \
+    openroad -no_init -no_splash -exit $::env(PROJECT_ROOT)/flow/lane/extract.tcl >@ stdout 2>@ stderr
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+}
+extract_and_read $::env(LANE_INPUT) 5_4_eco_before
+puts "== slew before the repair"
+report_check_types -max_slew -max_capacitance -violators
+
+# Note every cell's place and master, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Find the pins within 5% of the slew limit on the routed wires
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set slow_nets [dict create]
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+    set sta_net [get_nets -of_objects [get_pins $pin]]
+    set net [sta::sta_to_db_net $sta_net]
+    dict set slow_nets [$net getName] [list $net $sta_net $slew]
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "eco: unread slew line '$line'"
+  }
+}
+
+# Repair slew and capacitance with a margin, then legalise
+# repair_design judges a net again by its placement estimate once it has
+# touched it, which left three nets that detour around the page buffers
+# (21 fF for 35 um apart) over the limit. Each net still over it gets a BUFx4f
+# at its driver first.
+remove_fillers
+global_route -start_incremental
+dict for {name entry} $slow_nets {
+  lassign $entry net sta_net slew
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: net $name has no driving cell"
+  }
+  lassign [$driver getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net $sta_net -buffer_cell BUFx4f_ASAP7_75t_R \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_buffer -net_name eco_slew_net
+  puts [format "net %s (%.1f ps): BUFx4f at its driver %s" $name $slew [$driver getName]]
+}
+repair_design -slew_margin 15 -cap_margin 10
+detailed_placement
+check_placement -verbose
+
+# Unroute every net of a new, moved or resized cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets rerouted: [dict size $touched]"
+global_route -end_incremental
+
+# Route the changed nets
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
+set markers [detailed_route_num_drvs]
+puts "router markers: $markers"
+if {$markers} {
+  error "the repair's detailed route left $markers markers, see $reports/5_4_eco_drc.rpt"
+}
+if {![design_is_routed]} {
+  error "the lane has unrouted nets after the repair"
+}
+
+# Refill with fillers only, whose layout holds no M1 shape beside the rails
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_${flavour}
+  }
+}
+filler_placement -prefix FILLER_ $fillers
+check_placement -verbose
+
+# Save, then report slew on the saved database
+check_supplies
+save_stage
+extract_and_read $::env(LANE_OUTPUT) 5_4_eco_after
+puts "== slew after the repair"
+report_check_types -max_slew -max_capacitance -violators

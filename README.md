@@ -2,7 +2,7 @@
 
 Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-series database appliance, in ASAP7 at 1.1 GHz. Rows of eight 64-bit fields arrive on a 512-bit AXI4-Stream. Each field goes to its own lane, which collects a page of up to 512 values, builds a 4-way, 128-set hash dictionary with counts, keeps the most referenced entries in count order and tracks zigzag deltas. Three exact estimators size the page in delta, dictionary and frequency form, and the cheapest enabled form leaves through the lane's bit packer. The top merges the eight lane streams onto one 512-bit output stream and carries a 529-bit pass-through bus across the block. The lane (`dce_lane`, eleven SRAMs) is hardened once and placed eight times under the top (`dce_top`).
 
-<img src="runs/dce_lane_placed.png" width="220" alt="Placed lane">
+<img src="runs/dce_lane_routed.png" width="220" alt="Routed lane">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
@@ -86,5 +86,8 @@ Other targets: `make lane` (lane through placement, report and picture), `make t
 - The top has 23,632 cells after synthesis against the estimate of 16,000 (within the ceiling of 32,000), mostly the collector's skid registers and the splitter's channel registers.
 - The four-state simulation runs the lane from its synthesized netlist, because Icarus rejects the output queue's vector that is driven partly by an assign and partly by a register.
 - The output skid buffer was placed just north of the middle of the east strip, not in its north-east corner as the plan asks for the ECO revision; the placement needs a region for it.
-- Top ports are centred on the die edge, which the global router reports as partly outside the die (GRT-0036).
 - The lane has 6,485 flip-flops, above the plan's 4,700, mainly from the drain's four-beat output queue, open beat and table snapshot.
+- The lane's `test_mode` input is read by nothing inside the lane, since the top selects the scan clock ahead of it. It is listed under `[[allow]]` in the lane's sign-off configuration and should leave the lane's port list at the next lane RTL change.
+- The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
+- `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
+- The top's clock tree is balanced at SS only. Every top register branch sits behind a clock gate copy or the free tree, about 500 ps deep, and the 5% derates on the unshared parts cost hold on every path between branches and on every input: the repair inserts about 9,000 hold buffers.
