@@ -106,3 +106,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-23_top_clock.rst``
+   * - 2026-12-23 top on the routed lane's views (tree, repair, global route, first detailed route stopped)
+     - top
+     - detailed route, stopped unfinished
+     - -25.9 (global route, repaired)
+     - -79.3
+     - -25.7 (FF)
+     - 0
+     - 23,852 after the first iteration
+     - 189,613 (die)
+     - ``2026-12-23_top_final.rst``

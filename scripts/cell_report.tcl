@@ -43,14 +43,14 @@ proc count_cells {level path} {
       dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
       continue
     }
-    dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
     set type [$master getType]
-    if {$type eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
-      dict incr counts taps
-      continue
-    }
     if {$type eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $name]} {
       dict incr counts fill
+      continue
+    }
+    dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
+    if {$type eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+      dict incr counts taps
       continue
     }
     if {![$inst isPlaced]} {

@@ -8,43 +8,52 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes both benches, both levels are placed on their designed floorplans, and both have scan chains, clock trees and a clean global route as a first pass. Detailed routing, GDS, the hand-off views after routing and the full sign-off run are open, and no `signoff run` has been made in full yet.
+The design is **not signed off**. The lane (`dce_lane`) is routed, has its GDS and hand-off views, and gives **SIGNOFF PASS** in a full `signoff run` (commit ef5ebf1, report excerpt in `runs/signoff/dce_lane.txt`). The top (`dce_top`) has its clock trees, hold and setup repair and a clean global route on the routed lane's views. Its first detailed route was stopped unfinished, so the top has no GDS and no full sign-off run yet; each miss stands in `signoff/pending`. RTL is frozen (see RTL freeze).
 
 | Item | State |
 |---|---|
-| Specification, interface, design review table | done |
+| Specification, interface, design review table (R1 to R13) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
-| RTL of lane and top, `FREQ_DEPTH` = 8 from the first synthesis counts | done |
-| Top and lane benches, coverage, mutants | pass (see below) |
-| Constraints by mode and level | done; early sign-off passes on the placed lane |
-| Lane floorplan, grid and placement | done |
-| Top floorplan, grid and placement on the lane's views | done; early sign-off passes on the placed top |
-| Lane scan stitching, clock tree and repair after it | done (runs/2026-12-23_lane_route.rst) |
-| Lane routing | global route clean (overflow 0) on the reworked floorplan, SS setup -4.0 ps after repair; detailed routing, fill and GDS open |
-| Top scan, clock trees, global route | done as a first pass (runs/2026-12-23_top_route.rst): overflow 0, SS setup -33.7 ps, hold not repaired, clock targets missed |
-| Top detailed routing, GDS, hand-off views | open |
-| Full `signoff run` at both levels, ECO revision | open |
+| RTL of lane and top | frozen at acb139e |
+| Top and lane benches, coverage, mutants | pass |
+| Constraints by mode and level | done |
+| Lane floorplan, grid, placement, scan, tree, routing, slew repair on the routed database, GDS | done (runs/2026-12-23_lane_final.rst) |
+| Lane hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC) | done (`make lane-final-views`) |
+| Lane `signoff run` in full | SIGNOFF PASS |
+| Top floorplan, placement, scan (40 chains), clock trees, repair, global route | done (runs/2026-12-23_top_clock.rst) |
+| Top detailed route, GDS, full `signoff run` | open: the first detailed route left 23,852 markers after its first iteration and was stopped (runs/2026-12-23_top_final.rst) |
+| ECO revision | open |
+
+## RTL freeze
+
+The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout runs of this revision called for no RTL change. From here an RTL change needs a reason from a report, a review or a failing test. The outlines that 53% utilisation of the lane's core gives, and the top built around eight lanes:
+
+| Block | Width | Height | Area |
+|---|---|---|---|
+| `dce_lane` | 118.800 um | 154.980 um | 18,411.6 um2 |
+| `dce_top` | 551.232 um | 343.980 um | 189,612.8 um2 |
 
 ## Targets and results
 
 | Target | Goal | Result | Run | Commit |
 |---|---|---|---|---|
-| Ingest stall, sustained workload | 0 cycles | 0 (lane and top) | `signoff run --only bench` | acb139e |
-| Page interval | at most 640 cycles | 516 lane, 517 top workload; 528 top incompressible | `signoff run --only bench` | acb139e |
-| Coverage, lines and branches | 90% | 100% at both levels | `signoff run --only coverage` | 2f03a08 |
-| Mutants caught | 85% all, 70% control | lane 28/30, 20/20 (two survivors, listed below); top 30/30, 20/20 | `signoff run --only mutants` | 5de11f7 (lane), acb139e (top) |
-| Lane cells | about 26,000 | 27,968 placed (no buffers, ties, taps) | runs/2026-12-23_lane_placement.rst | 2e1f0ff |
-| Lane utilization | 53% | 52.9% | same | 2e1f0ff |
-| Lane outline | from area and 1.6:1 | 118.800 x 154.980 um | same | 2e1f0ff |
-| Lane placed setup slack at SS | within -45 ps | +54.2 ps first floorplan (2e1f0ff); +17.7 ps on the floorplan for routing (83df686), ideal clocks, placement parasitics | runs/2026-12-23_lane_route.rst | 83df686 |
-| Top placed setup slack at SS | within -45 ps | +54.1 ps (FF +273.4 ps; lane views from the placed lane, an estimate) | runs/dce_top_place.rst | 8f33ab1 |
-| Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | same | 8f33ab1 |
-| Top cells | about 16,000 | 23,632 after synthesis, 29,057 placed with 6,556 buffers | same | 8f33ab1 |
+| Ingest stall, sustained workload | 0 cycles | 0 (lane and top) | `signoff run` (bench) | ef5ebf1 (lane), acb139e (top) |
+| Page interval | at most 640 cycles | 516 lane, 517 top workload; 528 top incompressible | `signoff run` (bench) | ef5ebf1 (lane), acb139e (top) |
+| Coverage, lines and branches | 90% | 100% at both levels | `signoff run` (coverage) | ef5ebf1 (lane), 2f03a08 (top) |
+| Mutants caught | 85% all, 70% control | lane 93.3% all, 100% control (survivors 18 and 20, listed below); top 30/30, 20/20 | `signoff run` (mutants) | ef5ebf1 (lane), acb139e (top) |
+| Lane cells | about 26,000 | 27,968 logic cells (33,567 placed with buffers, ties and taps) | `signoff run signoff/dce_lane.toml` | ef5ebf1 |
+| Lane utilisation | 53% | 52.9% after placement (2e1f0ff); 54.5% routed (cells, taps and memories over the core) | same | ef5ebf1 |
+| Lane setup and hold, extracted, 5% OCV | met | setup +9.1 ps (SS), hold +7.0 ps (FF) | same | ef5ebf1 |
+| Lane clock, signoff's registers | | latency 188.7 ps at SS, skew 32.3 ps, clock slew 39.9 ps | same | ef5ebf1 |
+| Lane static IR drop | at most 1.0% | 0.66% (4.2 mV), an estimate since the memories' power is Liberty's | same | ef5ebf1 |
+| Lane power at SS | | 86.2 mW, an estimate (77.3 mW of it in the memories) | same | ef5ebf1 |
+| Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | runs/dce_top_place.rst | 8f33ab1 |
+| Top cells | about 16,000 | 23,632 after synthesis (within the ceiling of 32,000) | same | 8f33ab1 |
 | SLVT share | at most 35% | lane 6.0%, top 0.0% | `make cell-report` on the placed databases | 92f2d57 |
 | Placed cells in total | about 224,000 | 246,213 (8 x 27,968 + 22,469, no buffers, ties or taps) | same | 92f2d57 |
-| Lane clock tree, insertion and skew | 250 ps, 40 ps (the plan's lane budget) | 243.7 ps, 34.2 ps at SS | runs/2026-12-23_lane_route.rst | 50bc9a0 |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | 848.4 ps, 164.6 ps at SS after global route (lane modelled at 250 ps): missed | runs/2026-12-23_top_route.rst | f2be5d2 |
-| Static IR drop | 1.0% lane, 2.0% top | not measured yet | | |
+| Top setup and hold | met | at global route, repaired: setup -25.9 ps (SS), hold -25.7 ps (FF); not routed yet | runs/2026-12-23_top_final.rst | working tree of this landing |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | 595.2 ps, 75.8 ps at SS after the tree (placement parasitics); 632.2 ps, 102.3 ps at global route: missed there by 37 ps and 2 ps; extracted figures open | runs/2026-12-23_top_final.rst | same |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.66%; top not measured yet | `signoff run` (ir) | ef5ebf1 |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
@@ -59,8 +68,8 @@ Paths through the SRAMs rest on their typical-only views, so every timing figure
 | `tests/cases` | Generated vectors (regenerate with `python3 model/gen_cases.py --depth 8 --out tests/cases`) |
 | `flow/sdc` | Sign-off constraints by level and mode |
 | `flow/lane`, `flow/top` | Synthesis settings and the layout stages of each level |
-| `signoff` | Sign-off configurations and the specification's limits |
-| `scripts` | The floorplan and scan target check |
+| `signoff` | Sign-off configurations, the specification's limits and `pending`, the list of open misses with their figures |
+| `scripts` | The project's own checks: floorplan and scan targets, cell report, channel check, four-state and scan shift simulations, flat timing |
 | `runs` | Run table, run records and layout pictures |
 
 ## Tools
@@ -73,11 +82,24 @@ The project needs the tools of the `chip` machine, used where they are installed
 make ci
 ```
 
-`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the lane's views and runs early sign-off on the top's synthesized netlist. It takes about 25 minutes.
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took 16 minutes in a clean clone of commit ef5ebf1.
 
-Other targets: `make lane` (lane through placement, report and picture), `make top` (top through placement on the lane's views, with early sign-off).
+Other targets: `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS).
 
-`make checks` runs the project's own checks on what is built, on two threads and in about a minute, and fails when a file they read is missing. `make four-state-sim` runs an Icarus four-state simulation of the top (RTL, with the lane from its synthesized netlist) and of the lane, and fails when `s_axis_tready`, `m_axis_tvalid`, `error_flag`, `in_room`, `in_page_free` or `out_valid` is unknown after a one-cycle `core_rst_n`. `make cell-report` counts the placed cells of each level against the estimates, reports utilization and fails when SLVT exceeds 35% of a level's cells (report in `build/checks/cell_report.txt`). `make channel-check` holds the placed top to its floorplan: lane orientation by row, channels of at most 12 um, an aspect ratio of 1.6 ± 0.02 and every pin on the edge that the interface document gives it. The last two read the final databases once they exist.
+`make views` builds every hand-off view (lane GDS, LEF, Liberty at each corner, netlist, SPEF; top GDS, netlist, SPEF), and `make signoff` rebuilds both levels, runs `signoff run` on each and then the project's own checks. The top's `signoff run` finds the lane's result in `build/signoff/dce_lane`.
+
+`make checks` runs the project's own checks on what is built, and fails when a file they read is missing:
+
+| Check | What it holds | Last result |
+|---|---|---|
+| `make four-state-sim` | Icarus four-state simulation of top (RTL, lane from its synthesized netlist) and lane: no control output unknown after a one-cycle `core_rst_n` | PASS (this landing) |
+| `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS: lane 27,968 (routed), top 22,469 (placed), total 246,213, SLVT 6.1%, lane utilisation 54.5% |
+| `make channel-check` | the placed top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the placed top |
+| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF | not run: no routed top yet |
+| `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the routed lane's netlist |
+| `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on an earlier top scan netlist with the stitched lane; not yet on final netlists |
+
+The cell report counted fill cells into the lane's utilisation (87.7%) until this landing; it now leaves them out, as the sign-off command does.
 
 ## Known weaknesses
 
@@ -90,4 +112,4 @@ Other targets: `make lane` (lane through placement, report and picture), `make t
 - The lane's `test_mode` input is read by nothing inside the lane, since the top selects the scan clock ahead of it. It is listed under `[[allow]]` in the lane's sign-off configuration and should leave the lane's port list at the next lane RTL change.
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
-- The top's clock tree is balanced at SS only. Every top register branch sits behind a clock gate copy or the free tree, about 500 ps deep, and the 5% derates on the unshared parts cost hold on every path between branches and on every input: the repair inserts about 9,000 hold buffers.
+- The top's clock tree is balanced at SS only. Every top register branch sits behind a clock gate copy or the free tree, about 500 ps deep, and the 5% derates on the unshared parts cost hold on every path between branches and on every input: the repair inserted 9,413 hold buffers after the tree and 2,110 at global route.
