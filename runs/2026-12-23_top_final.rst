@@ -61,4 +61,4 @@ Global routing ended with no overflow after 2,519 s, most of it in hold repair.
 Detailed routing
 ----------------
 
-The first iteration of the detailed route took 40 min on 8 threads (peak 18 GB) and left 23,852 markers. The run was stopped during a later iteration at the end of the revision, so the top has no final database, GDS, extracted timing, flat timing or full sign-off run yet. The next steps are to shorten the enable path of the output skid's clock gates (stronger enable logic, fewer copies on that net), to reduce the hold buffers by balancing the branches at FF as well, and to let the router run to convergence.
+The first iteration of the detailed route took 40 min on 8 threads (peak 18 GB) and left 23,852 markers, the second 5,684 after 50 min and the third 4,403 after 15 min. At that rate the route would not have converged within the session, and it was stopped during the fourth iteration at the end of the revision, so the top has no final database, GDS, extracted timing, flat timing or full sign-off run yet. The next steps are to shorten the enable path of the output skid's clock gates (stronger enable logic, fewer copies on that net), to reduce the hold buffers by balancing the branches at FF as well, and to let the router run to convergence.

@@ -21,7 +21,7 @@ The design is **not signed off**. The lane (`dce_lane`) is routed, has its GDS a
 | Lane hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC) | done (`make lane-final-views`) |
 | Lane `signoff run` in full | SIGNOFF PASS |
 | Top floorplan, placement, scan (40 chains), clock trees, repair, global route | done (runs/2026-12-23_top_clock.rst) |
-| Top detailed route, GDS, full `signoff run` | open: the first detailed route left 23,852 markers after its first iteration and was stopped (runs/2026-12-23_top_final.rst) |
+| Top detailed route, GDS, full `signoff run` | open: the first detailed route left 23,852, 5,684 and 4,403 markers after its first three iterations and was stopped (runs/2026-12-23_top_final.rst) |
 | ECO revision | open |
 
 ## RTL freeze
