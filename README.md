@@ -51,8 +51,8 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | Top cells | about 16,000 | 23,632 after synthesis (within the ceiling of 32,000) | same | 8f33ab1 |
 | SLVT share | at most 35% | lane 6.0%, top 0.0% | `make cell-report` on the placed databases | 92f2d57 |
 | Placed cells in total | about 224,000 | 246,213 (8 x 27,968 + 22,469, no buffers, ties or taps) | same | 92f2d57 |
-| Top setup and hold | met | at global route, repaired: setup -25.9 ps (SS), hold -25.7 ps (FF); not routed yet | runs/2026-12-23_top_final.rst | working tree of this landing |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | 595.2 ps, 75.8 ps at SS after the tree (placement parasitics); 632.2 ps, 102.3 ps at global route: missed there by 37 ps and 2 ps; extracted figures open | runs/2026-12-23_top_final.rst | same |
+| Top setup and hold | met | at global route, repaired: setup -25.9 ps (SS), hold -25.7 ps (FF); not routed yet | runs/2026-12-23_top_final.rst | 3f33361 |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | 595.2 ps, 75.8 ps at SS after the tree (placement parasitics); 632.2 ps, 102.3 ps at global route: missed there by 37 ps and 2 ps; extracted figures open | runs/2026-12-23_top_final.rst | 3f33361 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.66%; top not measured yet | `signoff run` (ir) | ef5ebf1 |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
