@@ -28,7 +28,7 @@ link_design dce_top
 
 # Annotate the top and each lane copy
 read_spef $::env(FLAT_TOP_SPEF)
-set lanes [lsort [get_full_name [get_cells -filter "ref_name == dce_lane" *]]]
+set lanes [lsort [lmap cell [get_cells -filter "ref_name == dce_lane" *] {get_full_name $cell}]]
 if {[llength $lanes] != 8} {
   puts "flat_timing: FAIL expected 8 lanes, found [llength $lanes]"
   exit 1
@@ -37,6 +37,11 @@ foreach lane $lanes {
   puts "annotating $lane"
   read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
+# The port budgets count from each clock's mean arrival at its registers
+# (at_mean_arrival), so the constraints are read a second time once the
+# clocks are propagated.
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 

@@ -23,15 +23,22 @@ if {$violations} {
 }
 puts "antenna violations: $violations"
 
-# Stop on a router marker or an open net
-set markers [detailed_route_num_drvs]
-puts "router markers: $markers"
-if {$markers} {
-  error "detailed route left $markers markers, see $reports/7_3_route_drc.rpt"
-}
+# Keep the routed database, markers or not
+# The sign-off command's drc judges the layout. Markers left by the router
+# are written to 7_3_route_markers.txt and stand in the route log; unrouted
+# nets stop the stage.
 if {![design_is_routed]} {
+  save_stage 7_3_route_open.odb
   error "the top has unrouted nets"
 }
-
 check_supplies
 save_stage 7_3_route.odb
+set markers [detailed_route_num_drvs]
+set out [open $reports/7_3_route_markers.txt w]
+puts $out "router markers: $markers"
+puts $out "antenna violations: $violations"
+close $out
+puts "router markers: $markers"
+if {$markers} {
+  puts "WARNING: detailed route left $markers markers, see $reports/7_3_route_drc.rpt"
+}

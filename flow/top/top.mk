@@ -132,11 +132,15 @@ $(eval $(call top_route_stage,cts,6_1_cts.odb))
 $(eval $(call top_route_stage,cts_repair,6_2_repaired.odb))
 $(eval $(call top_stamp,fill,flow/top/fill.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_1_grt.odb))
 $(eval $(call top_stamp,route,flow/top/route.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_2_fill.odb))
+# Repair of slew, setup and hold on the routed top (7_4_eco.odb): its first
+# run did not finish, so the final stage still reads the routed database.
+$(eval $(call top_stamp,eco,flow/top/eco.tcl flow/top/extract.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/7_3_route.odb))
 $(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_3_route.odb))
 
 $(eval $(call top_route_stage,global_route,7_1_grt.odb))
 $(eval $(call top_route_stage,fill,7_2_fill.odb))
 $(eval $(call top_route_stage,route,7_3_route.odb))
+$(eval $(call top_route_stage,eco,7_4_eco.odb))
 $(eval $(call top_route_stage,final,8_final.odb))
 $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef $(TOP_BUILD)/8_final.boxes: $(TOP_BUILD)/8_final.odb ;
 
@@ -174,9 +178,10 @@ top-scan-sim: $(TOP_SCAN_NETLIST) $(TOP_BUILD)/reports/scan_chains.txt $(LANE_SC
 	  --lane-chains $(LANE_BUILD)/reports/scan_chains.txt --work $(TOP_BUILD)/scan_sim \
 	  --liberty "$(call asap7_libs,TT)" --models "$(wildcard tb/models/*.v)" --threads $(TOP_SCAN_THREADS)
 
-.PHONY: top-scan top-cts top-grt top-route top-gds top-scan-sim
+.PHONY: top-scan top-cts top-grt top-route top-eco top-gds top-scan-sim
 top-route: $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/reports/8_final.png
 top-gds: $(TOP_BUILD)/8_final.gds
+top-eco: $(TOP_BUILD)/7_4_eco.odb
 top-scan: $(TOP_BUILD)/5_scan.odb
 top-cts: $(TOP_BUILD)/6_2_repaired.odb
 top-grt: $(TOP_BUILD)/7_1_grt.odb

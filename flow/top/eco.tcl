@@ -1,0 +1,210 @@
+# Top timing repair on the routed database
+
+# The repair at global route ended at setup -25.9 ps (SS) and hold -25.7 ps
+# (FF); the routed wires move both. This stage times the routed top with
+# extracted parasitics, repairs setup and hold on them, and routes only what
+# the repair changed.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+open_stage 7_3_route.odb
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+proc extract_and_read {database name} {
+  set spef $::env(TOP_BUILD)/$name.spef
+  exec env TOP_EXTRACT_INPUT=$::env(TOP_BUILD)/$database TOP_EXTRACT_OUTPUT=$spef \
+    openroad -no_init -no_splash -exit $::env(PROJECT_ROOT)/flow/top/extract.tcl >@ stdout 2>@ stderr
+  read_spef $spef
+  read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
+  set_propagated_clock [all_clocks]
+}
+extract_and_read 7_3_route.odb 7_4_eco_before
+report_clock_tree "routed, before the repair"
+report_corners "routed, before the repair (extracted parasitics)"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+
+# Note every cell's place and master, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair setup and hold on the extracted wires
+# Every net that the repair leaves alone keeps its extracted parasitics.
+remove_fillers
+global_route -start_incremental
+
+# Slew is not repaired here yet
+# The first routed top had 233 pins over the 320 ps slew limit at SS (up to
+# 996 ps on the clock gates' test enable net, 85 fF of wire over 226 um),
+# which global-route parasitics had put under it. repair_design on the
+# extracted wires (margins 30% and 20%) inserted 1,346 buffers in 1,070 nets,
+# and the incremental global route of those nets had not ended after 30
+# minutes, so that run was stopped. The pins stay listed before the repair.
+puts "== slew and capacitance before the repair"
+report_check_types -max_slew -max_capacitance -violators
+
+# Merge an OR gate and the inverter behind it into one NOR gate where they
+# feed a clock gate's enable that misses setup
+# The output skid's gates take their enable from m_axis_tready through an
+# OR3x1 and an INVx5 (113 ps at SS); the gate's setup time is 92 ps and its
+# clock comes about 190 ps before its registers', so the input budget leaves
+# too little. repair_timing sizes but does not restructure: a NOR3x2 in the
+# inverter's place does the same function in one stage.
+proc merge_or_inverter {inverter} {
+  set block [ord::get_db_block]
+  set inv [$block findInst $inverter]
+  set out_net [[$inv findITerm Y] getNet]
+  set mid_net [[$inv findITerm A] getNet]
+  set or_gate ""
+  foreach iterm [$mid_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set or_gate [$iterm getInst]
+    }
+  }
+  if {$or_gate eq "" || [llength [$mid_net getITerms]] != 2} {
+    return 0
+  }
+  if {![regexp {^OR([23])x[0-9]+_ASAP7_75t_(\w+)$} [[$or_gate getMaster] getName] -> inputs flavour]} {
+    return 0
+  }
+  set pins [lrange {A B C} 0 [expr {$inputs - 1}]]
+  set in_nets {}
+  foreach pin $pins {
+    lappend in_nets [[$or_gate findITerm $pin] getNet]
+  }
+  lassign [$inv getLocation] x y
+  set or_name [$or_gate getName]
+  set name eco_nor_$inverter
+  disconnect_pin [$out_net getName] $inverter/Y
+  disconnect_pin [$mid_net getName] $inverter/A
+  foreach pin $pins net $in_nets {
+    disconnect_pin [$net getName] $or_name/$pin
+  }
+  disconnect_pin [$mid_net getName] $or_name/Y
+  delete_instance $inverter
+  delete_instance $or_name
+  odb::dbNet_destroy $mid_net
+  make_instance $name NOR${inputs}x2_ASAP7_75t_$flavour
+  foreach pin $pins net $in_nets {
+    connect_pin [$net getName] $name/$pin
+  }
+  connect_pin [$out_net getName] $name/Y
+  set nor [$block findInst $name]
+  $nor setLocation $x $y
+  $nor setPlacementStatus PLACED
+  puts "merged $or_name ([llength $pins] inputs) and $inverter into $name"
+  return 1
+}
+set merged 0
+foreach pin [get_pins -hierarchical */ENA] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} continue
+  set path [find_timing_paths -to $pin -path_delay max -scenes slow]
+  if {$path eq "" || [get_property $path slack] >= 0} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set inverter [get_full_name [get_cells -of_objects $driver]]
+  set inst [$block findInst $inverter]
+  if {$inst eq "NULL" || ![string match INVx* [[$inst getMaster] getName]]} continue
+  incr merged [merge_or_inverter $inverter]
+}
+puts "OR and inverter pairs merged: $merged"
+
+# Route the merged nets globally, so that the repair finds routes for them
+global_route -end_incremental
+global_route -start_incremental
+
+# Setup by sizing and Vt only: rebuffering on a routed top stopped on a net
+# whose global route no longer reached its pins (RSZ-0074), so the repair
+# adds no buffer for setup. Changed nets are judged without wires (EST-0027)
+# until the extraction after the route.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -setup_margin 5 -hold_margin 3 -max_buffer_percent 20 -skip_pin_swap -verbose
+
+# Legalise the new and resized cells only: every other cell, the clock trees
+# among them, stays where the router left it.
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_legal
+
+# Unroute every net of a new, moved or resized cell
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "cells new, moved or resized: $changed; nets rerouted: [dict size $touched]"
+global_route -end_incremental
+
+# Route the changed nets, then repair antennas if the rules find any
+detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1
+set violations [check_antennas]
+if {$violations} {
+  repair_antennas
+  detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1
+  set violations [check_antennas]
+}
+puts "antenna violations: $violations"
+if {![design_is_routed]} {
+  save_stage 7_4_eco_open.odb
+  error "the top has unrouted nets after the repair"
+}
+
+# Refill with fillers only, whose layout holds no M1 shape beside the rails
+set fillers {}
+foreach flavour {L R} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_${flavour}
+  }
+}
+filler_placement -prefix FILLER_ $fillers
+check_legal
+
+# Save, then time the saved database
+check_supplies
+save_stage 7_4_eco.odb
+set markers [detailed_route_num_drvs]
+set out [open $reports/7_4_eco_markers.txt w]
+puts $out "router markers: $markers"
+puts $out "antenna violations: $violations"
+close $out
+puts "router markers: $markers"
+if {$markers} {
+  puts "WARNING: the repair's detailed route left $markers markers, see $reports/7_4_eco_drc.rpt"
+}
+extract_and_read 7_4_eco.odb 7_4_eco_after
+report_clock_tree "routed, after the repair"
+report_corners "routed, after the repair (extracted parasitics)"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
