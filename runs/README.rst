@@ -116,3 +116,23 @@ Every run that decided something has a record in this folder. The table lists th
      - 23,852 after the first iteration
      - 189,613 (die)
      - ``2026-12-23_top_final.rst``
+   * - 2026-12-24 top rebuild on the lane's final views
+     - top
+     - global route, stopped in its hold repair
+     - -97.8 (global route, before repair)
+     - -7,310.4
+     - -48.7 (FF, during repair)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-24_top_route.rst``
+   * - 2026-12-24 top detailed route, final stage, GDS, first full top sign-off
+     - top
+     - GDS, ``signoff run`` in full (SIGNOFF FAIL)
+     - -45.0 (extracted)
+     - -252.0
+     - -23.8 (FF, extracted)
+     - 0
+     - 0
+     - 189,613 (die)
+     - ``2026-12-24_top_route.rst``

@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**. The lane (`dce_lane`) is routed, has its GDS and hand-off views, and gives **SIGNOFF PASS** in a full `signoff run` (commit ef5ebf1, report excerpt in `runs/signoff/dce_lane.txt`). The top (`dce_top`) has its clock trees, hold and setup repair and a clean global route on the routed lane's views. Its first detailed route was stopped unfinished, so the top has no GDS and no full sign-off run yet; each miss stands in `signoff/pending`. RTL is frozen (see RTL freeze).
+The design is **not signed off**. The lane (`dce_lane`) is routed, has its GDS and hand-off views, and gives **SIGNOFF PASS** in a full `signoff run` (commit ef5ebf1, report excerpt in `runs/signoff/dce_lane.txt`). The top (`dce_top`) is routed with no router marker, has its GDS, and has had a full `signoff run` (SIGNOFF OPEN, not signed off; report excerpt in `runs/signoff/dce_top.txt`, run record `runs/2026-12-24_top_route.rst`): 24 checks pass, placement, grid, routing, DRC, LVS, equivalence, power, benches, coverage and mutants among them; setup and hold, slew, clock slew, static IR drop and the gate-level runs are open, each with its figure and cause in `signoff/pending`. RTL is frozen (see RTL freeze).
 
 | Item | State |
 |---|---|
@@ -21,7 +21,9 @@ The design is **not signed off**. The lane (`dce_lane`) is routed, has its GDS a
 | Lane hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC) | done (`make lane-final-views`) |
 | Lane `signoff run` in full | SIGNOFF PASS |
 | Top floorplan, placement, scan (40 chains), clock trees, repair, global route | done (runs/2026-12-23_top_clock.rst) |
-| Top detailed route, GDS, full `signoff run` | open: the first detailed route left 23,852, 5,684 and 4,403 markers after its first three iterations and was stopped (runs/2026-12-23_top_final.rst) |
+| Top detailed route, GDS | done: no marker after 27 router iterations (2 h 50 min on 7 threads), no antenna violation (runs/2026-12-24_top_route.rst, picture runs/dce_top_routed.png) |
+| Top `signoff run` in full | run: SIGNOFF OPEN, with setup, hold, slew, clock slew, IR drop and gate-level runs open (`signoff/pending`) |
+| Top repair on the routed database (`make top-eco`) | written; not yet part of the build (see Known weaknesses) |
 | ECO revision | open |
 
 ## RTL freeze
@@ -49,11 +51,13 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | Lane power at SS | | 86.2 mW, an estimate (77.3 mW of it in the memories) | same | ef5ebf1 |
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | runs/dce_top_place.rst | 8f33ab1 |
 | Top cells | about 16,000 | 23,632 after synthesis (within the ceiling of 32,000) | same | 8f33ab1 |
-| SLVT share | at most 35% | lane 6.0%, top 0.0% | `make cell-report` on the placed databases | 92f2d57 |
-| Placed cells in total | about 224,000 | 246,213 (8 x 27,968 + 22,469, no buffers, ties or taps) | same | 92f2d57 |
-| Top setup and hold | met | at global route, repaired: setup -25.9 ps (SS), hold -25.7 ps (FF); not routed yet | runs/2026-12-23_top_final.rst | 3f33361 |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | 595.2 ps, 75.8 ps at SS after the tree (placement parasitics); 632.2 ps, 102.3 ps at global route: missed there by 37 ps and 2 ps; extracted figures open | runs/2026-12-23_top_final.rst | 3f33361 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.66%; top not measured yet | `signoff run` (ir) | ef5ebf1 |
+| SLVT share | at most 35% | lane 6.8%, top 0.0% (routed) | `make cell-report` on the final databases | LANDING |
+| Placed cells in total | about 224,000 | 246,246 (8 x 27,968 + 22,502, no buffers, ties or taps); top 22,502 against 16,000 | same | LANDING |
+| Top setup and hold, extracted, 5% OCV | met | missed: setup -45.0 ps (SS, m_axis_tready to the output skid's clock gates), hold -23.8 ps (FF, xfer_in to the first pass-through stage), shift hold -53.1 ps at scan_out[39] | `signoff run signoff/dce_top.toml` | LANDING |
+| Top slew, extracted | 320 ps | missed: 233 pins over at SS, worst 996 ps | same | LANDING |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | routed and extracted: 602.5 ps and 98.5 ps at SS, 406.9 ps and 80.5 ps at FF; insertion missed by 7.5 ps | `make flat-timing` | LANDING |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.66%; top 3.14% (VDD) and 2.86% (VSS): missed | `signoff run` (ir) | ef5ebf1 (lane), LANDING (top) |
+| Top power at SS | | 709.3 mW with the eight lanes, an estimate | `signoff run signoff/dce_top.toml` | LANDING |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
@@ -84,7 +88,7 @@ make ci
 
 `.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took 16 minutes in a clean clone of commit ef5ebf1.
 
-Other targets: `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS).
+Other targets: `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed database, not yet read by the final stage).
 
 `make views` builds every hand-off view (lane GDS, LEF, Liberty at each corner, netlist, SPEF; top GDS, netlist, SPEF), and `make signoff` rebuilds both levels, runs `signoff run` on each and then the project's own checks. The top's `signoff run` finds the lane's result in `build/signoff/dce_lane`.
 
@@ -93,13 +97,12 @@ Other targets: `make lane` (lane through placement, report and picture), `make l
 | Check | What it holds | Last result |
 |---|---|---|
 | `make four-state-sim` | Icarus four-state simulation of top (RTL, lane from its synthesized netlist) and lane: no control output unknown after a one-cycle `core_rst_n` | PASS (this landing) |
-| `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS: lane 27,968 (routed), top 22,469 (placed), total 246,213, SLVT 6.1%, lane utilisation 54.5% |
-| `make channel-check` | the placed top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the placed top |
-| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF | not run: no routed top yet |
+| `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases: lane 27,968, top 22,502, total 246,246, SLVT 5.9% |
+| `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the final top |
+| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF | FAIL (listed in `signoff/pending`): SS setup -17.0 ps, hold -12.9 ps, insertion 602.5 ps over 595 ps, skew 98.5 ps; FF hold -38.6 ps, insertion 406.9 ps, skew 80.5 ps. Its first run stopped on an error of its own and a second on port budgets read before the clocks were propagated; both are fixed |
 | `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the routed lane's netlist |
-| `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on an earlier top scan netlist with the stitched lane; not yet on final netlists |
+| `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the final top and lane netlists: all 40 chains shift, broken chains are detected (chain report traced from the final database by `scripts/trace_scan_chains.tcl`) |
 
-The cell report counted fill cells into the lane's utilisation (87.7%) until this landing; it now leaves them out, as the sign-off command does.
 
 ## Known weaknesses
 
@@ -112,4 +115,9 @@ The cell report counted fill cells into the lane's utilisation (87.7%) until thi
 - The lane's `test_mode` input is read by nothing inside the lane, since the top selects the scan clock ahead of it. It is listed under `[[allow]]` in the lane's sign-off configuration and should leave the lane's port list at the next lane RTL change.
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
+- The top figures come from the route of the top that was placed and globally routed on the lane's views written before the lane's slew repair (same LEF; Liberty arcs within the fourth significant digit). `make top-route` on the current views rebuilt the top with a worse tree (607.0 ps and 100.8 ps after the tree, 121.8 ps of skew at global route) and was stopped in its global route (runs/2026-12-24_top_route.rst): the branch balancing evens out branch means but does not bound a branch's latest register, so the tree is sensitive to sub-picosecond changes in the views.
+- The top's slew misses (233 pins) were invisible to global-route parasitics. The repair stage on the routed database (`flow/top/eco.tcl`, `make top-eco`) repairs setup by sizing and hold by buffers on extracted wires; its slew repair inserted 1,346 buffers whose incremental global route stalled, so slew is not repaired there yet, and the final stage still reads the routed database.
+- The top's supply drop (3.1%) misses its 2.0% share: the grid's M7 straps (0.544 um every 20 um) are too sparse for eight lanes; M7 is almost free of signals.
+- The lane drain's `in_flight_bound` assertion fails at time 0 in every top gate-level run (see `signoff/pending`), so the top's gate-level runs do not yet reach their checks.
+- The top's detailed route takes 2 h 50 min on 7 threads; its last markers were pins at the west edge beside the grid's edge shapes.
 - The top's clock tree is balanced at SS only. Every top register branch sits behind a clock gate copy or the free tree, about 500 ps deep, and the 5% derates on the unshared parts cost hold on every path between branches and on every input: the repair inserted 9,413 hold buffers after the tree and 2,110 at global route.
