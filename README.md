@@ -51,13 +51,13 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | Lane power at SS | | 86.2 mW, an estimate (77.3 mW of it in the memories) | same | ef5ebf1 |
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | runs/dce_top_place.rst | 8f33ab1 |
 | Top cells | about 16,000 | 23,632 after synthesis (within the ceiling of 32,000) | same | 8f33ab1 |
-| SLVT share | at most 35% | lane 6.8%, top 0.0% (routed) | `make cell-report` on the final databases | LANDING |
-| Placed cells in total | about 224,000 | 246,246 (8 x 27,968 + 22,502, no buffers, ties or taps); top 22,502 against 16,000 | same | LANDING |
-| Top setup and hold, extracted, 5% OCV | met | missed: setup -45.0 ps (SS, m_axis_tready to the output skid's clock gates), hold -23.8 ps (FF, xfer_in to the first pass-through stage), shift hold -53.1 ps at scan_out[39] | `signoff run signoff/dce_top.toml` | LANDING |
-| Top slew, extracted | 320 ps | missed: 233 pins over at SS, worst 996 ps | same | LANDING |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | routed and extracted: 602.5 ps and 98.5 ps at SS, 406.9 ps and 80.5 ps at FF; insertion missed by 7.5 ps | `make flat-timing` | LANDING |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.66%; top 3.14% (VDD) and 2.86% (VSS): missed | `signoff run` (ir) | ef5ebf1 (lane), LANDING (top) |
-| Top power at SS | | 709.3 mW with the eight lanes, an estimate | `signoff run signoff/dce_top.toml` | LANDING |
+| SLVT share | at most 35% | lane 6.8%, top 0.0% (routed) | `make cell-report` on the final databases | a5264bd |
+| Placed cells in total | about 224,000 | 246,246 (8 x 27,968 + 22,502, no buffers, ties or taps); top 22,502 against 16,000 | same | a5264bd |
+| Top setup and hold, extracted, 5% OCV | met | missed: setup -45.0 ps (SS, m_axis_tready to the output skid's clock gates), hold -23.8 ps (FF, xfer_in to the first pass-through stage), shift hold -53.1 ps at scan_out[39] | `signoff run signoff/dce_top.toml` | a5264bd |
+| Top slew, extracted | 320 ps | missed: 233 pins over at SS, worst 996 ps | same | a5264bd |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | routed and extracted: 602.5 ps and 98.5 ps at SS, 406.9 ps and 80.5 ps at FF; insertion missed by 7.5 ps | `make flat-timing` | a5264bd |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.66%; top 3.14% (VDD) and 2.86% (VSS): missed | `signoff run` (ir) | ef5ebf1 (lane), a5264bd (top) |
+| Top power at SS | | 709.3 mW with the eight lanes, an estimate | `signoff run signoff/dce_top.toml` | a5264bd |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
