@@ -244,4 +244,16 @@ changed. Three runs on the routed top of this record:
    incremental global route of those nets was still in its maze stage after
    30 minutes (``FastRouteCore::mazeRouteMSMD`` under
    ``GlobalRouter::endIncremental``), and the run was stopped.
-3. Setup and hold as in the first run, without the slew repair.
+3. Setup and hold as in the first run, without the slew repair (the stage as
+   committed): the same repair (setup -35.9 ps after sizing, 904 hold
+   buffers, 909 cells new or changed, 1,741 nets unrouted), then the detailed
+   route's first iteration reached 4,808 markers at 90% after 37 minutes and
+   stopped::
+
+       [ERROR DRT-1231] Pin u_collect3.u_hop.out_data\[182\]$_DFF_P_/SE does not have access point
+
+   The pin belongs to a register that the repair did not touch: new hold
+   buffers legalised beside it took its access. The next run of the stage
+   must destroy the wires of such nets too and route again, or keep the
+   repair's buffers out of the rows of pins it blocks. Until then the top's
+   setup and hold stand at the routed figures above.

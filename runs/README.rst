@@ -136,3 +136,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 0
      - 189,613 (die)
      - ``2026-12-24_top_route.rst``
+   * - 2026-12-24 top repair on the routed database (three runs)
+     - top
+     - detailed route of the repair, stopped (DRT-1231)
+     - -35.9 (after sizing, before routing)
+     - -958.5
+     - +3.0 (FF, before routing)
+     - 
+     - 4,808 at 90% of the first iteration
+     - 189,613 (die)
+     - ``2026-12-24_top_route.rst``

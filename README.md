@@ -86,7 +86,7 @@ The project needs the tools of the `chip` machine, used where they are installed
 make ci
 ```
 
-`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took 16 minutes in a clean clone of commit ef5ebf1.
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took 14 minutes in a clean clone of commit fd58421.
 
 Other targets: `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed database, not yet read by the final stage).
 
@@ -116,7 +116,7 @@ Other targets: `make lane` (lane through placement, report and picture), `make l
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
 - The top figures come from the route of the top that was placed and globally routed on the lane's views written before the lane's slew repair (same LEF; Liberty arcs within the fourth significant digit). `make top-route` on the current views rebuilt the top with a worse tree (607.0 ps and 100.8 ps after the tree, 121.8 ps of skew at global route) and was stopped in its global route (runs/2026-12-24_top_route.rst): the branch balancing evens out branch means but does not bound a branch's latest register, so the tree is sensitive to sub-picosecond changes in the views.
-- The top's slew misses (233 pins) were invisible to global-route parasitics. The repair stage on the routed database (`flow/top/eco.tcl`, `make top-eco`) repairs setup by sizing and hold by buffers on extracted wires; its slew repair inserted 1,346 buffers whose incremental global route stalled, so slew is not repaired there yet, and the final stage still reads the routed database.
+- The top's slew misses (233 pins) were invisible to global-route parasitics. The repair stage on the routed database (`flow/top/eco.tcl`, `make top-eco`) repairs setup by sizing and hold by buffers on extracted wires; its slew repair inserted 1,346 buffers whose incremental global route stalled, so slew is not repaired there yet; its run without the slew repair stopped in its detailed route on a pin left without access (DRT-1231) beside the new hold buffers, so the final stage still reads the routed database.
 - The top's supply drop (3.1%) misses its 2.0% share: the grid's M7 straps (0.544 um every 20 um) are too sparse for eight lanes; M7 is almost free of signals.
 - The lane drain's `in_flight_bound` assertion fails at time 0 in every top gate-level run (see `signoff/pending`), so the top's gate-level runs do not yet reach their checks.
 - The top's detailed route takes 2 h 50 min on 7 threads; its last markers were pins at the west edge beside the grid's edge shapes.
