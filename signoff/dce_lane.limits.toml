@@ -37,3 +37,8 @@ max = 0
 [[goal]]
 figure = "bench_page_interval_cycles"
 max = 640
+
+# Outline at RTL freeze: 118.800 um x 154.980 um
+[[goal]]
+figure = "die_area_um2"
+max = 18412

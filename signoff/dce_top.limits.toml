@@ -88,3 +88,8 @@ max = 0
 [[goal]]
 figure = "bench_page_interval_cycles"
 max = 640
+
+# Outline at RTL freeze: 551.232 um x 343.980 um
+[[goal]]
+figure = "die_area_um2"
+max = 189613
