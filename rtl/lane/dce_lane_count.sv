@@ -58,7 +58,12 @@ module dce_lane_count (
     l2_count <= new_count;
   end
 
-  count_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  // Check only after the first reset, since registers start random before it
+  bit reset_seen = 1'b0;
+
+  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
+  count_limit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !count_write_enable || new_count <= 10'd512);
 
 endmodule

@@ -448,13 +448,18 @@ module dce_lane_drain #(
       emitted_bits <= emitted_bits + 16'(counted_bits);
   end
 
-  in_flight_bound: assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 4'(MOST_IN_FLIGHT));
+  // Check only after the first reset, since registers start random before it
+  bit reset_seen = 1'b0;
 
-  reserved_per_step: assert property (@(posedge clk) disable iff (!rst_n)
+  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
+  in_flight_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_flight <= 4'(MOST_IN_FLIGHT));
+
+  reserved_per_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     reserved_bits == 11'd130 * ({7'd0, in_flight} + 11'd2));
 
   payload_size_exact: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     !counted_final || emitted_bits + 16'(counted_bits) == payload_bits + 16'd64
   );
 

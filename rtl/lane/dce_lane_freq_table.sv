@@ -107,17 +107,22 @@ module dce_lane_freq_table #(
 
   assign table_slots = entry_slot;
 
+  // Check only after the first reset, since registers start random before it
+  bit reset_seen = 1'b0;
+
+  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
   for (genvar entry = 1; entry < FREQ_DEPTH; entry++) begin : g_order
-    count_order: assert property (@(posedge clk) disable iff (!rst_n)
+    count_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !occupied[entry] || (occupied[entry-1] && entry_count[entry-1] >= entry_count[entry]));
   end
 
   for (genvar entry = 0; entry < FREQ_DEPTH; entry++) begin : g_present
-    present_count: assert property (@(posedge clk) disable iff (!rst_n)
+    present_count: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(update_valid && !page_first && holds[entry]) || entry_count[entry] + 10'd1 == count);
   end
 
-  entry_total: assert property (@(posedge clk) disable iff (!rst_n)
+  entry_total: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     occupied == '0 || {1'b0, occupied} == (FREQ_DEPTH+1)'((33'd1 << table_count) - 33'd1));
 
 endmodule

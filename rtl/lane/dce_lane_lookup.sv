@@ -146,7 +146,12 @@ module dce_lane_lookup (
     l2_has_slot <= hit | allocate;
   end
 
-  single_match: assert property (@(posedge clk) disable iff (!rst_n)
+  // Check only after the first reset, since registers start random before it
+  bit reset_seen = 1'b0;
+
+  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
+  single_match: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !l1_valid || (match & (match - 4'd1)) == 4'd0);
 
 endmodule

@@ -86,7 +86,7 @@ module dce_lane_out_queue #(
       stored_last <= filled[i+1] ? entry_last[i+1] : push_last;
     end
 
-    select_copies: assert property (@(posedge clk) disable iff (!rst_n) load_above == {8{filled[i+1]}});
+    // Select copies are checked after the entries
 
     assign entry_data[i] = stored_data;
     assign entry_last[i] = stored_last;
@@ -106,13 +106,23 @@ module dce_lane_out_queue #(
   assign out_valid = filled[0];
   assign out_last  = entry_last[0];
 
-  marks_match_count: assert property (@(posedge clk) disable iff (!rst_n)
+  // Check only after the first reset, since registers start random before it
+  bit reset_seen = 1'b0;
+
+  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_check
+    select_copies: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      g_entry[i].load_above == {8{filled[i+1]}});
+  end
+
+  marks_match_count: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     filled[DEPTH-1:0] == DEPTH'((1 << occupancy) - 1));
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !take) || !filled[DEPTH-1]);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !take) || !filled[DEPTH-1]);
 
-  write_below_empty: assert property (@(posedge clk) disable iff (!rst_n) (write & filled[DEPTH:1]) == '0);
+  write_below_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (write & filled[DEPTH:1]) == '0);
 
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !take || filled[0]);
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !take || filled[0]);
 
 endmodule

@@ -280,10 +280,15 @@ module dce_lane_packer #(
     open_beat <= (keep & open_beat) | (~keep & rotated);
   end
 
-  fill_byte_one_hot: assert property (@(posedge clk) disable iff (!rst_n) fill_byte == 8'd1 << fill[5:3]);
+  // Check only after the first reset, since registers start random before it
+  bit reset_seen = 1'b0;
 
-  keep_on_push: assert property (@(posedge clk) disable iff (!rst_n) keep == (beat_push ? '0 : below));
+  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
 
-  chunk_at_fill: assert property (@(posedge clk) disable iff (!rst_n) !chunk_valid || chunk_position == fill[2:0]);
+  fill_byte_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fill_byte == 8'd1 << fill[5:3]);
+
+  keep_on_push: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) keep == (beat_push ? '0 : below));
+
+  chunk_at_fill: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !chunk_valid || chunk_position == fill[2:0]);
 
 endmodule

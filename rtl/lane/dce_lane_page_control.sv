@@ -138,10 +138,15 @@ module dce_lane_page_control (
     end
   end
 
-  handoff_when_free: assert property (@(posedge clk) disable iff (!rst_n)
+  // Check only after the first reset, since registers start random before it
+  bit reset_seen = 1'b0;
+
+  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
+  handoff_when_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !handoff || !drain_busy);
 
-  next_page_after_handoff: assert property (@(posedge clk) disable iff (!rst_n)
+  next_page_after_handoff: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(l2_valid && l2_first && page_done) || handoff);
 
 endmodule

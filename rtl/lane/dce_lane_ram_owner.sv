@@ -44,7 +44,12 @@ module dce_lane_ram_owner #(
 
   assign slot_address = drain_owns ? slot_read_address : slot_write_address;
 
-  writer_keeps_out: assert property (@(posedge clk) disable iff (!rst_n)
+  // Check only after the first reset, since registers start random before it
+  bit reset_seen = 1'b0;
+
+  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+
+  writer_keeps_out: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(page_write_even || page_write_odd || slot_write_enable) || !drain_owns);
 
 endmodule
