@@ -26,7 +26,8 @@ module dce_top_output (
 
   // Drive the stream from the skid registers
   dce_top_skid #(
-    .WIDTH (516)
+    .WIDTH             (516),
+    .READY_GATES_CLOCK (1'b0)
   ) u_skid (
     .clk       (clk),
     .reset_n   (rst_q),
