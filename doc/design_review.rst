@@ -77,3 +77,38 @@ The plan was reviewed before design work by readers who had no part in it, each 
      - none (the design holds)
      - No change. The mask and base registers load only from a beat that passes the whole check.
      - ``top:corners`` (pages after every such beat keep the old masks and numbering, and ``error_flag`` is checked after each beat). Loading the settings on the opcode alone fails it.
+   * - R14
+     - The top's ``core_clk`` tree of the first routed top hung every top register about 500 ps deep behind a clock gate copy or the free tree, with launch and capture parting near the root. The 5% derates then cost about 50 ps on every path between branches and to the lanes: 9,413 hold buffers after the tree, 2,110 at global route, 602.5 ps flat insertion at SS, and a sub-picosecond change in the lane views moved skew by 25 ps.
+     - serious
+     - Planned tree (specification, Clock distribution): trunk, central-channel tree with one tap a lane column, regions fed from the taps, branch delays set to the lane's internal latency, far register groups and wide clock gates split.
+     - Flat insertion and skew after the tree (570.7 ps and 60.7 ps at SS) and hold buffers at each stage (runs/2026-12-24_top_rebuild.rst); ``make flat-timing`` on the final netlists, not yet run.
+   * - R15
+     - The first pass-through stage missed hold at FF by 23.8 ps over 608 endpoints, and in scan shift ``scan_out[39]`` missed hold by 53.1 ps, because the ``xfer_clk`` tree led ``core_clk``'s registers, whose mean sets the scan ports' budget.
+     - serious
+     - Binary tree of equal arms along each stage column (registers within a few picoseconds), and delay on the ``xfer_clk`` trunk up to ``core_clk``'s mean latency.
+     - ``xfer_clk`` skew 3.1 ps after the tree (runs/2026-12-24_top_rebuild.rst); ``signoff run`` slack and clocks of the routed rebuilt top, not yet run.
+   * - R16
+     - ``m_axis_tready`` reached the output skid's clock gate enables, whose 92 ps setup time and clock 190 ps ahead of the registers left the 364 ps budget 45 ps short at SS, and the ECO revision's 455 ps budget shorter still.
+     - serious
+     - RTL: the output skid's main register holds by a multiplexer, and its spill register loads on every write, so no clock gate depends on the port.
+     - ``top:backpressure`` and the other top runs, and mutants, pass on the new RTL. Setup of ``m_axis_tready`` at SS with 364 ps and 455 ps outside on the routed rebuilt top, not yet run.
+   * - R17
+     - The output skid sat north of the middle of the east strip, out of reach of the ECO revision's pins on the east half of the north edge.
+     - minor
+     - A placement region in the north-east corner holds the skid's cells during global placement.
+     - Placement of the rebuilt top: the skid's registers at x 532 to 549 um, y 172 to 282 um (runs/2026-12-24_top_rebuild.rst).
+   * - R18
+     - 233 pins broke the 320 ps slew limit once extracted (worst 996 ps on 226 um of the clock gates' test enable net), under the limit with global-route parasitics: nets edited after the last repair were never buffered, and long channel nets come out 1.3 times slower than estimated because of their neighbours.
+     - serious
+     - Slew, capacitance and long wires repaired after the clock tree with margins, and a wire estimate fitted to the extraction (runs/2026-12-24_wire_rc.rst).
+     - ``signoff run`` electrical of the routed rebuilt top, not yet run.
+   * - R19
+     - Static IR drop 3.14% (VDD) and 2.86% (VSS) at SS against the top's 2.0% share, with M7 straps 20 um apart.
+     - serious
+     - M7 straps every 2.56 um, M6 straps centred between the pass-through bits (Top power grid document).
+     - Own estimate 1.77% (VDD) and 1.73% (VSS) on the routed placement (Top power grid document); ``signoff run`` ir of the routed rebuilt top, not yet run.
+   * - R20
+     - Every gate-level run of the top stopped at time 0 on the lane drain's ``in_flight_bound`` assertion: the top's reset synchronizer starts random, so a lane could see ``rst_n`` high before any reset.
+     - minor
+     - Lane assertions check only after the first reset.
+     - ``signoff run`` gatesim: 24 of 24 runs pass on the routed top of 2026-12-24 with the corrected lane RTL.

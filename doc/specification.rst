@@ -26,6 +26,17 @@ Clocks and modes
 
 No signal crosses between ``core_clk`` and ``xfer_clk``. Each functional clock passes one clock multiplexer at the root of its tree, which selects ``scan_clk`` when ``test_mode`` is high. The modes are ``func`` (``test_mode`` and ``scan_en`` low; also scan capture) and ``shift`` (both high). Clock gates are ASAP7 integrated clock gates with ``scan_en`` on the test enable.
 
+Clock distribution
+------------------
+
+``core_clk`` reaches the lanes and the top's registers through one planned tree. A buffer beside the clock multiplexer at the south edge drives a trunk up the channel between lane columns 2 and 3 and along the central channel to the centre of the four lane columns. There the tree splits into a west and an east half, each half splits again at the centre of its two columns, and each column ends in a tap on the middle line of the central channel at the x of the lanes' clock pins. The tap drives the clock pins of the column's north and south lane directly. Repeaters stand about 100 um apart, where a BUFx16f stage with its wire is fastest.
+
+Every top register belongs to the region of the nearest tap: the stretch of central channel of a lane column, the west strip or the east strip. The west strip is fed from the west pair node, and the east strip, which holds the output skid, from the trunk one stage before the centre. A region buffer beside each column tap feeds the region's branches, each through a repeated wire of its own: a group of free registers behind a root buffer at its centre, or one clock gate. Registers more than 40 um north or south of the channel's middle line form groups of their own. Clock gates drive at most 130 registers within 60 um, and a gate with more is copied, each copy placed at the centre of its group.
+
+The lane's registers lie, on average, 189 ps after its clock pin at SS (127 ps at FF). Each top branch is brought to the lane pins' arrival plus that latency by BUFx16f delay stages in front of its entry, so that the top's registers meet the lanes' registers. The balance is set at SS. Since launch and capture of a path between two branches part only at the region buffer or a tree node, the 5% derates act on about 190 ps to 300 ps of unshared tree.
+
+``xfer_clk`` has a trunk of its own to the middle of each pass-through stage column, where a binary tree of equal arms splits the column in halves four times. Each of the sixteen leaves clocks the registers within 9.5 um of it, so the stage's registers lie within a few picoseconds of each other. Its trunk carries delay stages that bring it to ``core_clk``'s mean latency, because in scan shift ``scan_clk`` drives both trees and the pass-through chains' ports count from the mean arrival of every register.
+
 Values, pages and rows
 ----------------------
 
@@ -235,3 +246,32 @@ Throughput
 ----------
 
 A lane takes one value a cycle. The drain takes 256 cycles plus its pipeline, so it ends well before the next page does (512 cycles) while the output keeps up. Eight incompressible lanes offer up to 528 beats in 512 cycles to a one-beat-a-cycle output, so a lane then completes a page about every 540 cycles, and every 512 cycles when the output keeps up, within the specification's 640-cycle bound on page completion. Latency from a page's first value to its last beat is not bounded by 640 cycles. Four single-port page buffer macros that also take one write a cycle need at least 171 cycles to read a page back after its last value.
+
+Size
+----
+
+The planned sizes were 26,000 cells a lane, 16,000 in the top and about 224,000 in all. With ``FREQ_DEPTH`` at 8, its lowest accepted value, the lane has about 28,000 logic cells and the top about 23,000, so the block holds about 247,000 placed cells without buffers, ties and taps. These are the corrected planned sizes. The lane's part comes from the function as specified at the smallest table (runs of the first synthesis at depths 8, 16 and 24). The top's part is mostly registers that the data flow needs, each 516 or 512 bits wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Why they are there
+   * - Collector stages 2 to 4
+     - 3,132
+     - a two-entry skid buffer of 516 bits at each lane column, so that the 8:1 merge meets 1.1 GHz across 480 um
+   * - Row splitter
+     - 1,684
+     - per-column registers that carry the row's fields along the central channel (review case R9)
+   * - Ingest and output skid buffers
+     - 2,068
+     - full-rate AXI4-Stream handshakes on 516-bit beats at both ends
+   * - Pass-through stages
+     - 1,058
+     - the two register stages that the requirements give the 529-bit bus
+   * - Issue and configuration
+     - 675
+     - the row buffer behind the page-boundary hold, masks and sequence bases
+
+Nothing was added to reach a size, and no function was cut to meet one.

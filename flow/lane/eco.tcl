@@ -69,7 +69,29 @@ dict for {name entry} $slow_nets {
   puts [format "net %s (%.1f ps): BUFx4f at its driver %s" $name $slew [$driver getName]]
 }
 repair_design -slew_margin 15 -cap_margin 10
+
+# Legalise the new and resized cells only, a site apart from their neighbours
+# A new buffer that abutted a scan register left the router no access to the
+# register's scan enable pin (DRT-1231).
+set kept {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend changed [$inst getName]
+  }
+}
+if {[llength $changed]} {
+  set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+}
 detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Unroute every net of a new, moved or resized cell
@@ -84,6 +106,53 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Unroute the signal nets of the cells beside every cell on those nets
+# The router looks for new access points on every pin of a rerouted net, with
+# the other nets' wires in place. A scan register on a rerouted scan enable
+# net, itself unchanged, had none left (DRT-1231). Cells within 1.5 um count,
+# and clock nets stay as they are.
+set bins [dict create]
+set bin_size [ord::microns_to_dbu 5.0]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
+}
+set reach [ord::microns_to_dbu 1.5]
+set neighbours 0
+set on_touched [dict create]
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set on_touched [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $on_touched {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $reach}]
+  set y1 [expr {[$box yMin] - $reach}]
+  set x2 [expr {[$box xMax] + $reach}]
+  set y2 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x1 / $bin_size - 1}]} {$bx <= $x2 / $bin_size} {incr bx} {
+    for {set by [expr {$y1 / $bin_size - 1}]} {$by <= $y2 / $bin_size} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach other [dict get $bins $bx,$by] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "nets of neighbouring cells rerouted: $neighbours"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -93,18 +162,10 @@ dict for {name net} $touched {
 puts "nets rerouted: [dict size $touched]"
 global_route -end_incremental
 
-# Route the changed nets
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
-set markers [detailed_route_num_drvs]
-puts "router markers: $markers"
-if {$markers} {
-  error "the repair's detailed route left $markers markers, see $reports/5_4_eco_drc.rpt"
-}
-if {![design_is_routed]} {
-  error "the lane has unrouted nets after the repair"
-}
-
-# Refill with fillers only, whose layout holds no M1 shape beside the rails
+# Refill before the route, as the full route had its fill in place
+# With the free sites left empty, the router found no access point on a scan
+# register's scan enable pin (DRT-1231). Only fillers go in, whose layout
+# holds no M1 shape beside the rails.
 set fillers {}
 foreach flavour {L R SL} {
   foreach cell {FILLER FILLERxp5} {
@@ -113,6 +174,65 @@ foreach flavour {L R SL} {
 }
 filler_placement -prefix FILLER_ $fillers
 check_placement -verbose
+
+# Route the changed nets
+# Where the router finds no access point on a pin (DRT-1231), the pin's cell
+# moves two sites into free room, its nets are routed globally again, and the
+# route is repeated. A scan register that the repair did not touch had no
+# access to its scan enable pin in place, though the full route had reached it.
+proc move_aside {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to move"
+  }
+  remove_fillers
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$inst getLocation] x y
+  set kept {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend kept $other
+    }
+  }
+  global_route -start_incremental
+  $inst setLocation [expr {$x + 2 * $site}] $y
+  detailed_placement
+  foreach other $kept {
+    $other setPlacementStatus PLACED
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement -prefix FILLER_ $::fillers
+  puts "moved $name from ([expr {$x / 1000.0}] [expr {$y / 1000.0}]) to ([join [lmap value [$inst getLocation] {expr {$value / 1000.0}}]])"
+}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt > 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+    error $message
+  }
+  move_aside $name
+}
+set markers [detailed_route_num_drvs]
+puts "router markers: $markers"
+if {$markers} {
+  error "the repair's detailed route left $markers markers, see $reports/5_4_eco_drc.rpt"
+}
+if {![design_is_routed]} {
+  error "the lane has unrouted nets after the repair"
+}
 
 # Save, then report slew on the saved database
 check_supplies

@@ -20,24 +20,25 @@ foreach {mux port} {u_core_clock_mux core_clk u_xfer_clock_mux xfer_clk} {
     $inst setPlacementStatus PLACED
   }
 }
-# Split each clock gate's registers into groups of at most 130, each with a
-# copy of the gate at its middle
+# Split each clock gate's registers into groups of at most 130 within 60 um,
+# each with a copy of the gate at its middle
 # One gate drove some 515 registers through three buffer levels, about 170 ps
-# at SS, so its own clock pin was reached that much before its registers. The
-# output skid's enable comes from m_axis_tready and missed setup at the gate by
-# 21 to 34 ps. A copy of the gate has the same clock, enable and test enable,
-# so the gated clock is unchanged, and each copy's tree is one level shallower.
+# at SS, and the configuration gate's 128 registers spread over 260 um took
+# 250 ps. A copy of the gate has the same clock, enable and test enable, so the
+# gated clock is unchanged, and each copy's tree stays shallow and compact.
 set clones 0
 foreach gate [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}] {
   set gated [[$gate findITerm GCLK] getNet]
   set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set groups [expr {int(ceil([llength $loads] / 130.0))}]
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set groups [expr {max(int(ceil([llength $loads] / 130.0)), int(ceil(max($width, $height) / 60.0)))}]
   if {$groups < 2} continue
 
   # Order the registers along the longer side of their box
-  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$width > $height}]
   set keyed [lmap iterm $loads x $xs y $ys {list $iterm [expr {$wide ? $x : $y}]}]
   set ordered [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
   set size [expr {int(ceil([llength $ordered] / double($groups)))}]
@@ -89,338 +90,437 @@ foreach mux {u_core_clock_mux u_xfer_clock_mux} {
   }
 }
 set core_root [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet]
-
-# Take the lanes' clock pins off the core tree
-# The tree builder would put them on a macro tree of its own. They get a trunk
-# of their own below, balanced so that they lead the top's registers by the
-# lane tree latency.
-set lane_pins {}
-foreach iterm [$core_root getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend lane_pins $iterm
-  }
-}
-foreach iterm $lane_pins {
-  $iterm disconnect
-}
-puts "lane clock pins off the tree: [llength $lane_pins]"
+set xfer_root [[[$block findInst u_xfer_clock_mux.u_mux] findITerm Y] getNet]
 
 # Estimate clock wires on M5
 # The platform's clock estimate (51 ohm/um) is near M2's; the trees are routed
 # on M5 to M7.
 set_wire_rc -clock -layer M5
 
-# Build the core_clk and xfer_clk trees from their multiplexers
-# Large buffers alone keep the trees shallow: with BUFx4 and BUFx8 the gated
-# branches reached 740 ps at SS.
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load -delay_buffer_derate 0
+# Clock buffer and repeater spacing of the planned core_clk tree
+set clock_cell BUFx16f_ASAP7_75t_L
+# A BUFx16f stage takes about 25 ps at SS with a short wire, and 100 um of
+# M5 adds about 20 ps more, so repeaters 100 um apart give the shortest delay.
+set repeater_spacing 100.0
 
-# Drive each tree from a strong buffer beside its multiplexer
-# The tree builder leaves a net alone that already has one of its buffers, so
-# this buffer goes in after the trees are built.
-foreach {mux name} {u_core_clock_mux core u_xfer_clock_mux xfer} {
-  set output [[[$block findInst $mux.u_mux] findITerm Y] getNet]
-  set location [[$block findInst $mux.u_mux] getLocation]
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}}]
-  set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx16f_ASAP7_75t_L \
-    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu) + 0.54}]] \
-    -buffer_name clkbuf_${name}_source -net_name clknet_${name}_source]
-  set source_net($name) [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
-  $source_net($name) setSigType CLOCK
+# Add a clock buffer at a point (um), driven by a net, and return its output net
+proc clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_cell]
+  set inst [odb::dbInst_create $block $master $name]
+  set half_width [expr {[$master getWidth] / 2}]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - $half_width}] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
 }
 
-# Remove the repeaters between the source buffer and each tree's root
-# Clock net repair put them on the multiplexer's weak output (three BUFx6f,
-# 119 ps at SS, ahead of core_clk's root, and five BUFx24 ahead of xfer_clk's).
-# The source buffer drives that wire alone.
-proc bypass_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm connect $input
+# Run a repeated clock wire from a point to another, first along x, then along
+# y (or the other way round), and return the net of the last repeater, which
+# stands at the end point
+proc clock_path {name input from to {order x_first}} {
+  if {$order eq "y_first"} {
+    lassign $from y0 x0
+    lassign $to y1 x1
+  } else {
+    lassign $from x0 y0
+    lassign $to x1 y1
   }
-  odb::dbNet_destroy $output
-}
-foreach name {core xfer} {
-  while 1 {
-    set repeaters {}
-    foreach iterm [$source_net($name) getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(wire|max_length|load_slew)\d+$} [[$iterm getInst] getName]]} {
-        lappend repeaters [$iterm getInst]
-      }
+  set run [expr {abs($x1 - $x0)}]
+  set length [expr {$run + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $::repeater_spacing - 1e-6)))}]
+  set net $input
+  for {set step 1} {$step <= $count} {incr step} {
+    set distance [expr {$length * $step / $count}]
+    if {$distance <= $run} {
+      set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $run)}]
     }
-    if {![llength $repeaters]} break
-    foreach inst $repeaters {
-      puts "bypassed [$inst getName] after the $name source buffer"
-      bypass_buffer $inst
-    }
-  }
-}
-
-# Repeat the long wires from each source buffer to the tree roots
-# The roots stand at the middle of their sinks, up to 200 um from the port, and
-# the source buffer alone took 143 ps at SS to drive that wire. A BUFx16f every
-# 60 um or so along the path up and then across halves it.
-set repeater_spacing 60.0
-set repeaters 0
-foreach name {core xfer} {
-  set source_inst [lindex [lmap iterm [$source_net($name) getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  lassign [$source_inst getLocation] start_x start_y
-  foreach iterm [$source_net($name) getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found end_x end_y
-    set rise [expr {double($end_y - $start_y) / $dbu}]
-    set run [expr {double($end_x - $start_x) / $dbu}]
-    set length [expr {abs($rise) + abs($run)}]
-    set count [expr {int($length / $repeater_spacing)}]
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    # Insert from the load backwards, so each new buffer drives the one before
-    for {set step $count} {$step >= 1} {incr step -1} {
-      set distance [expr {$step * $length / ($count + 1)}]
-      if {$distance <= abs($rise)} {
-        set x [expr {double($start_x) / $dbu}]
-        set y [expr {double($start_y) / $dbu + ($rise < 0 ? -$distance : $distance)}]
-      } else {
-        set x [expr {double($start_x) / $dbu + ($run < 0 ? -1 : 1) * ($distance - abs($rise))}]
-        set y [expr {double($end_y) / $dbu}]
-      }
-      set buffer [insert_buffer -load_pins $pin -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
-        -buffer_name clkbuf_${name}_repeater_$repeaters -net_name clknet_${name}_repeater_$repeaters]
-      set inst [$block findInst [get_full_name $buffer]]
-      [[$inst findITerm Y] getNet] setSigType CLOCK
-      set pin [get_pins [$inst getName]/A]
-      incr repeaters
+    if {$order eq "y_first"} {
+      set net [clock_buffer ${name}_$step $y $x $net]
+    } else {
+      set net [clock_buffer ${name}_$step $x $y $net]
     }
   }
+  return $net
 }
-puts "root repeaters: $repeaters"
-set core_root $source_net(core)
 
-# Build the lane trunk
-# It leaves the multiplexer on the south edge, rises to the middle of the
-# central channel and splits there into one branch a lane column. Each branch
-# ends in a buffer at its column that drives the column's north and south lane
-# pins. The repeaters stand about 60 um apart.
-foreach iterm $lane_pins {
-  $iterm connect $core_root
+# Take every core_clk sink off the multiplexer output
+set lane_pins {}
+set gate_pins {}
+set register_pins {}
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend lane_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
 }
-set mux_location [[$block findInst u_core_clock_mux.u_mux] getLocation]
-set mux_x [expr {[lindex $mux_location 0] / double($dbu)}]
-set mux_y [expr {[lindex $mux_location 1] / double($dbu) + 1.0}]
-set channel_y [expr {([[[$block findInst u_lane0] getBBox] yMin] + [[[$block findInst u_lane4] getBBox] yMax]) / 2.0 / $dbu}]
-set pins [lmap iterm $lane_pins {get_pins [[$iterm getInst] getName]/core_clk}]
-insert_buffer -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_L -location [list $mux_x $mux_y] \
-  -buffer_name clkbuf_lane_trunk -net_name clknet_lane_trunk
-set count [expr {max(1, int(($channel_y - $mux_y) / $repeater_spacing))}]
-for {set step 1} {$step <= $count} {incr step} {
-  set y [expr {$mux_y + $step * ($channel_y - $mux_y) / $count}]
-  insert_buffer -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_L -location [list $mux_x $y] \
-    -buffer_name clkbuf_lane_riser_$step -net_name clknet_lane_riser_$step
+foreach iterm [concat $lane_pins $gate_pins $register_pins] {
+  $iterm disconnect
 }
-set columns [dict create]
-set column_entry [dict create]
-set column_pins [dict create]
+puts "core_clk sinks: [llength $lane_pins] lane pins, [llength $gate_pins] clock gates, [llength $register_pins] registers"
+
+# Find the lane columns and the central channel
+# Column c holds lanes c (north) and c + 4 (south), whose clock pins share one
+# x. The taps stand on the middle line of the central channel at those x.
+set column_x [dict create]
+set column_lanes [dict create]
 foreach iterm $lane_pins {
   regexp {u_lane(\d)} [[$iterm getInst] getName] -> lane
-  dict lappend columns [expr {$lane % 4}] $iterm
+  set column [expr {$lane % 4}]
+  dict set column_x $column [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
+  dict lappend column_lanes $column $iterm
 }
-dict for {column iterms} $columns {
-  set column_x [expr {[lindex [[lindex $iterms 0] getAvgXY] 1] / double($dbu)}]
-  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/core_clk}]
-  set count [expr {max(1, int(abs($column_x - $mux_x) / $repeater_spacing))}]
-  for {set step 1} {$step <= $count} {incr step} {
-    set x [expr {$mux_x + $step * ($column_x - $mux_x) / $count}]
-    set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $channel_y] \
-      -buffer_name clkbuf_lane_column_${column}_$step -net_name clknet_lane_column_${column}_$step]
-    if {$step == 1} {
-      dict set column_entry $column [$block findInst [get_full_name $buffer]]
-      dict set column_pins $column [get_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] /core_clk}]]
+set channel_y [expr {([[[$block findInst u_lane0] getBBox] yMin] + [[[$block findInst u_lane4] getBBox] yMax]) / 2.0 / $dbu}]
+set west_edge [expr {[[[$block findInst u_lane0] getBBox] xMin] / double($dbu)}]
+set east_edge [expr {[[[$block findInst u_lane3] getBBox] xMax] / double($dbu)}]
+set core_area [$block getCoreArea]
+set west_strip_x [expr {([$core_area xMin] / double($dbu) + $west_edge) / 2.0}]
+set east_strip_x [expr {([$core_area xMax] / double($dbu) + $east_edge) / 2.0}]
+set node_x [expr {([dict get $column_x 0] + [dict get $column_x 1] + [dict get $column_x 2] + [dict get $column_x 3]) / 4.0}]
+set west_node_x [expr {([dict get $column_x 0] + [dict get $column_x 1]) / 2.0}]
+set east_node_x [expr {([dict get $column_x 2] + [dict get $column_x 3]) / 2.0}]
+puts [format "central channel at y %.2f um, lane clock pins at x %s um, tree node at x %.2f um" \
+  $channel_y [lmap column {0 1 2 3} {format %.2f [dict get $column_x $column]}] $node_x]
+
+# Build the trunk and the tree along the central channel
+# A buffer beside the multiplexer drives the trunk up the middle channel to the
+# central channel and along it to the centre of the four lane columns. The tree
+# splits there, then at the centre of each pair, and ends in one tap a column,
+# which drives the column's two lane pins. The west strip takes a branch from
+# the west pair node.
+set mux_location [[$block findInst u_core_clock_mux.u_mux] getLocation]
+set mux_x [expr {[lindex $mux_location 0] / double($dbu)}]
+set mux_y [expr {[lindex $mux_location 1] / double($dbu)}]
+set source [clock_buffer clkbuf_core_source $mux_x [expr {$mux_y + 0.27}] $core_root]
+set node [clock_path clkbuf_core_trunk $source [list $mux_x [expr {$mux_y + 0.27}]] [list $node_x $channel_y] y_first]
+set half(west) [clock_path clkbuf_core_west $node [list $node_x $channel_y] [list $west_node_x $channel_y]]
+set half(east) [clock_path clkbuf_core_east $node [list $node_x $channel_y] [list $east_node_x $channel_y]]
+set column_feed [dict create]
+foreach column {0 1 2 3} side {west west east east} from_x [list $west_node_x $west_node_x $east_node_x $east_node_x] {
+  dict set column_feed $column [clock_path clkbuf_core_column_$column $half($side) \
+    [list $from_x $channel_y] [list [dict get $column_x $column] $channel_y]]
+}
+
+# Drive each column's lane pins from its tap, and its region from a buffer
+# beside the tap
+set region_net [dict create]
+set region_x [dict create]
+dict for {column feed} $column_feed {
+  set x [dict get $column_x $column]
+  foreach iterm [dict get $column_lanes $column] {
+    $iterm connect $feed
+  }
+  dict set region_net column_$column [clock_buffer clkbuf_core_region_$column $x $channel_y $feed]
+  dict set region_x column_$column $x
+}
+# Start each strip's feed at its pair node, so that the wire towards the outer
+# column carries no extra load
+set strip_start [clock_buffer clkbuf_core_strip_west_0 $west_node_x $channel_y $half(west)]
+dict set region_net west_strip [clock_path clkbuf_core_strip_west $strip_start \
+  [list $west_node_x $channel_y] [list $west_strip_x $channel_y]]
+dict set region_x west_strip $west_strip_x
+# The east strip holds the output skid, whose registers reach 110 um north of
+# the channel, so its feed leaves the trunk one stage before the centre node
+# and runs straight along the channel.
+set trunk_tap [[[$block findInst clkbuf_core_trunk_2] findITerm Y] getNet]
+lassign [[$block findInst clkbuf_core_trunk_2] getLocation] trunk_x trunk_y
+dict set region_net east_strip [clock_path clkbuf_core_strip_east $trunk_tap \
+  [list [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}]] [list $east_strip_x $channel_y] y_first]
+dict set region_x east_strip $east_strip_x
+
+# Give each top sink to the region of its x
+# The strips take what lies beyond the lane columns, and each column the
+# stretch of channel nearest to its tap.
+proc sink_region {x} {
+  if {$x < $::west_edge} {
+    return west_strip
+  }
+  if {$x > $::east_edge} {
+    return east_strip
+  }
+  set best 0
+  foreach column {1 2 3} {
+    if {abs([dict get $::column_x $column] - $x) < abs([dict get $::column_x $best] - $x)} {
+      set best $column
     }
   }
+  return column_$best
+}
+set region_gates [dict create]
+set region_registers [dict create]
+foreach iterm $gate_pins {
+  dict lappend region_gates [sink_region [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]] $iterm
+}
+foreach iterm $register_pins {
+  dict lappend region_registers [sink_region [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]] $iterm
 }
 
-# Mark the nets that clock buffers drive as clock nets
-proc mark_clock_nets {pattern} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      [[$inst findITerm Y] getNet] setSigType CLOCK
-    }
-  }
+# Feed each branch from its region's tap
+# A branch is a group of free registers of a region, behind a root buffer at
+# their centre, or one clock gate. Registers more than 40 um north or south of
+# the channel's middle line (the reset pin register, the output skid's upper
+# rows) form groups of their own, since one far sink made the tree builder
+# stretch a whole region's tree by about 80 ps. Each branch gets its own
+# repeated wire from the tap, so that its delay can be set alone.
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-mark_clock_nets clkbuf_lane_*
-
-# Take out the tree builder's delay buffers
-# It delays every early branch to the latest one, which was the output skid's
-# clock gate in the east strip (482 ps at SS against 334 to 352 for the other
-# gates). The late gates get a faster feed below, and the branches are then
-# balanced here to the new latest one.
-set delay_buffers [lmap inst [$block getInsts] {expr {[string match delaybuf_* [$inst getName]] ? $inst : [continue]}}]
-foreach inst $delay_buffers {
-  bypass_buffer $inst
-}
-puts "tree builder's delay buffers removed: [llength $delay_buffers]"
-
-# Return the clock branch of a register: the clock gate that it hangs on, or
-# the free register tree
-proc clock_branch {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 30} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return free
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![string match BUF* $master]} {
-      return free
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return free
-}
-
-# Sort the top's core_clk registers into branches
+set branch_entry [dict create]
+set branch_region [dict create]
 set branch_pins [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  if {[string match u_xfer_stage* $name] || [string match u_lane* $name]} continue
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[string match ICG* [[$inst getMaster] getName]]} continue
-  dict lappend branch_pins [clock_branch [$inst findITerm CLK]] $pin
-}
-dict for {branch pins} $branch_pins {
-  puts "branch $branch: [llength $pins] registers"
-}
-
-# Mean late arrival at SS of a list of pins, in ps
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Feed each late clock gate from the root through its own repeaters
-# A gate whose registers lie more than 40 ps after the median gate's registers
-# is taken off the tree and driven from the root buffer's output through BUFx16f
-# repeaters about 60 um apart.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set root_buffer [$block findInst clkbuf_0_core_tree_clk]
-set root_net [[$root_buffer findITerm Y] getNet]
-set gate_arrivals {}
-foreach branch [dict keys $branch_pins] {
-  if {$branch eq "free"} continue
-  lappend gate_arrivals [list $branch [mean_arrival [dict get $branch_pins $branch]]]
-}
-set sorted [lsort -real -index 1 $gate_arrivals]
-set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
-lassign [$root_buffer getLocation] start_x start_y
-set feeds 0
-foreach entry $sorted {
-  lassign $entry gate arrival
-  if {$arrival <= $median + 40} continue
-  set iterm [[$block findInst $gate] findITerm CLK]
-  set loads [get_pins $gate/CLK]
-  lassign [$iterm getAvgXY] found end_x end_y
-  set rise [expr {double($end_y - $start_y) / $dbu}]
-  set run [expr {double($end_x - $start_x) / $dbu}]
-  set length [expr {abs($rise) + abs($run)}]
-  set count [expr {max(1, int($length / $repeater_spacing))}]
-  set first ""
-  for {set step $count} {$step >= 1} {incr step -1} {
-    set distance [expr {($step - 1) * $length / $count}]
-    if {$distance <= abs($run)} {
-      set x [expr {double($start_x) / $dbu + ($run < 0 ? -$distance : $distance)}]
-      set y [expr {double($start_y) / $dbu}]
-    } else {
-      set x [expr {double($end_x) / $dbu}]
-      set y [expr {double($start_y) / $dbu + ($rise < 0 ? -1 : 1) * ($distance - abs($run))}]
-    }
-    set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
-      -buffer_name clkbuf_gate_feed_${feeds}_$step -net_name clknet_gate_feed_${feeds}_$step]
-    set inst [$block findInst [get_full_name $buffer]]
-    [[$inst findITerm Y] getNet] setSigType CLOCK
-    set loads [get_pins [$inst getName]/A]
-    set first $inst
-  }
-  [$first findITerm A] disconnect
-  [$first findITerm A] connect $root_net
-  puts [format "gate %s fed from the root through %d repeaters (its registers were at %.1f ps, the median gate's at %.1f ps)" $gate $count $arrival $median]
-  incr feeds
-}
-
-# Balance the branches at the slow corner
-# Each branch counts at the mean of its registers, and each lane column at its
-# two lanes' clock pins plus the lane's mean register arrival at SS. BUFx16f delay stages (about 20 ps
-# each) go in front of the earliest branch until every branch lies within one
-# stage of the latest one, at its entry: the clock gate's CLK pin, the free tree's
-# root buffer, or the lane trunk.
-lassign [lane_latency slow] lane_early lane_mean lane_late
-set free_root [lindex [lmap inst [$block getInsts] {expr {[string match clkbuf_regs_0_* [$inst getName]] ? $inst : [continue]}}] 0]
-if {$free_root eq ""} {
-  error "clock tree: no root buffer of the free register tree"
-}
-for {set step 0} {$step < 80} {incr step} {
-  estimate_parasitics -placement
-  set means {}
-  dict for {branch pins} $branch_pins {
-    lappend means [list $branch [mean_arrival $pins]]
-  }
-  dict for {column pins} $column_pins {
-    lappend means [list lane_column_$column [expr {[mean_arrival $pins] + 1e12 * $lane_mean}]]
-  }
-  set means [lsort -real -index 1 $means]
-  lassign [lindex $means 0] early_branch early
-  lassign [lindex $means end] late_branch late
-  set stages [expr {int(($late - $early) / 25)}]
-  if {$stages == 0} {
-    break
-  }
-  switch -- $early_branch {
-    free { set entry_iterm [$free_root findITerm A] }
-    default {
-      if {[regexp {^lane_column_(\d)$} $early_branch -> column]} {
-        set entry_iterm [[dict get $column_entry $column] findITerm A]
+set subtree_nets {}
+dict for {region net} $region_net {
+  set from [list [dict get $region_x $region] $channel_y]
+  set groups [dict create]
+  if {[dict exists $region_registers $region]} {
+    foreach iterm [dict get $region_registers $region] {
+      set offset [expr {[lindex [$iterm getAvgXY] 2] / double($dbu) - $channel_y}]
+      if {$offset > 40.0} {
+        dict lappend groups ${region}_north $iterm
+      } elseif {$offset < -40.0} {
+        dict lappend groups ${region}_south $iterm
       } else {
-        set entry_iterm [[$block findInst $early_branch] findITerm CLK]
+        dict lappend groups ${region}_free $iterm
       }
     }
   }
-  set entry_inst [$entry_iterm getInst]
-  lassign [$entry_inst getLocation] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set entry [sta::find_pin "[$entry_inst getName]/[[$entry_iterm getMTerm] getName]"]
-    if {$entry eq "NULL" || $entry eq ""} {
-      error "clock tree: no timing pin for [$entry_inst getName]/[[$entry_iterm getMTerm] getName]"
+  dict for {branch iterms} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
-    set buffer [insert_buffer -load_pins $entry -buffer_cell BUFx16f_ASAP7_75t_L \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkbuf_balance_${step}_$stage -net_name clknet_balance_${step}_$stage]
-    set inst [$block findInst [get_full_name $buffer]]
-    [[$inst findITerm Y] getNet] setSigType CLOCK
-    set entry_iterm [$inst findITerm A]
-    set entry_inst $inst
+    set centre [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
+    set root [clock_path clkbuf_core_$branch $net $from $centre]
+    foreach iterm $iterms {
+      $iterm connect $root
+    }
+    dict set branch_pins $branch [lmap iterm $iterms {pin_name $iterm}]
+    lappend subtree_nets [$root getName]
+    dict set branch_entry $branch [lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    dict set branch_region $branch $region
+    puts [format "branch %s: %d registers, root at (%.1f %.1f)" $branch [llength $iterms] {*}$centre]
   }
-  puts [format "balance step %d: %s at %.1f ps, %s at %.1f ps: %d delay stages" $step \
-    $early_branch $early $late_branch $late $stages]
+  if {[dict exists $region_gates $region]} {
+    foreach iterm [dict get $region_gates $region] {
+      set gate [$iterm getInst]
+      set gated [[$gate findITerm GCLK] getNet]
+      dict set branch_pins [$gate getName] [lmap load [$gated getITerms] {expr {[$load isInputSignal] ? [pin_name $load] : [continue]}}]
+      lassign [$iterm getAvgXY] found x y
+      set feed [clock_path clkbuf_core_gate_[llength [dict keys $branch_entry]] $net $from \
+        [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+      $iterm connect $feed
+      lappend subtree_nets [[[$gate findITerm GCLK] getNet] getName]
+      dict set branch_entry [$gate getName] [lindex [lmap other [$feed getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}] 0]
+      dict set branch_region [$gate getName] $region
+    }
+  }
 }
-foreach entry $means {
-  puts [format "branch %-40s %6.1f ps" {*}$entry]
+global_connect
+puts "core_clk branches: [dict size $branch_entry], subtrees to build: [llength $subtree_nets]"
+
+# Build the xfer_clk tree
+# Each pass-through stage is one register a bit, in a column along its channel
+# at the height of its bit's pins. A trunk from the multiplexer reaches the
+# middle of each column, and a binary tree of equal arms then splits each
+# column in halves four times, so that sixteen leaves at equal wire length from
+# the port each clock the registers within 9.5 um of them.
+set xfer_pins {}
+foreach iterm [$xfer_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend xfer_pins $iterm
+  }
 }
-report_clock_tree "balanced"
+foreach iterm $xfer_pins {
+  $iterm disconnect
+}
+set stage_columns [dict create]
+foreach iterm $xfer_pins {
+  if {![regexp {^u_xfer_stage(\d)} [[$iterm getInst] getName] -> stage]} {
+    error "xfer_clk sink [pin_name $iterm] is not a pass-through register"
+  }
+  dict lappend stage_columns $stage $iterm
+}
+set mux_location [[$block findInst u_xfer_clock_mux.u_mux] getLocation]
+set xfer_x [expr {[lindex $mux_location 0] / double($dbu)}]
+set xfer_y [expr {[lindex $mux_location 1] / double($dbu) + 0.27}]
+set xfer_source [clock_buffer clkbuf_xfer_source $xfer_x $xfer_y $xfer_root]
+set xfer_trunk [clock_path clkbuf_xfer_trunk $xfer_source [list $xfer_x $xfer_y] [list $xfer_x $channel_y]]
+set xfer_leaves 0
+dict for {stage iterms} $stage_columns {
+  set ys [lmap iterm $iterms {expr {[lindex [$iterm getAvgXY] 2] / double($dbu)}}]
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set column_x [expr {[lindex [[lindex $iterms 0] getAvgXY] 1] / double($dbu)}]
+  set middle [expr {($low + $high) / 2.0}]
+  set arm [expr {($high - $low) / 4.0}]
+  set nets [list [clock_path clkbuf_xfer_stage${stage} $xfer_trunk [list $xfer_x $channel_y] [list $column_x $middle]]]
+  set centres [list $middle]
+  for {set level 1} {$level <= 4} {incr level} {
+    set next_nets {}
+    set next_centres {}
+    foreach net $nets centre $centres {
+      foreach side {-1 1} {
+        set y [expr {$centre + $side * $arm}]
+        lappend next_nets [clock_buffer clkbuf_xfer_stage${stage}_[llength $next_nets]_$level $column_x $y $net]
+        lappend next_centres $y
+      }
+    }
+    set nets $next_nets
+    set centres $next_centres
+    set arm [expr {$arm / 2.0}]
+  }
+  foreach iterm $iterms y $ys {
+    set best 0
+    for {set leaf 1} {$leaf < [llength $centres]} {incr leaf} {
+      if {abs([lindex $centres $leaf] - $y) < abs([lindex $centres $best] - $y)} {
+        set best $leaf
+      }
+    }
+    $iterm connect [lindex $nets $best]
+  }
+  incr xfer_leaves [llength $nets]
+  puts [format "xfer_clk stage %d: %d registers from y %.1f to %.1f um on %d leaves" $stage [llength $iterms] $low $high [llength $nets]]
+}
+global_connect
+
+# Build the register subtrees of core_clk
+# Each listed net gets a tree of its own. Large buffers alone keep them
+# shallow: with BUFx4 and BUFx8 the gated branches reached 740 ps at SS.
+clock_tree_synthesis -clk_nets $subtree_nets \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -delay_buffer_derate 0
+
+
+# Mean, earliest and latest late arrival at SS of a list of pins, in ps
+proc arrival_spread {pins} {
+  set sum 0.0
+  set early 1e9
+  set late -1e9
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  return [list [expr {$sum / [llength $pins]}] $early $late]
+}
+
+# Put delay stages in front of a pin, at its cell
+proc add_delay_stages {inst pin_name stages label} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set entry [get_pins [$inst getName]/$pin_name]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name clkbuf_delay_${label}_$::delay_count
+    incr ::delay_count
+    set buffer [insert_buffer -load_pins $entry -buffer_cell $::clock_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name clknet_delay_[string range $name 13 end]]
+    set new [$block findInst [get_full_name $buffer]]
+    [[$new findITerm Y] getNet] setSigType CLOCK
+    set entry [get_pins [$new getName]/A]
+  }
+}
+set delay_count 0
+
+# Balance core_clk at the slow corner
+# The top's registers should meet the lanes' registers, whose mean lies the
+# lane tree's mean latency after the lane pin. Every branch is brought to that
+# target by BUFx16f stages of about 24 ps. Stages that every branch of a region
+# needs go once in front of the region's tap buffer, so that the region's
+# branches share them; the rest go in front of each branch.
+lassign [lane_latency slow] lane_early lane_mean lane_late
+set lane_mean_ps [expr {1e12 * $lane_mean}]
+set stage_ps 24.0
+set_propagated_clock [all_clocks]
+for {set step 0} {$step < 8} {incr step} {
+  estimate_parasitics -placement
+  set pin_arrival [dict create]
+  dict for {column iterms} $column_lanes {
+    dict set pin_arrival $column [lindex [arrival_spread [lmap iterm $iterms {pin_name $iterm}]] 0]
+  }
+  set latest_pin [tcl::mathfunc::max {*}[dict values $pin_arrival]]
+  set branch_arrival [dict create]
+  dict for {branch pins} $branch_pins {
+    dict set branch_arrival $branch [arrival_spread $pins]
+  }
+  set latest_branch [tcl::mathfunc::max {*}[lmap spread [dict values $branch_arrival] {lindex $spread 0}]]
+  set target [expr {$latest_pin + $lane_mean_ps}]
+  puts [format "balance step %d: lane pins %.1f to %.1f ps, branch means up to %.1f ps, target %.1f ps" $step \
+    [tcl::mathfunc::min {*}[dict values $pin_arrival]] $latest_pin $latest_branch $target]
+
+  set changed 0
+
+  # Share what every branch of a region needs, on the first step
+  set needs [dict create]
+  dict for {branch spread} $branch_arrival {
+    dict lappend needs [dict get $branch_region $branch] [expr {$target - [lindex $spread 0]}]
+  }
+  if {$step == 0} {
+    dict for {region values} $needs {
+      set stages [expr {int([tcl::mathfunc::min {*}$values] / $stage_ps) - 1}]
+      if {$stages > 0} {
+        if {[string match column_* $region]} {
+          set tap [$block findInst clkbuf_core_region_[string range $region 7 end]]
+        } else {
+          set tap [lindex [lmap iterm [[dict get $region_net $region] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        }
+        add_delay_stages $tap A $stages $region
+        puts [format "region %s: %d shared stages" $region $stages]
+        incr changed
+      }
+    }
+    if {$changed} continue
+  }
+
+  # Trim each branch
+  dict for {branch spread} $branch_arrival {
+    set stages [expr {int(($target - [lindex $spread 0]) / $stage_ps + 0.5)}]
+    if {$stages > 0} {
+      add_delay_stages [dict get $branch_entry $branch] A $stages branch
+      incr changed
+    }
+  }
+  if {!$changed} break
+}
+
+# Bring xfer_clk to core_clk's latency
+# In scan shift, scan_clk drives both trees, and the pass-through chains' scan
+# ports count from the mean arrival of every register, most of them on
+# core_clk. A pass-through tree that leads by 100 ps breaks the hold budget of
+# those ports (53 ps short on the last routed top), so its trunk gets delay
+# stages up to the mean of the top's core_clk registers.
+estimate_parasitics -placement
+set core_mean [lindex [arrival_spread [concat {*}[dict values $branch_pins]]] 0]
+set xfer_mean [lindex [arrival_spread [lmap iterm $xfer_pins {pin_name $iterm}]] 0]
+set stages [expr {int(($core_mean - $xfer_mean) / $stage_ps + 0.5)}]
+if {$stages > 0} {
+  add_delay_stages [$block findInst clkbuf_xfer_trunk_1] A $stages xfer
+}
+puts [format "xfer_clk: mean %.1f ps against core_clk's %.1f ps, %d delay stages" $xfer_mean $core_mean $stages]
+
+# Report each branch against the target
+estimate_parasitics -placement
+dict for {branch pins} $branch_pins {
+  lassign [arrival_spread $pins] mean early late
+  puts [format "branch %-44s %-12s %4d registers  mean %6.1f  earliest %6.1f  latest %6.1f ps" $branch \
+    [dict get $branch_region $branch] [llength $pins] $mean $early $late]
+}
 
 # Legalise the clock buffers
 detailed_placement

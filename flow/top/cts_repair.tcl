@@ -16,14 +16,20 @@ estimate_parasitics -placement
 report_clock_tree "before repair"
 report_corners "before repair"
 
+# Repair slew, capacitance and long wires after the netlist edits
+# The clock gate copies and the scan stitching came after the placement's
+# repair. Once extracted, nets of 100 to 180 um in the channels came out 1.3
+# times slower than estimated, because their neighbours add capacitance that
+# no layer value holds, so long wires are buffered here, before any route.
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150
+
 # Repair setup, then hold, at both corners
 # The lane views hold the lane's own tree at each corner, so lane pins need no
-# margin of their own. The trees are about 500 ps deep at SS, and the 5% derates
-# on their unshared parts leave every path between two branches and every input
-# short of hold by up to 75 ps: about 12,000 endpoints. The default limit on
-# inserted buffers stopped the repair (RSZ-0060), so the limit is raised.
+# margin of their own. The hold margin covers what the global route and the
+# extraction take back. The default limit on inserted buffers stopped an
+# earlier repair (RSZ-0060), so the limit is raised.
 repair_timing -setup -setup_margin 20 -skip_pin_swap -verbose
-repair_timing -hold -setup_margin 20 -hold_margin 5 -max_buffer_percent 60 -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 20 -hold_margin 15 -max_buffer_percent 60 -skip_pin_swap -verbose
 
 # Legalise
 detailed_placement

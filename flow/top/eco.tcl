@@ -166,8 +166,66 @@ dict for {name net} $touched {
 puts "cells new, moved or resized: $changed; nets rerouted: [dict size $touched]"
 global_route -end_incremental
 
+# Refill before the route, as the full route had its fill in place, with
+# fillers only, whose layout holds no M1 shape beside the rails
+set fillers {}
+foreach flavour {L R} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_${flavour}
+  }
+}
+filler_placement -prefix FILLER_ $fillers
+check_legal
+
+# Move a cell two sites aside, into room freed from fill, and route its nets
+# globally again
+proc move_aside {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to move"
+  }
+  remove_fillers
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$inst getLocation] x y
+  set kept {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend kept $other
+    }
+  }
+  global_route -start_incremental
+  $inst setLocation [expr {$x + 2 * $site}] $y
+  detailed_placement
+  foreach other $kept {
+    $other setPlacementStatus PLACED
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement -prefix FILLER_ $::fillers
+  puts "moved $name from ([expr {$x / 1000.0}] [expr {$y / 1000.0}]) to ([join [lmap value [$inst getLocation] {expr {$value / 1000.0}}]])"
+}
+
 # Route the changed nets, then repair antennas if the rules find any
-detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1
+# Where the router finds no access point on a pin (DRT-1231), the pin's cell
+# moves aside and the route is repeated: a register beside new hold buffers
+# stopped the repair's first route so.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt > 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+    error $message
+  }
+  move_aside $name
+}
 set violations [check_antennas]
 if {$violations} {
   repair_antennas
@@ -179,16 +237,6 @@ if {![design_is_routed]} {
   save_stage 7_4_eco_open.odb
   error "the top has unrouted nets after the repair"
 }
-
-# Refill with fillers only, whose layout holds no M1 shape beside the rails
-set fillers {}
-foreach flavour {L R} {
-  foreach cell {FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_${flavour}
-  }
-}
-filler_placement -prefix FILLER_ $fillers
-check_legal
 
 # Save, then time the saved database
 check_supplies

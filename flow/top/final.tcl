@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
-open_stage 7_3_route.odb
+open_stage 7_4_eco.odb
 set block [ord::get_db_block]
 set final $::env(TOP_BUILD)/8_final
 

@@ -34,10 +34,13 @@ puts [format "Lane %.3f x %.3f um, columns %.3f um apart, die %.3f x %.3f um, as
   $lane_width $lane_height $column_pitch $die_width $die_height [expr {$die_width / $die_height}]]
 
 # Leave the outer row at the north and south edges without cells, so that the
-# outer rails and their vias lie inside the die.
+# outer rails and their vias lie inside the die. Rows also end 1.08 um short of
+# the west and east edges: the router's last markers were spacing errors
+# between edge pins and the rails' via stacks beside them.
+set edge_margin [expr {20 * $site_width}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
+  -core_area [list $edge_margin $row_height [expr {$die_width - $edge_margin}] [expr {$die_height - $row_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place the lanes

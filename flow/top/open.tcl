@@ -9,6 +9,7 @@ proc open_stage {input} {
   suppress_message STA 1111
   read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(PROJECT_ROOT)/flow/top/wire_rc.tcl
   set_dont_use $::env(TOP_DONT_USE)
 }
 

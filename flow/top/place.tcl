@@ -5,13 +5,43 @@ set build_dir $::env(TOP_BUILD)
 read_db $build_dir/3_pdn.odb
 read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/top/wire_rc.tcl
 set_dont_use $::env(TOP_DONT_USE)
+
+# Keep the output skid buffer in the north-east corner
+# Its registers stand between the collector's last stage and the output pins.
+# The pins are on the east edge, north half, and move to the east half of the
+# north edge in the ECO revision, so the corner serves both. The region takes
+# the east strip from the middle of the central channel up to the lane row's
+# top third. It holds for global placement only: the detailed placer keeps
+# every other cell out of a region, which left 466 cells without a place.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set east_lane [lindex [lsort -integer -decreasing [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMax] : [continue]}
+}]] 0]
+set channel_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set region [odb::dbRegion_create $block output_corner]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$east_lane + [ord::microns_to_dbu 1.0]}] $channel_middle [$core xMax] \
+  [expr {$channel_middle + [ord::microns_to_dbu 110.0]}]
+set group [odb::dbGroup_create $region output_corner]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_output.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "output skid: $members cells in the north-east corner"
 
 # Place globally, timing driven
 # The lanes and the pass-through registers are fixed, so the rest gathers in
 # the central channel, the strips and the channels.
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 estimate_parasitics -placement
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # Buffer the ports, give every tied pin its own tie cell, and repair slew,
 # capacitance and fanout

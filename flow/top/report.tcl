@@ -5,6 +5,7 @@ set build_dir $::env(TOP_BUILD)
 read_db $build_dir/4_place.odb
 read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/top/wire_rc.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 file mkdir $build_dir/reports

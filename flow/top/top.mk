@@ -31,7 +31,7 @@ $(TOP_BUILD)/stamps/$(1).sha256: FORCE | $(4) $(TOP_LANE_FILES) $(TOP_ROUTE_FILE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
 endef
 
-TOP_COMMON_TCL = flow/top/libraries.tcl $(TOP_LANE_FILES)
+TOP_COMMON_TCL = flow/top/libraries.tcl flow/top/wire_rc.tcl $(TOP_LANE_FILES)
 
 $(eval $(call top_stamp,synth,$(TOP_WRAPPERS) $(TOP_RTL) flow/top/config.mk flow/top/synth_keep.tcl $(TOP_SDC) $(TOP_LANE_FILES),$(TOP_RTL) $(TOP_DONT_USE)))
 $(eval $(call top_stamp,floorplan,flow/top/floorplan.tcl $(TOP_COMMON_TCL),$(TOP_THREADS),$(TOP_BUILD)/1_synth.v))
@@ -110,7 +110,7 @@ TOP_ROUTE_VIEWS = $(TOP_LANE_VIEWS)
 endif
 TOP_ROUTE_ENV = $(subst LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)),LANE_VIEWS=$(abspath $(TOP_ROUTE_VIEWS)),$(TOP_ENV))
 TOP_ROUTE_FILES = $(addprefix $(TOP_ROUTE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib dce_lane_slow.clock dce_lane_fast.clock)
-TOP_ROUTE_TCL = flow/top/open.tcl flow/top/libraries.tcl flow/top/clock_report.tcl $(TOP_SDC) $(TOP_ROUTE_FILES)
+TOP_ROUTE_TCL = flow/top/open.tcl flow/top/libraries.tcl flow/top/wire_rc.tcl flow/top/clock_report.tcl $(TOP_SDC) $(TOP_ROUTE_FILES)
 
 $(eval $(call top_stamp,scan,flow/top/scan.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/4_place.odb))
 $(eval $(call top_stamp,cts,flow/top/cts.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/5_scan.odb))
@@ -132,10 +132,10 @@ $(eval $(call top_route_stage,cts,6_1_cts.odb))
 $(eval $(call top_route_stage,cts_repair,6_2_repaired.odb))
 $(eval $(call top_stamp,fill,flow/top/fill.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_1_grt.odb))
 $(eval $(call top_stamp,route,flow/top/route.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_2_fill.odb))
-# Repair of slew, setup and hold on the routed top (7_4_eco.odb): its first
-# run did not finish, so the final stage still reads the routed database.
+# Repair of setup and hold on the routed and extracted top (7_4_eco.odb),
+# which the final stage reads
 $(eval $(call top_stamp,eco,flow/top/eco.tcl flow/top/extract.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/7_3_route.odb))
-$(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_3_route.odb))
+$(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_4_eco.odb))
 
 $(eval $(call top_route_stage,global_route,7_1_grt.odb))
 $(eval $(call top_route_stage,fill,7_2_fill.odb))
