@@ -8,22 +8,22 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is **not signed off**. The lane (`dce_lane`) is routed, has its GDS and hand-off views, and gives **SIGNOFF PASS** in a full `signoff run` (commit ef5ebf1, report excerpt in `runs/signoff/dce_lane.txt`). The top (`dce_top`) is routed with no router marker, has its GDS, and has had a full `signoff run` (SIGNOFF OPEN, not signed off; report excerpt in `runs/signoff/dce_top.txt`, run record `runs/2026-12-24_top_route.rst`): 24 checks pass, placement, grid, routing, DRC, LVS, equivalence, power, benches, coverage and mutants among them; setup and hold, slew, clock slew, static IR drop and the gate-level runs are open, each with its figure and cause in `signoff/pending`. RTL is frozen (see RTL freeze).
+The design is **not signed off**.
+
+- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7): the lane's bench, design and function checks pass on the new RTL, but synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane is being rebuilt from it and has no sign-off run on the new RTL yet. Its rebuild's repair on the routed database first stopped on a pin without access (DRT-1231), which the repair stage now handles.
+- The top figures below come from the routed top of commit a5264bd (SIGNOFF OPEN, 24 checks passing; excerpt in `runs/signoff/dce_top.txt`, record `runs/2026-12-24_top_route.rst`). Its misses stand in `signoff/pending`. The gate-level row is gone: with the corrected lane assertions all 24 gate-level runs of that top pass.
+- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate and held in the north-east corner, a denser M7 grid, slew and long-wire repair after the tree, the repair on the routed database as a build stage. A rebuild on the earlier lane views reached the tree's repair with flat `core_clk` insertion 570.7 ps and skew 60.7 ps at SS, setup +17.0 ps and hold +7.7 ps with placement parasitics; its global route was stopped before it converged (`runs/2026-12-24_top_rebuild.rst`). The rebuilt top has not been routed or signed off yet.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review table (R1 to R13) | done |
+| Specification, interface, design review table (R1 to R20) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
-| RTL of lane and top | frozen at acb139e |
-| Top and lane benches, coverage, mutants | pass |
-| Constraints by mode and level | done |
-| Lane floorplan, grid, placement, scan, tree, routing, slew repair on the routed database, GDS | done (runs/2026-12-23_lane_final.rst) |
-| Lane hand-off views (LEF, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC) | done (`make lane-final-views`) |
-| Lane `signoff run` in full | SIGNOFF PASS |
-| Top floorplan, placement, scan (40 chains), clock trees, repair, global route | done (runs/2026-12-23_top_clock.rst) |
-| Top detailed route, GDS | done: no marker after 27 router iterations (2 h 50 min on 7 threads), no antenna violation (runs/2026-12-24_top_route.rst, picture runs/dce_top_routed.png) |
-| Top `signoff run` in full | run: SIGNOFF OPEN, with setup, hold, slew, clock slew, IR drop and gate-level runs open (`signoff/pending`) |
-| Top repair on the routed database (`make top-eco`) | written; not yet part of the build (see Known weaknesses) |
+| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16) |
+| Top and lane benches, coverage, mutants | pass on the current RTL (top: this revision; lane: see the CI result) |
+| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuild on the current RTL running at the end of this revision |
+| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt with this revision's flow through the tree's repair, on the earlier lane views |
+| Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); not yet on this revision's flow |
+| Top repair on the routed database | a build stage (`flow/top/eco.tcl`), not yet run on a routed top of this flow |
 | ECO revision | open |
 
 ## RTL freeze
@@ -88,7 +88,7 @@ make ci
 
 `.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took 14 minutes in a clean clone of commit fd58421.
 
-Other targets: `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed database, not yet read by the final stage).
+Other targets: `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed and extracted database, which the final stage reads).
 
 `make views` builds every hand-off view (lane GDS, LEF, Liberty at each corner, netlist, SPEF; top GDS, netlist, SPEF), and `make signoff` rebuilds both levels, runs `signoff run` on each and then the project's own checks. The top's `signoff run` finds the lane's result in `build/signoff/dce_lane`.
 
@@ -107,17 +107,15 @@ Other targets: `make lane` (lane through placement, report and picture), `make l
 ## Known weaknesses
 
 - Two lane mutants survive: the read enable of dictionary way 0 forced on (extra reads in idle cycles, whose data every user ignores because it is qualified by a valid bit), and one bit of the packer's merge mask forced on (it only reaches bits that are already zero at a page's last push). Both were analysed by hand and by a scratch monitor over every bench run; neither is proved.
-- With Verilator's random initialisation (`+verilator+rand+reset+1`), the drain's `in_flight_bound` assertion fails at time 0, before the first reset edge, because `disable iff (!rst_n)` does not hold while the reset input itself is still random.
-- The top has 23,632 cells after synthesis against the estimate of 16,000 (within the ceiling of 32,000), mostly the collector's skid registers and the splitter's channel registers.
 - The four-state simulation runs the lane from its synthesized netlist, because Icarus rejects the output queue's vector that is driven partly by an assign and partly by a register.
-- The output skid buffer was placed just north of the middle of the east strip, not in its north-east corner as the plan asks for the ECO revision; the placement needs a region for it.
-- The lane has 6,485 flip-flops, above the plan's 4,700, mainly from the drain's four-beat output queue, open beat and table snapshot.
+- Cell counts exceed the plan's estimates (lane about 28,000, top about 23,000, about 247,000 in all against 224,000). The specification's Size section gives the corrected sizes and their causes.
 - The lane's `test_mode` input is read by nothing inside the lane, since the top selects the scan clock ahead of it. It is listed under `[[allow]]` in the lane's sign-off configuration and should leave the lane's port list at the next lane RTL change.
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
-- The top figures come from the route of the top that was placed and globally routed on the lane's views written before the lane's slew repair (same LEF; Liberty arcs within the fourth significant digit). `make top-route` on the current views rebuilt the top with a worse tree (607.0 ps and 100.8 ps after the tree, 121.8 ps of skew at global route) and was stopped in its global route (runs/2026-12-24_top_route.rst): the branch balancing evens out branch means but does not bound a branch's latest register, so the tree is sensitive to sub-picosecond changes in the views.
-- The top's slew misses (233 pins) were invisible to global-route parasitics. The repair stage on the routed database (`flow/top/eco.tcl`, `make top-eco`) repairs setup by sizing and hold by buffers on extracted wires; its slew repair inserted 1,346 buffers whose incremental global route stalled, so slew is not repaired there yet; its run without the slew repair stopped in its detailed route on a pin left without access (DRT-1231) beside the new hold buffers, so the final stage still reads the routed database.
-- The top's supply drop (3.1%) misses its 2.0% share: the grid's M7 straps (0.544 um every 20 um) are too sparse for eight lanes; M7 is almost free of signals.
-- The lane drain's `in_flight_bound` assertion fails at time 0 in every top gate-level run (see `signoff/pending`), so the top's gate-level runs do not yet reach their checks.
-- The top's detailed route takes 2 h 50 min on 7 threads; its last markers were pins at the west edge beside the grid's edge shapes.
-- The top's clock tree is balanced at SS only. Every top register branch sits behind a clock gate copy or the free tree, about 500 ps deep, and the 5% derates on the unshared parts cost hold on every path between branches and on every input: the repair inserted 9,413 hold buffers after the tree and 2,110 at global route.
+- The lane in the build cache was built from the lane RTL before its assertion change; the committed lane RTL gives a different, equivalent netlist, so `make` rebuilds the lane, and the lane's sign-off has to be run again on that build.
+- The planned top tree still leaves about 8,600 hold buffers after the tree (margin 15 ps): 1,020 ingest inputs, whose minimum budget counts from the mean arrival, and paths between a clock gate's branch and the free branch of one region, which part at the region buffer. A shared region delay ahead of the branches is applied only where every branch needs it.
+- The rebuilt top's global route converged more slowly than the earlier top's (stopped at its 19th extra iteration after 45 minutes); its congestion map has not been read.
+- Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives, because their neighbours set their capacitance (`runs/2026-12-24_wire_rc.rst`). The flow now buffers wires over 150 um with a 30% slew margin after the tree; whether that clears the extracted slew limit is not yet known.
+- The grid's static drop at 5.12 um M7 pitch is an own estimate (1.77% and 1.73% on the earlier placement) against the 2.0% share; the sign-off IR check has not run on it.
+- The top's detailed route took 2 h 50 min on 7 threads on the earlier top.
+- The pass-through tree's delay stages bring it to `core_clk`'s mean latency for the scan ports in shift; shift-mode hold is not repaired in shift mode by the flow.
