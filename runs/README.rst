@@ -146,3 +146,23 @@ Every run that decided something has a record in this folder. The table lists th
      - 4,808 at 90% of the first iteration
      - 189,613 (die)
      - ``2026-12-24_top_route.rst``
+   * - 2026-12-24 wire estimate fitted to the extraction of the routed top
+     - top
+     - study on the routed database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-24_wire_rc.rst``
+   * - 2026-12-24 top rebuild with the planned trees (four tree builds, two global routes)
+     - top
+     - tree and its repair; global route stopped (not converged)
+     - +17.0 (SS, placement parasitics)
+     - 0.0
+     - +7.7 (FF, placement parasitics)
+     - not ended
+     - 
+     - 189,613 (die)
+     - ``2026-12-24_top_rebuild.rst``

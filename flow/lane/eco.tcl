@@ -29,9 +29,13 @@ foreach inst [$block getInsts] {
 }
 
 # Find the pins within 5% of the slew limit on the routed wires
+# A design limit 5% under Liberty's 320 ps lists them as violators. Nets just
+# under the limit went over it once their neighbours were rerouted.
+set_max_transition 304 [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set report [utl::teeStringEnd]
+set_max_transition 320 [current_design]
 set slow_nets [dict create]
 foreach line [split $report "\n"] {
   if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} {
@@ -107,52 +111,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Unroute the signal nets of the cells beside every cell on those nets
-# The router looks for new access points on every pin of a rerouted net, with
-# the other nets' wires in place. A scan register on a rerouted scan enable
-# net, itself unchanged, had none left (DRT-1231). Cells within 1.5 um count,
-# and clock nets stay as they are.
-set bins [dict create]
-set bin_size [ord::microns_to_dbu 5.0]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
-}
-set reach [ord::microns_to_dbu 1.5]
-set neighbours 0
-set on_touched [dict create]
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      dict set on_touched [$inst getName] $inst
-    }
-  }
-}
-dict for {name inst} $on_touched {
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $reach}]
-  set y1 [expr {[$box yMin] - $reach}]
-  set x2 [expr {[$box xMax] + $reach}]
-  set y2 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x1 / $bin_size - 1}]} {$bx <= $x2 / $bin_size} {incr bx} {
-    for {set by [expr {$y1 / $bin_size - 1}]} {$by <= $y2 / $bin_size} {incr by} {
-      if {![dict exists $bins $bx,$by]} continue
-      foreach other [dict get $bins $bx,$by] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-puts "nets of neighbouring cells rerouted: $neighbours"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -1,0 +1,57 @@
+Lane rebuild on the corrected assertions
+========================================
+
+The lane's assertions now wait for the first reset (commit a8a04c7), because
+every top gate-level run stopped at time 0 on the drain's ``in_flight_bound``
+assertion. With the corrected lane RTL, all 24 gate-level runs of the routed
+top of 2026-12-24 pass (``signoff run --only gatesim``; the only miss was the
+pending row that no longer fails).
+
+Synthesis
+---------
+
+Assertions are not synthesized, yet the netlist changed. Synthesis of the old
+RTL in a scratch folder gave the cached netlist byte for byte; the new RTL
+gave 27,195 cells against 27,496, with another mapping of the same logic. A
+first version of the guard (a register set at reset) gave 27,381. The lane
+was therefore rebuilt from synthesis (``make lane-gds lane-final-views`` in a
+build folder of its own, 6 threads).
+
+Repair on the routed database
+-----------------------------
+
+The detailed route of the repair stopped three times on the same pin::
+
+    [ERROR DRT-1231] Pin cfg_seq_base_q\[1\]$_DFF_P_/SE does not have access point
+
+The register was not changed by the repair. Its scan enable net was. Neither
+refilling before the route, nor locking the unchanged cells with a site of
+padding around the new ones, nor rerouting the nets of every cell within
+1.5 um of the changed nets (897 nets) gave the router an access point. The
+stage now catches the error, moves the named cell two sites aside into room
+freed from fill, routes its nets globally again and repeats the route::
+
+    moved cfg_seq_base_q\[1\]$_DFF_P_ from (27.702 18.36) to (27.81 18.36)
+    router markers: 0
+
+That run left two pins over the 320 ps slew limit once extracted
+(``place2519/A`` 332.1 ps, ``_52803_/Y`` 324.0 ps), on slot address nets
+that had been just under the limit before the neighbours' nets were
+rerouted. A full ``signoff run`` of that lane failed only in electrical
+(SIGNOFF FAIL, every other check passing). The stage then lost the
+neighbour rerouting, and it now lists every pin within 5% of the limit
+(a design limit of 304 ps during the report) for a buffer at its driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (6 threads)
+   * - Global placement and placement
+     - 285 s
+   * - Tree and its repair
+     - 108 s
+   * - Global route, fill, detailed route
+     - 410 s, 35 s, 1,951 s (0 markers)
+   * - Repair on the routed database (with the reroute of 897 neighbour nets)
+     - 2,228 s
