@@ -39,8 +39,15 @@ That run left two pins over the 320 ps slew limit once extracted
 that had been just under the limit before the neighbours' nets were
 rerouted. A full ``signoff run`` of that lane failed only in electrical
 (SIGNOFF FAIL, every other check passing). The stage then lost the
-neighbour rerouting, and it now lists every pin within 5% of the limit
-(a design limit of 304 ps during the report) for a buffer at its driver.
+neighbour rerouting, and a second run listed every pin within 5% of the
+limit through a design limit of 304 ps during the report. That limit also
+reached the tie nets of the memories' write masks, which Liberty leaves
+without a limit, and the buffer put on one of them left 64 mask pins of
+``g_dict_way[3]`` at 5,969 ps once extracted (its route ended with 0
+markers after 37 minutes). The design limit was taken out again, and the
+run's lane was stopped before its final stage. The two slot address pins
+are still open: the next run of the stage buffers the violators only,
+without the neighbour reroute that pushed them over.
 
 .. list-table::
    :header-rows: 1

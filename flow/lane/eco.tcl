@@ -28,14 +28,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Find the pins within 5% of the slew limit on the routed wires
-# A design limit 5% under Liberty's 320 ps lists them as violators. Nets just
-# under the limit went over it once their neighbours were rerouted.
-set_max_transition 304 [current_design]
+# Find the pins over the slew limit on the routed wires
+# A design limit of 304 ps, to list pins within 5% of Liberty's 320 ps, also
+# reached the tie nets of the memories' write masks, which Liberty leaves
+# without a limit: the buffer put on one left 64 mask pins at 5,969 ps.
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set report [utl::teeStringEnd]
-set_max_transition 320 [current_design]
 set slow_nets [dict create]
 foreach line [split $report "\n"] {
   if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} {

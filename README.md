@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7): the lane's bench, design and function checks pass on the new RTL, but synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane was rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). Its repair on the routed database first stopped on a pin without access (DRT-1231), which the stage now handles by moving the cell aside. A full `signoff run` of that rebuild (commit b0d3f3b's flow) failed only in electrical: two slot address pins at 332.1 ps and 324.0 ps against 320 ps. The stage was changed to buffer every pin within 5% of the limit (e85bd1c) and was running again at the end of this revision.
+- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7): the lane's bench, design and function checks pass on the new RTL, but synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane was rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). Its repair on the routed database first stopped on a pin without access (DRT-1231), which the stage now handles by moving the cell aside. A full `signoff run` of that rebuild (commit b0d3f3b's flow) failed only in electrical: two slot address pins at 332.1 ps and 324.0 ps against 320 ps. A second run, which buffered pins within 5% of the limit through a design limit, broke the memories' write mask tie nets and was stopped; that limit is out again. The lane in the build folder is therefore not signed off on the current RTL, and its repair stage has to run again (it no longer reroutes neighbour nets).
 - The top figures below come from the routed top of commit a5264bd (SIGNOFF OPEN, 24 checks passing; excerpt in `runs/signoff/dce_top.txt`, record `runs/2026-12-24_top_route.rst`). Its misses stand in `signoff/pending`. The gate-level row is gone: with the corrected lane assertions all 24 gate-level runs of that top pass.
 - This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate and held in the north-east corner, a denser M7 grid, slew and long-wire repair after the tree, the repair on the routed database as a build stage. A rebuild on the earlier lane views reached the tree's repair with flat `core_clk` insertion 570.7 ps and skew 60.7 ps at SS, setup +17.0 ps and hold +7.7 ps with placement parasitics; its global route was stopped before it converged (`runs/2026-12-24_top_rebuild.rst`). The rebuilt top has not been routed or signed off yet.
 
@@ -20,7 +20,7 @@ The design is **not signed off**.
 | Reference model (encoder and decoder) and generated vectors | done |
 | RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16) |
 | Top and lane benches, coverage, mutants | pass on the current RTL (top: this revision; lane: see the CI result) |
-| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL on 2 slew pins, repair stage rerunning |
+| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL on 2 slew pins; repair stage to run again |
 | Top floorplan, grid, placement, scan, clock trees, repair | rebuilt with this revision's flow through the tree's repair, on the earlier lane views |
 | Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); not yet on this revision's flow |
 | Top repair on the routed database | a build stage (`flow/top/eco.tcl`), not yet run on a routed top of this flow |
