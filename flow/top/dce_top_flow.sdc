@@ -14,3 +14,12 @@ source $::env(PROJECT_ROOT)/flow/sdc/dce_top_func.sdc
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency -250 [get_pins u_lane*/core_clk]
 }
+
+# Time the stream ports with the ECO revision's budgets
+# The ECO revision gives s_axis_* and m_axis_* 455 ps outside and may only
+# resize and buffer, so placement and repair meet the larger budget in the base
+# already. Sign-off reads the specification's 364 ps from the functional SDC.
+set_input_delay {*}$core_outside -max 455 $ingest_inputs
+set_output_delay {*}$core_outside -max 455 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -max 455 $output_beats
+set_input_delay {*}$core_outside -max 455 [get_ports m_axis_tready]

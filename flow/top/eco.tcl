@@ -38,15 +38,55 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Slew is not repaired here yet
+# Slew: a buffer at the driver of each net with a pin within 10% of the limit
 # The first routed top had 233 pins over the 320 ps slew limit at SS (up to
 # 996 ps on the clock gates' test enable net, 85 fF of wire over 226 um),
-# which global-route parasitics had put under it. repair_design on the
-# extracted wires (margins 30% and 20%) inserted 1,346 buffers in 1,070 nets,
-# and the incremental global route of those nets had not ended after 30
-# minutes, so that run was stopped. The pins stay listed before the repair.
+# which global-route parasitics had put under it; the tree's repair now buffers
+# long wires before the route. repair_design on the extracted wires of that
+# top inserted 1,346 buffers in 1,070 nets, and their incremental global route
+# had not ended after 30 minutes, so the few pins left get a BUFx4f at their
+# driver, as in the lane's repair. A design limit 10% under Liberty's lists
+# them; nets from tie cells, which Liberty leaves without a limit, stay as
+# they are. The design limit is then lifted far above every slew.
 puts "== slew and capacitance before the repair"
 report_check_types -max_slew -max_capacitance -violators
+set_max_transition 288 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set_max_transition 1000000 [current_design]
+set slow_nets [dict create]
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+    set sta_net [get_nets -of_objects [get_pins $pin]]
+    set net [sta::sta_to_db_net $sta_net]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]} continue
+    if {![dict exists $slow_nets [$net getName]] || [lindex [dict get $slow_nets [$net getName]] 2] < $slew} {
+      dict set slow_nets [$net getName] [list $sta_net $driver $slew]
+    }
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "eco: unread slew line '$line'"
+  }
+}
+puts "nets with a pin within 10% of the slew limit: [dict size $slow_nets]"
+if {[dict size $slow_nets] > 300} {
+  error "eco: [dict size $slow_nets] nets near the slew limit; the tree's repair should have left few"
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {name entry} $slow_nets {
+  lassign $entry sta_net driver slew
+  lassign [$driver getLocation] x y
+  insert_buffer -net $sta_net -buffer_cell BUFx4f_ASAP7_75t_R \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_buffer -net_name eco_slew_net
+  puts [format "net %s (%.1f ps): BUFx4f at its driver %s" $name $slew [$driver getName]]
+}
 
 # Merge an OR gate and the inverter behind it into one NOR gate where they
 # feed a clock gate's enable that misses setup

@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
-open_stage 6_2_repaired.odb
+open_stage 6_3_shift.odb
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 set_wire_rc -clock -layer M5
@@ -13,6 +13,12 @@ set_wire_rc -clock -layer M5
 # but for the pin stubs.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.15
+# No reduction on M6: over the lanes it is the only horizontal layer, and a
+# routing cell that holds one of its power straps keeps three free tracks. With
+# 15% taken off, whole rows of such cells across all four lane columns
+# overflowed by one track (3,193 after two extra iterations, against 530 with
+# M6 at its full capacity), since each pass-through bit runs straight across.
+set_global_routing_layer_adjustment M6 0.0
 
 # Route, and keep a congested result with its report
 # A congested run keeps its database (7_1_grt_failed.odb) and its congestion

@@ -2,12 +2,16 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 
-# Open a stage database with both corners and the flow constraints
-proc open_stage {input} {
+# Open a stage database with both corners and the flow constraints (or the
+# constraints given)
+proc open_stage {input {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
+  }
   read_db $::env(TOP_BUILD)/$input
   suppress_message STA 1140
   suppress_message STA 1111
-  read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
+  read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   source $::env(PROJECT_ROOT)/flow/top/wire_rc.tcl
   set_dont_use $::env(TOP_DONT_USE)

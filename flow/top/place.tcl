@@ -26,14 +26,25 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$east_lane + [ord::microns_to_dbu 1.0]}] $channel_middle [$core xMax] \
   [expr {$channel_middle + [ord::microns_to_dbu 110.0]}]
 set group [odb::dbGroup_create $region output_corner]
-set members 0
+set members {}
 foreach inst [$block getInsts] {
   if {[string match u_output.* [$inst getName]]} {
     $group addInst $inst
-    incr members
+    lappend members [$inst getName]
   }
 }
-puts "output skid: $members cells in the north-east corner"
+puts "output skid: [llength $members] cells in the north-east corner"
+
+# Spread the skid's cells two sites apart on each side
+# Packed at the placement density, the skid's registers and multiplexers left
+# too few tracks where the collector's bus enters the east strip: global
+# routing overflowed there (530 after two extra iterations, every one of them
+# within 30 um of the central channel's east end; 334 with the padding). A
+# region along the output pins instead, 50 um further north, drew the bus up
+# the strip and over the east lane column and overflowed by 18,147, and one
+# from the north lane row's south edge up by 8,669: the skid stays where the
+# bus leaves the channel.
+set_placement_padding -instances [get_cells $members] -left 2 -right 2
 
 # Place globally, timing driven
 # The lanes and the pass-through registers are fixed, so the rest gathers in

@@ -115,7 +115,8 @@ TOP_ROUTE_TCL = flow/top/open.tcl flow/top/libraries.tcl flow/top/wire_rc.tcl fl
 $(eval $(call top_stamp,scan,flow/top/scan.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/4_place.odb))
 $(eval $(call top_stamp,cts,flow/top/cts.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/5_scan.odb))
 $(eval $(call top_stamp,cts_repair,flow/top/cts_repair.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/6_1_cts.odb))
-$(eval $(call top_stamp,global_route,flow/top/global_route.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/6_2_repaired.odb))
+$(eval $(call top_stamp,shift_repair,flow/top/shift_repair.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/6_2_repaired.odb))
+$(eval $(call top_stamp,global_route,flow/top/global_route.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/6_3_shift.odb))
 
 define top_route_stage
 $(TOP_BUILD)/$(2): $(TOP_BUILD)/stamps/$(1).sha256 | $(TOP_ROUTE_FILES)
@@ -130,6 +131,7 @@ endef
 $(eval $(call top_route_stage,scan,5_scan.odb))
 $(eval $(call top_route_stage,cts,6_1_cts.odb))
 $(eval $(call top_route_stage,cts_repair,6_2_repaired.odb))
+$(eval $(call top_route_stage,shift_repair,6_3_shift.odb))
 $(eval $(call top_stamp,fill,flow/top/fill.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_1_grt.odb))
 $(eval $(call top_stamp,route,flow/top/route.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_2_fill.odb))
 # Repair of setup and hold on the routed and extracted top (7_4_eco.odb),

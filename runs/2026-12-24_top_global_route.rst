@@ -1,0 +1,81 @@
+Top global route: where the overflow was, and what cleared it
+==============================================================
+
+The rebuild of the top with the planned clock trees (record
+``2026-12-24_top_rebuild.rst``) stopped twice in global route before its
+overflow cleared. These runs read the congestion report to find the cause.
+Each ran on the study build of the top (placed on the routed lane's views of
+commit ef5ebf1, ``TOP_LANE_VIEWS=build/lane_views_prev``, 8 threads) with the
+flow of this revision up to ``6_3_shift.odb``, then a global route with three
+extra iterations and its congestion report, binned by 10 um. Figures are from
+those reports and the stage logs; none of these runs went on to detailed
+route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement and routing settings
+     - Overflow after the extra iterations
+     - Where
+   * - A
+     - flow of b0d3f3b (adjustment 0.15 on M2 to M7; skid region from the
+       central channel's middle 110 um north)
+     - 3,193 (2 iterations)
+     - 3 rows of routing cells across all four lane columns (y = 34.8, 53.0
+       and 271.9 um), each at capacity 3 and usage 4; 598 in the east strip at
+       the channel's east end
+   * - B
+     - as A, M6 without adjustment
+     - 530 (2 iterations)
+     - every one within x 520 to 540 um, y 170 to 200 um: the channel's east
+       end, where the collector's bus turns north into the output skid
+   * - C
+     - as B, skid region along the output pins' span (219 to 297 um)
+     - 18,147 (3 iterations); the full route was stopped at its 23rd extra
+       iteration
+     - x 510 to 550 um, y 200 to 260 um: horizontal over lane 3 on M6
+       (capacity 4) and vertical in the strip
+   * - D
+     - as B, skid cells padded 2 sites on each side
+     - 334 (3 iterations); the full route was stopped at its 31st extra
+       iteration
+     - x 525 to 545 um, y 165 to 195 um; 694 of the skid's 1,036 cells stand
+       in that corner (1,002 different nets in the overflowing cells)
+   * - V1
+     - as D, skid region from the north lane row's south edge (189 um) up
+     - 8,669 (3 iterations)
+     - the strip and lane 3's east part north of the channel
+   * - D2
+     - as D, ``set_global_routing_region_adjustment`` of 0.0 on M2 to M5 over
+       the east strip
+     - 1,273 (3 iterations)
+     - the command raised the M3 and M5 resources of the whole die from about
+       1.6 and 1.2 million to 37.1 and 36.7 million, so its region was not
+       read as meant; left out
+
+Causes
+------
+
+Over the lanes M6 is the only horizontal layer. Each pass-through bit runs
+straight across the die on its own M6 track, 0.576 um from the next, and the
+grid's M6 straps lie between bits. A routing cell (0.57 um) that holds a
+strap keeps three free tracks after the 15% adjustment, so wherever two bits'
+cells fall into one strap row the whole row across four lane columns
+overflows by one (run A). M6 now has no adjustment (run B).
+
+The rest is the output skid. Its 1,036 cells take the collector's 517-bit bus
+where it leaves the central channel. Moved north (runs C and V1), the bus
+climbs the 20 um strip or crosses lane 3 on M6, and the overflow grows 16 to
+50 times. Left at the channel's end, its cells are packed, and padding them
+(run D) cut the overflow there by a third. The flow keeps the skid's region
+from the channel's middle with the padding (run D). A region adjustment in
+the strip (run D2) did not act as meant and is left out.
+
+Other figures of run D (placement parasitics, stage logs): after the tree's
+repair, setup -23.2 ps at SS (TNS -1,963.8 ps) on ``m_axis_tready`` into the
+skid's registers with the ECO revision's 455 ps outside, which the flow's
+constraints now apply to ``s_axis_*`` and ``m_axis_*`` (sign-off reads
+364 ps); hold +22.8 ps at SS and +12.2 ps at FF. In shift mode, timed by the
+new ``shift_repair`` stage with the shift constraints alone, hold was
++12.9 ps at FF before its repair and +15.0 ps after.
