@@ -85,18 +85,18 @@ The plan was reviewed before design work by readers who had no part in it, each 
    * - R15
      - The first pass-through stage missed hold at FF by 23.8 ps over 608 endpoints, and in scan shift ``scan_out[39]`` missed hold by 53.1 ps, because the ``xfer_clk`` tree led ``core_clk``'s registers, whose mean sets the scan ports' budget.
      - serious
-     - Binary tree of equal arms along each stage column (registers within a few picoseconds), and delay on the ``xfer_clk`` trunk up to ``core_clk``'s mean latency.
-     - ``xfer_clk`` skew 3.1 ps after the tree (runs/2026-12-24_top_rebuild.rst); ``signoff run`` slack and clocks of the routed rebuilt top, not yet run.
+     - Binary tree of equal arms along each stage column (registers within a few picoseconds), and delay on the ``xfer_clk`` trunk up to ``core_clk``'s mean latency. A flow stage (``shift_repair``) repairs hold with the shift constraints alone before the global route.
+     - ``xfer_clk`` skew 3.1 ps after the tree (runs/2026-12-24_top_rebuild.rst); shift hold at FF +12.9 ps before and +15.0 ps after the shift stage's repair, placement parasitics (runs/2026-12-24_top_global_route.rst); ``signoff run`` slack and clocks of the routed rebuilt top, not yet run.
    * - R16
      - ``m_axis_tready`` reached the output skid's clock gate enables, whose 92 ps setup time and clock 190 ps ahead of the registers left the 364 ps budget 45 ps short at SS, and the ECO revision's 455 ps budget shorter still.
      - serious
      - RTL: the output skid's main register holds by a multiplexer, and its spill register loads on every write, so no clock gate depends on the port.
-     - ``top:backpressure`` and the other top runs, and mutants, pass on the new RTL. Setup of ``m_axis_tready`` at SS with 364 ps and 455 ps outside on the routed rebuilt top, not yet run.
+     - ``top:backpressure`` and the other top runs, and mutants, pass on the new RTL. The flow's constraints time ``s_axis_*`` and ``m_axis_*`` with 455 ps outside: after the tree's repair ``m_axis_tready`` into the skid's registers misses by 23.2 ps at SS with placement parasitics (its fanout of over 1,000 multiplexer selects, and the skid's clock about 90 ps ahead of the budget's reference), so the ECO budget is not met yet (runs/2026-12-24_top_global_route.rst). Setup on the routed rebuilt top, not yet run.
    * - R17
      - The output skid sat north of the middle of the east strip, out of reach of the ECO revision's pins on the east half of the north edge.
      - minor
      - A placement region in the north-east corner holds the skid's cells during global placement.
-     - Placement of the rebuilt top: the skid's registers at x 532 to 549 um, y 172 to 282 um (runs/2026-12-24_top_rebuild.rst).
+     - Placement of the rebuilt top: the skid's registers at x 532 to 549 um, y 172 to 282 um (runs/2026-12-24_top_rebuild.rst). The skid crowds the strip where the collector's bus leaves the channel, and the global route does not converge there (R21).
    * - R18
      - 233 pins broke the 320 ps slew limit once extracted (worst 996 ps on 226 um of the clock gates' test enable net), under the limit with global-route parasitics: nets edited after the last repair were never buffered, and long channel nets come out 1.3 times slower than estimated because of their neighbours.
      - serious
@@ -105,10 +105,15 @@ The plan was reviewed before design work by readers who had no part in it, each 
    * - R19
      - Static IR drop 3.14% (VDD) and 2.86% (VSS) at SS against the top's 2.0% share, with M7 straps 20 um apart.
      - serious
-     - M7 straps every 2.56 um, M6 straps centred between the pass-through bits (Top power grid document).
+     - M7 straps every 5.12 um, M6 straps centred between the pass-through bits (Top power grid document).
      - Own estimate 1.77% (VDD) and 1.73% (VSS) on the routed placement (Top power grid document); ``signoff run`` ir of the routed rebuilt top, not yet run.
    * - R20
      - Every gate-level run of the top stopped at time 0 on the lane drain's ``in_flight_bound`` assertion: the top's reset synchronizer starts random, so a lane could see ``rst_n`` high before any reset.
      - minor
      - Lane assertions check only after the first reset.
      - ``signoff run`` gatesim: 24 of 24 runs pass on the routed top of 2026-12-24 with the corrected lane RTL.
+   * - R21
+     - The rebuilt top's global route did not converge (stopped after 19 to 31 extra iterations). Its congestion reports show two causes: routing cells over the lanes that hold an M6 strap keep three tracks, and rows of them across all four lane columns overflowed by one, since each pass-through bit runs straight across; and the output skid's cells packed at 69 to 76% in the east strip where the collector's bus turns north.
+     - serious
+     - M6 at its full capacity in the global route, and the skid's cells padded two sites a side (overflow after three extra iterations 3,193, then 530, then 334). Regions that moved the skid north or into the channel made it 16 to 50 times worse. The corner's density is still open.
+     - Global route runs A to V3 with their congestion reports (runs/2026-12-24_top_global_route.rst); a converged global route of the rebuilt top, not yet reached.

@@ -38,10 +38,14 @@ route.
        (capacity 4) and vertical in the strip
    * - D
      - as B, skid cells padded 2 sites on each side
-     - 334 (3 iterations); the full route was stopped at its 31st extra
-       iteration
+     - 334 (3 iterations); two full routes were stopped at their 31st and
+       29th extra iterations, not converged
      - x 525 to 545 um, y 165 to 195 um; 694 of the skid's 1,036 cells stand
        in that corner (1,002 different nets in the overflowing cells)
+   * - D4
+     - as D, padded 4 sites a side
+     - 328 (3 iterations)
+     - the same corner: the padding does not spread the cells further
    * - V1
      - as D, skid region from the north lane row's south edge (189 um) up
      - 8,669 (3 iterations)
@@ -53,6 +57,11 @@ route.
      - the command raised the M3 and M5 resources of the whole die from about
        1.6 and 1.2 million to 37.1 and 36.7 million, so its region was not
        read as meant; left out
+   * - V3
+     - as D, the skid's region also over the central channel's last 40 um
+     - 8,821 (3 iterations; 4,644 of it on M6)
+     - over the east lane column: skid cells in the channel reach their pins
+       over lane 3
 
 Causes
 ------
@@ -71,6 +80,18 @@ climbs the 20 um strip or crosses lane 3 on M6, and the overflow grows 16 to
 (run D) cut the overflow there by a third. The flow keeps the skid's region
 from the channel's middle with the padding (run D). A region adjustment in
 the strip (run D2) did not act as meant and is left out.
+
+Run D still does not converge. Its cell area per 10 x 10 um square (from
+``6_3_shift.odb``) is 69 to 76 um2 in the four squares of the strip at the
+channel's end and 3 to 33 um2 along the channel west of it, with the channel's
+south half nearly empty: the skid and the collector's last stage crowd the
+20 um strip where every route into the skid starts. Every variant that moved
+skid cells elsewhere (C, V1, V3) sent routes over lane 3, where M6 is the only
+horizontal layer, and did worse. What remains open is the density in that
+corner itself: the strip's width, the output pins' span (0.144 um apart on M4,
+centred at three quarters of the die's height) and the skid's two registers a
+bit are the candidates, none of them tried yet. Until then the global route stage stops on its
+overflow, and no top of this revision's flow has been routed.
 
 Other figures of run D (placement parasitics, stage logs): after the tree's
 repair, setup -23.2 ps at SS (TNS -1,963.8 ps) on ``m_axis_tready`` into the
