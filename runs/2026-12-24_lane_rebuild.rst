@@ -62,3 +62,63 @@ without the neighbour reroute that pushed them over.
      - 410 s, 35 s, 1,951 s (0 markers)
    * - Repair on the routed database (with the reroute of 897 neighbour nets)
      - 2,228 s
+
+Repair runs after that (later the same day)
+-------------------------------------------
+
+Each run below started the repair stage from the same routed lane
+(``5_3_route.odb``). In runs 1 and 3 to 8 the first detailed route stopped
+on the same pin without access (DRT-1231 on ``cfg_seq_base_q[1]``'s scan
+enable); run 2's log was overwritten, and its 37 minutes fit the same course.
+The stage moved that register two sites aside, and the route that followed
+reworked the whole lane (10,550, 1,416, 902 violations in its first
+optimisation iterations in each run whose log shows them). Its end differed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pins listed for a buffer
+     - Fill and neighbours
+     - Outcome
+   * - 1 (15:46)
+     - 3 over 320 ps
+     - all fill removed, refilled with fillers; 897 neighbour nets rerouted
+     - 0 markers; sign-off: 2 pins at 324.0 and 332.1 ps (FAIL, electrical)
+   * - 2 (16:38)
+     - 5% under the limit, tie nets included
+     - as 1, no neighbour nets
+     - 0 markers; tie nets broken (5,969 ps); stopped
+   * - 3
+     - 10% under, tie nets left out (4 nets, one of them a scan enable net)
+     - as 2
+     - 1 M2 spacing marker between ``net2954`` (write data of three page
+       buffers) and ``u_page_odd0``'s edge, 13 nm apart; the same marker
+       after rerouting that net in three rounds; stopped
+   * - 4
+     - as 3
+     - fill removed only within 3 um of the new cells
+     - two new buffers found no room (DPL-0036)
+   * - 5 and 6
+     - as 3
+     - fill removed within 10 um (30 um where needed); refilled everywhere,
+       then only there
+     - the same DRT-1231; stopped, since the route that follows is the same
+   * - 7
+     - as 3
+     - as 1, with 914 neighbour nets
+     - the same DRT-1231 and the same route sequence; stopped
+   * - 8
+     - 5% under, tie nets left out (3 nets)
+     - as 2
+     - the same DRT-1231; stopped at the session's end
+
+So the access failure does not come from the fill, from the listed nets or
+from the neighbours' wires: it appears on every incremental route of this
+database, and the move and full reroute that follow end clean or with one
+marker depending on small differences in the netlist. The lane on the current
+RTL is therefore not signed off. Next steps: find what the incremental route
+sees at that register that the full route did not (its neighbours' pin
+shapes after the refill are one candidate), or let the route keep its
+marker for the sign-off command's drc to judge, since the page buffer's
+abstract has no layout in the GDS.

@@ -28,23 +28,46 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Find the pins over the slew limit on the routed wires
-# A design limit of 304 ps, to list pins within 5% of Liberty's 320 ps, also
-# reached the tie nets of the memories' write masks, which Liberty leaves
-# without a limit: the buffer put on one left 64 mask pins at 5,969 ps.
+# Find the pins within 5% of the slew limit on the routed wires
+# A design limit 5% under Liberty's 320 ps lists them as violators: the first
+# repair, which listed only the pins over 320 ps, left two that sign-off's
+# extraction read at 324 and 332 ps (310 and 313 ps here). A 10% margin also
+# listed a scan enable net (290 ps); its repair stopped the route on a scan
+# register's scan enable pin (DRT-1231) in every variant tried (all fill
+# removed or only around the new cells, neighbours' nets rerouted or not), and
+# the route after moving the register aside reran the whole lane and left a
+# spacing marker beside a page buffer. The memories' write-mask and write-data
+# tie nets have no Liberty limit and are listed too; they stay as they are
+# (a buffer put on one left 64 mask pins at 5,969 ps). The design limit is then
+# lifted far above every slew, so that Liberty's limit alone holds again for the
+# repair.
+set_max_transition 304 [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set report [utl::teeStringEnd]
+set_max_transition 1000000 [current_design]
 set slow_nets [dict create]
+set tie_pins 0
 foreach line [split $report "\n"] {
   if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} {
     set sta_net [get_nets -of_objects [get_pins $pin]]
     set net [sta::sta_to_db_net $sta_net]
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      incr tie_pins
+      continue
+    }
     dict set slow_nets [$net getName] [list $net $sta_net $slew]
   } elseif {[regexp {VIOLATED} $line]} {
     error "eco: unread slew line '$line'"
   }
 }
+puts "pins within 5% of the slew limit: [dict size $slow_nets] nets to buffer, $tie_pins tie-net pins left as they are"
 
 # Repair slew and capacitance with a margin, then legalise
 # repair_design judges a net again by its placement estimate once it has
@@ -182,7 +205,37 @@ for {set attempt 1} {1} {incr attempt} {
   }
   move_aside $name
 }
+# Route the nets at any marker again
+# A run whose route had needed a cell moved aside left one M2 spacing marker
+# between a net and a page buffer's edge. The nets named at the markers lose
+# their wires, get global routes again and are routed once more, up to three
+# rounds. On the rebuilt lane the same marker came back in each round.
 set markers [detailed_route_num_drvs]
+for {set round 1} {$markers && $round <= 3} {incr round} {
+  set report [open $reports/5_4_eco_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+  close $report
+  set nets {}
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  if {![llength $nets]} break
+  puts "router markers: $markers; round $round routes again [join [lmap net $nets {$net getName}] {, }]"
+  remove_fillers
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement -prefix FILLER_ $fillers
+  detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
+  set markers [detailed_route_num_drvs]
+}
 puts "router markers: $markers"
 if {$markers} {
   error "the repair's detailed route left $markers markers, see $reports/5_4_eco_drc.rpt"

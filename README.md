@@ -10,9 +10,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7): the lane's bench, design and function checks pass on the new RTL, but synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane was rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). Its repair on the routed database first stopped on a pin without access (DRT-1231), which the stage now handles by moving the cell aside. A full `signoff run` of that rebuild (commit b0d3f3b's flow) failed only in electrical: two slot address pins at 332.1 ps and 324.0 ps against 320 ps. A second run, which buffered pins within 5% of the limit through a design limit, broke the memories' write mask tie nets and was stopped; that limit is out again. The lane in the build folder is therefore not signed off on the current RTL, and its repair stage has to run again (it no longer reroutes neighbour nets).
+- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7): the lane's bench, design and function checks pass on the new RTL, but synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane was rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). A full `signoff run` of that rebuild failed only in electrical: two slot address pins at 332.1 ps and 324.0 ps against 320 ps. The repair stage on the routed database now buffers every net with a pin within 5% of the limit and leaves the memories' tie nets alone, but every run whose log was kept stopped its first route on one register's scan enable pin (DRT-1231); the cell is moved aside and the route that follows reworks the whole lane, and it ended clean in two runs and with one spacing marker beside a page buffer in another (table in the same record). The lane on the current RTL is therefore **not signed off**.
 - The top figures below come from the routed top of commit a5264bd (SIGNOFF OPEN, 24 checks passing; excerpt in `runs/signoff/dce_top.txt`, record `runs/2026-12-24_top_route.rst`). Its misses stand in `signoff/pending`. The gate-level row is gone: with the corrected lane assertions all 24 gate-level runs of that top pass.
-- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate and held in the north-east corner, a denser M7 grid, slew and long-wire repair after the tree, the repair on the routed database as a build stage. A rebuild on the earlier lane views reached the tree's repair with flat `core_clk` insertion 570.7 ps and skew 60.7 ps at SS, setup +17.0 ps and hold +7.7 ps with placement parasitics; its global route was stopped before it converged (`runs/2026-12-24_top_rebuild.rst`). The rebuilt top has not been routed or signed off yet.
+- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate and held in the north-east corner, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. A rebuild on the earlier lane views reached the tree's repair with flat `core_clk` insertion 570.7 ps and skew 60.7 ps at SS (`runs/2026-12-24_top_rebuild.rst`). Its global route does not converge: the congestion reports showed M6 strap rows over the lanes and the output skid's crowded corner at the central channel's east end; the fixes so far took the overflow after three extra iterations from 3,193 to 334, and full routes were stopped at their 29th and 31st extra iterations (`runs/2026-12-24_top_global_route.rst`). The rebuilt top has therefore not been routed or signed off.
 
 | Item | State |
 |---|---|
@@ -20,9 +20,9 @@ The design is **not signed off**.
 | Reference model (encoder and decoder) and generated vectors | done |
 | RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16) |
 | Top and lane benches, coverage, mutants | pass on the current RTL (top: this revision; lane: see the CI result) |
-| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL on 2 slew pins; repair stage to run again |
-| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt with this revision's flow through the tree's repair, on the earlier lane views |
-| Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); not yet on this revision's flow |
+| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL on 2 slew pins; its repair stage stops on DRT-1231 and has not ended clean since |
+| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt with this revision's flow through the tree's repair and the shift-mode hold repair, on the earlier lane views |
+| Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); this revision's global route does not converge (overflow in the east strip's corner) |
 | Top repair on the routed database | a build stage (`flow/top/eco.tcl`), not yet run on a routed top of this flow |
 | ECO revision | open |
 
@@ -112,10 +112,11 @@ Other targets: `make lane` (lane through placement, report and picture), `make l
 - The lane's `test_mode` input is read by nothing inside the lane, since the top selects the scan clock ahead of it. It is listed under `[[allow]]` in the lane's sign-off configuration and should leave the lane's port list at the next lane RTL change.
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
-- The lane in the build cache was built from the lane RTL before its assertion change; the committed lane RTL gives a different, equivalent netlist, so `make` rebuilds the lane, and the lane's sign-off has to be run again on that build.
+- The lane's repair on the routed database stops on `cfg_seq_base_q[1]`'s scan enable pin (DRT-1231) in every run, whatever the fill, the listed nets or the neighbours' wires; moving the register aside leads to a route of the whole lane whose end (clean or one marker) is not in the stage's control (`runs/2026-12-24_lane_rebuild.rst`).
 - The planned top tree still leaves about 8,600 hold buffers after the tree (margin 15 ps): 1,020 ingest inputs, whose minimum budget counts from the mean arrival, and paths between a clock gate's branch and the free branch of one region, which part at the region buffer. A shared region delay ahead of the branches is applied only where every branch needs it.
-- The rebuilt top's global route converged more slowly than the earlier top's (stopped at its 19th extra iteration after 45 minutes); its congestion map has not been read.
+- The rebuilt top's global route does not converge. Its congestion reports put the last overflow (334 after three extra iterations) in the east strip where the collector's bus enters the output skid, whose cells stand at 69 to 76% there; moving the skid north or into the channel made it worse, and the corner's density is not solved yet (`runs/2026-12-24_top_global_route.rst`).
+- With the ECO revision's 455 ps outside, `m_axis_tready` into the output skid's registers misses setup by 23.2 ps at SS after the tree's repair (placement parasitics): over 1,000 multiplexer selects hang on it, and the skid's clock arrives about 90 ps ahead of the budget's reference register.
 - Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives, because their neighbours set their capacitance (`runs/2026-12-24_wire_rc.rst`). The flow now buffers wires over 150 um with a 30% slew margin after the tree; whether that clears the extracted slew limit is not yet known.
 - The grid's static drop at 5.12 um M7 pitch is an own estimate (1.77% and 1.73% on the earlier placement) against the 2.0% share; the sign-off IR check has not run on it.
 - The top's detailed route took 2 h 50 min on 7 threads on the earlier top.
-- The pass-through tree's delay stages bring it to `core_clk`'s mean latency for the scan ports in shift; shift-mode hold is not repaired in shift mode by the flow.
+- Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode.
