@@ -113,12 +113,14 @@ optimisation iterations in each run whose log shows them). Its end differed:
      - as 2
      - the same DRT-1231; stopped at the session's end
 
-So the access failure does not come from the fill, from the listed nets or
-from the neighbours' wires: it appears on every incremental route of this
-database, and the move and full reroute that follow end clean or with one
-marker depending on small differences in the netlist. The lane on the current
-RTL is therefore not signed off. Next steps: find what the incremental route
-sees at that register that the full route did not (its neighbours' pin
-shapes after the refill are one candidate), or let the route keep its
-marker for the sign-off command's drc to judge, since the page buffer's
-abstract has no layout in the GDS.
+The access failure does not come from the listed nets or from the
+neighbours' wires. ``pin_access`` on the routed lane as it stands, with the
+fill and decaps of its fill stage, found an access point for every cell pin
+(``#stdCellPinNoAp = 0``, 13 minutes on one thread). Every repair run
+replaced fill around or across the register with fillers alone, without the
+decaps, so the refill is the likely cause; runs 5 and 6 cleared fill within
+10 um of the new cells, and whether that reached the register was not
+checked. The move and full reroute that follow the failure end clean or with
+one marker depending on small differences in the netlist. The lane on the
+current RTL is therefore not signed off. Next step: keep the lane's own fill
+and decaps wherever a new cell does not need the room.

@@ -46,6 +46,11 @@ route.
      - as D, padded 4 sites a side
      - 328 (3 iterations)
      - the same corner: the padding does not spread the cells further
+   * - V4
+     - as D, region also over the strip's part south of the channel's middle
+       (from 155 um)
+     - 403 (3 iterations)
+     - the same column of squares (x 530 to 540 um), now from y 150 to 190 um
    * - V1
      - as D, skid region from the north lane row's south edge (189 um) up
      - 8,669 (3 iterations)
@@ -86,7 +91,8 @@ Run D still does not converge. Its cell area per 10 x 10 um square (from
 channel's end and 3 to 33 um2 along the channel west of it, with the channel's
 south half nearly empty: the skid and the collector's last stage crowd the
 20 um strip where every route into the skid starts. Every variant that moved
-skid cells elsewhere (C, V1, V3) sent routes over lane 3, where M6 is the only
+skid cells elsewhere (C, V1, V3) sent routes over lane 3 (V4, the strip's
+south part added to the region, moved the overflow south with it), where M6 is the only
 horizontal layer, and did worse. What remains open is the density in that
 corner itself: the strip's width, the output pins' span (0.144 um apart on M4,
 centred at three quarters of the die's height) and the skid's two registers a

@@ -166,3 +166,23 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-24_top_rebuild.rst``
+   * - 2026-12-24 top global route study (runs A to V4, three extra iterations each)
+     - top
+     - global route with congestion report (study build on the earlier lane views)
+     - -23.2 (SS, after the tree's repair, 455 ps port budgets)
+     - -1,963.8
+     - +12.2 (FF); shift +15.0
+     - 3,193 (A) to 334 (D, kept); not converged
+     - 
+     - 189,613 (die)
+     - ``2026-12-24_top_global_route.rst``
+   * - 2026-12-24 lane repair on the routed database, runs 3 to 8
+     - lane
+     - repair stage (stopped on DRT-1231 or one marker)
+     - 
+     - 
+     - 
+     - 
+     - 1 marker (run 3)
+     - 18,412 (die)
+     - ``2026-12-24_lane_rebuild.rst``
