@@ -16,7 +16,7 @@ The design is **not signed off**.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review table (R1 to R20) | done |
+| Specification, interface, design review table (R1 to R21) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
 | RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16) |
 | Top and lane benches, coverage, mutants | pass on the current RTL (top: this revision; lane: see the CI result) |
