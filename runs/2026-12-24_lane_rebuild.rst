@@ -116,11 +116,19 @@ optimisation iterations in each run whose log shows them). Its end differed:
 The access failure does not come from the listed nets or from the
 neighbours' wires. ``pin_access`` on the routed lane as it stands, with the
 fill and decaps of its fill stage, found an access point for every cell pin
-(``#stdCellPinNoAp = 0``, 13 minutes on one thread). Every repair run
-replaced fill around or across the register with fillers alone, without the
-decaps, so the refill is the likely cause; runs 5 and 6 cleared fill within
-10 um of the new cells, and whether that reached the register was not
-checked. The move and full reroute that follow the failure end clean or with
+(``#stdCellPinNoAp = 0``, 13 minutes on one thread). A ninth run that kept the
+lane's fill but for the room around the new cells, and refilled that room
+with the fill stage's own list (decaps included), stopped on the same pin, and
+so did a tenth that held every scan enable net out of ``repair_design`` and
+rerouted only the six nets of its three buffers. Those buffers stand at
+y = 137 to 143 um, and the register at (27.7, 18.4) um on scan enable net
+``net3679``, which neither run touched. So the incremental route fails on
+that pin whatever the change, on a net it was not asked to reroute. The move and full reroute that follow the failure end clean or with
 one marker depending on small differences in the netlist. The lane on the
-current RTL is therefore not signed off. Next step: keep the lane's own fill
-and decaps wherever a new cell does not need the room.
+current RTL is therefore not signed off. An eleventh run unrouted the
+register's nets after the failure instead of moving it; the route that
+followed again assigned tracks to all 154,363 vertical and 112,714 horizontal
+guide wires, as every repair route of these runs did from its first attempt,
+and it was stopped at the session's end before it ended. Every repair route
+thus works on the whole lane rather than on the changed nets, which is the
+next thing to find out.
