@@ -112,7 +112,7 @@ Other targets: `make lane` (lane through placement, report and picture), `make l
 - The lane's `test_mode` input is read by nothing inside the lane, since the top selects the scan clock ahead of it. It is listed under `[[allow]]` in the lane's sign-off configuration and should leave the lane's port list at the next lane RTL change.
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
-- The lane's repair on the routed database stops on `cfg_seq_base_q[1]`'s scan enable pin (DRT-1231) in every run whose log was kept, whatever the listed nets or the neighbours' wires. The routed lane as it stands gives that pin an access point, and a run that refilled with the lane's own fill list stopped the same way; the rerouted scan enable net is the remaining candidate. Moving the register aside leads to a route of the whole lane whose end (clean or one marker) is not in the stage's control (`runs/2026-12-24_lane_rebuild.rst`).
+- The lane's repair on the routed database stops on `cfg_seq_base_q[1]`'s scan enable pin (DRT-1231) in every run whose log was kept, whatever the listed nets or the neighbours' wires. The routed lane as it stands gives that pin an access point; runs that kept the lane's own fill, or held every scan enable net out of the repair (the register is 120 um from the changed nets), stopped the same way, and every repair route assigned tracks to the whole lane's guides rather than to the changed nets. Moving the register aside leads to a route of the whole lane whose end (clean or one marker) is not in the stage's control (`runs/2026-12-24_lane_rebuild.rst`).
 - The planned top tree still leaves about 8,600 hold buffers after the tree (margin 15 ps): 1,020 ingest inputs, whose minimum budget counts from the mean arrival, and paths between a clock gate's branch and the free branch of one region, which part at the region buffer. A shared region delay ahead of the branches is applied only where every branch needs it.
 - The rebuilt top's global route does not converge. Its congestion reports put the last overflow (334 after three extra iterations) in the east strip where the collector's bus enters the output skid, whose cells stand at 69 to 76% there; moving the skid north or into the channel made it worse, and the corner's density is not solved yet (`runs/2026-12-24_top_global_route.rst`).
 - With the ECO revision's 455 ps outside, `m_axis_tready` into the output skid's registers misses setup by 23.2 ps at SS after the tree's repair (placement parasitics): over 1,000 multiplexer selects hang on it, and the skid's clock arrives about 90 ps ahead of the budget's reference register.
