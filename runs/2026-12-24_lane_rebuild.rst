@@ -111,7 +111,7 @@ optimisation iterations in each run whose log shows them). Its end differed:
    * - 8
      - 5% under, tie nets left out (3 nets)
      - as 2
-     - the same DRT-1231; stopped at the session's end
+     - the same DRT-1231; stopped
 
 The access failure does not come from the listed nets or from the
 neighbours' wires. ``pin_access`` on the routed lane as it stands, with the
@@ -129,6 +129,6 @@ current RTL is therefore not signed off. An eleventh run unrouted the
 register's nets after the failure instead of moving it; the route that
 followed again assigned tracks to all 154,363 vertical and 112,714 horizontal
 guide wires, as every repair route of these runs did from its first attempt,
-and it was stopped at the session's end before it ended. Every repair route
+and it was stopped before it ended. Every repair route
 thus works on the whole lane rather than on the changed nets, which is the
 next thing to find out.
