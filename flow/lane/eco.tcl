@@ -69,6 +69,16 @@ foreach line [split $report "\n"] {
 }
 puts "pins within 5% of the slew limit: [dict size $slow_nets] nets to buffer, $tie_pins tie-net pins left as they are"
 
+# Leave a lane that needs no repair as it was routed
+# The global-route stage repairs slew with a margin for the extraction, so the
+# routed lane normally lists no pin here, and its route is kept as it is.
+if {![dict size $slow_nets]} {
+  puts "no pin within 5% of the slew limit: the routed lane is kept unchanged"
+  check_supplies
+  save_stage
+  exit
+}
+
 # Repair slew and capacitance with a margin, then legalise
 # repair_design judges a net again by its placement estimate once it has
 # touched it, which left three nets that detour around the page buffers

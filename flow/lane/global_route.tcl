@@ -49,16 +49,28 @@ estimate_parasitics -global_routing
 report_clock_tree "global route"
 report_corners "at global route, before repair"
 
-# Repair slew and capacitance, then setup and hold, rerouting what moved
-repair_design
+# Repair slew and capacitance with a margin, then setup and hold, rerouting
+# what moved
+# The routed and extracted lane reads slower than this estimate: on the lane
+# of 2026-12-24, over 1,377 pins above 150 ps the extracted slew was up to
+# 1.43 times the global-route figure (median 1.05; the scan enable nets are
+# the worst), and sign-off's extraction read a further 3 to 6% above the
+# flow's. A slew margin of 35% (208 ps against Liberty's 320 ps) covers both,
+# so that no repair is left for after the detailed route, where the router's
+# rework near new cells was not under the stage's control.
+repair_design -slew_margin 35 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+# A buffer that the repair put between two page buffers (BUFx16f at 53.3,
+# 147.4 um) had its nearest free site 36 um south, beyond the legalizer's
+# default reach of 100 rows, and legalization stopped (DPL-0036). The reach
+# is raised to 200 rows here and below.
+detailed_placement -max_displacement {500 200}
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -verbose
 repair_timing -hold -setup_margin $::env(LANE_SETUP_MARGIN) -hold_margin 10 -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {500 200}
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 
 utl::teeStringBegin

@@ -177,12 +177,17 @@ foreach pin $ingest_pins {
 
 # Place output stream pins on the east edge, north half
 # They are centred on the north half, next to the output skid buffer in the
-# north-east corner.
+# north-east corner, five M4 tracks apart. The skid's two registers a bit
+# stand in the row of the bit's pin (placement stage); three tracks apart, the
+# wires around them overflowed global routing by 164 in the column where the
+# rows hold four registers (capacity 14 to 21 tracks a routing cell, usage 15
+# to 24).
 set output_pins [concat [bus_bits m_axis_tdata*] m_axis_tvalid m_axis_tready m_axis_tlast [bus_bits m_axis_tid*]]
-set y [expr {0.75 * $die_height - ([llength $output_pins] - 1) * $pitch / 2.0}]
+set output_pitch 0.24
+set y [expr {0.75 * $die_height - ([llength $output_pins] - 1) * $output_pitch / 2.0}]
 foreach pin $output_pins {
   edge_pin $pin east M4 $y
-  set y [expr {$y + $pitch}]
+  set y [expr {$y + $output_pitch}]
 }
 
 # Place pass-through pins on M6 at matching heights

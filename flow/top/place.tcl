@@ -8,51 +8,125 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/top/wire_rc.tcl
 set_dont_use $::env(TOP_DONT_USE)
 
-# Keep the output skid buffer in the north-east corner
-# Its registers stand between the collector's last stage and the output pins.
-# The pins are on the east edge, north half, and move to the east half of the
-# north edge in the ECO revision, so the corner serves both. The region takes
-# the east strip from the middle of the central channel up to the lane row's
-# top third. It holds for global placement only: the detailed placer keeps
-# every other cell out of a region, which left 466 cells without a place.
+# Place the output skid's registers at their pins
+# Each bit's output register (out_data) and spill register stand in the east
+# strip in the row of its m_axis_* pin, the output register nearest the edge,
+# so that the collector's bus climbs the strip and every bit ends at its own
+# height, as the pass-through does. The pins are on the east edge, north half,
+# and move to the east half of the north edge in the ECO revision, so these
+# rows serve both. Left to the placer, the skid's cells gathered where the bus
+# leaves the central channel (69 to 76 um2 per 100 um2 there) and global
+# routing overflowed in that corner (334 after three extra iterations); a
+# placement region along the pins drew the bus over the east lane column on
+# M6 (18,147). Each register gets room for the scan flop that replaces it
+# (SDFH, 1.35 um) and is free again after global placement.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set east_lane [lindex [lsort -integer -decreasing [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMax] : [continue]}
-}]] 0]
-set channel_middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set region [odb::dbRegion_create $block output_corner]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$east_lane + [ord::microns_to_dbu 1.0]}] $channel_middle [$core xMax] \
-  [expr {$channel_middle + [ord::microns_to_dbu 110.0]}]
-set group [odb::dbGroup_create $region output_corner]
-set members {}
+set beat_pins {}
+for {set bit 0} {$bit < 512} {incr bit} {
+  lappend beat_pins "m_axis_tdata\[$bit\]"
+}
+lappend beat_pins m_axis_tlast {m_axis_tid[0]} {m_axis_tid[1]} {m_axis_tid[2]}
+set skid_registers [dict create]
 foreach inst [$block getInsts] {
-  if {[string match u_output.* [$inst getName]]} {
-    $group addInst $inst
-    lappend members [$inst getName]
+  if {[regexp {^u_output\.u_skid\.(out_data|spill_q)\\?\[(\d+)\\?\]\$} [$inst getName] -> kind bit]} {
+    dict set skid_registers $kind $bit $inst
   }
 }
-puts "output skid: [llength $members] cells in the north-east corner"
+foreach kind {out_data spill_q} {
+  if {![dict exists $skid_registers $kind] || [dict size [dict get $skid_registers $kind]] != [llength $beat_pins]} {
+    error "output skid: expected [llength $beat_pins] $kind registers"
+  }
+}
 
-# Spread the skid's cells two sites apart on each side
-# Packed at the placement density, the skid's registers and multiplexers left
-# too few tracks where the collector's bus enters the east strip: global
-# routing overflowed there (530 after two extra iterations, every one of them
-# within 30 um of the central channel's east end; 334 with the padding). A
-# region along the output pins instead, 50 um further north, drew the bus up
-# the strip and over the east lane column and overflowed by 18,147, and one
-# from the north lane row's south edge up by 8,669: the skid stays where the
-# bus leaves the channel.
-set_placement_padding -instances [get_cells $members] -left 2 -right 2
+# Strip rows east of the east lane column, and the spans that taps take in them
+set east_lane [[[$block findInst u_lane3] getBBox] xMax]
+set strip_rows [dict create]
+set taken [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $east_lane} {
+    dict set strip_rows [$box yMin] $row
+    dict set taken [$box yMin] {}
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && [$box xMin] >= $east_lane && [dict exists $taken [$box yMin]]} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Put a register in the free spot nearest the east end of its row
+set skid_width [ord::microns_to_dbu 1.35]
+set skid_gap [ord::microns_to_dbu 0.108]
+proc place_east {inst row} {
+  global skid_width skid_gap taken
+  set box [$row getBBox]
+  set y [$box yMin]
+  set site [[$row getSite] getWidth]
+  set x [$box xMax]
+  while {1} {
+    set x1 [expr {[$box xMin] + (($x - $skid_width - [$box xMin]) / $site) * $site}]
+    if {$x1 < [$box xMin]} {
+      error "output skid: no room for [$inst getName] in the row at [ord::dbu_to_microns $y] um"
+    }
+    set clash ""
+    foreach span [dict get $taken $y] {
+      lassign $span a b
+      if {$x1 < $b + $skid_gap && $x1 + $skid_width + $skid_gap > $a} {
+        set clash $a
+        break
+      }
+    }
+    if {$clash eq ""} {
+      break
+    }
+    set x [expr {$clash - $skid_gap}]
+  }
+  dict lappend taken $y [list $x1 [expr {$x1 + $skid_width}]]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x1 $y
+  $inst setPlacementStatus FIRM
+}
+set skid_insts {}
+foreach kind {out_data spill_q} {
+  set bit 0
+  foreach pin $beat_pins {
+    set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row ""
+    dict for {y candidate} $strip_rows {
+      if {$y <= $pin_y && $pin_y < [[$candidate getBBox] yMax]} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} {
+      error "output skid: no strip row at $pin"
+    }
+    set inst [dict get $skid_registers $kind $bit]
+    place_east $inst $row
+    lappend skid_insts $inst
+    incr bit
+  }
+}
+puts "output skid: [llength $skid_insts] registers placed at their pins' rows"
+
+# Spread the skid's other cells two sites apart on each side
+# Packed at the placement density, the skid's multiplexers left too few
+# tracks beside the registers.
+set skid_logic [lmap inst [$block getInsts] {
+  expr {[string match u_output.* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM" ? [$inst getName] : [continue]}
+}]
+set_placement_padding -instances [get_cells $skid_logic] -left 2 -right 2
 
 # Place globally, timing driven
 # The lanes and the pass-through registers are fixed, so the rest gathers in
 # the central channel, the strips and the channels.
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 estimate_parasitics -placement
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+foreach inst $skid_insts {
+  $inst setPlacementStatus PLACED
+}
 
 # Buffer the ports, give every tied pin its own tie cell, and repair slew,
 # capacitance and fanout
