@@ -95,8 +95,8 @@ The plan was reviewed before design work by readers who had no part in it, each 
    * - R17
      - The output skid sat north of the middle of the east strip, out of reach of the ECO revision's pins on the east half of the north edge.
      - minor
-     - A placement region in the north-east corner holds the skid's cells during global placement.
-     - Placement of the rebuilt top: the skid's registers at x 532 to 549 um, y 172 to 282 um (runs/2026-12-24_top_rebuild.rst). The skid crowds the strip where the collector's bus leaves the channel, and the global route does not converge there (R21).
+     - Each bit's output register and spill register stand by script in the east strip's row of the bit's pin, the output register nearest the edge; the output pins lie five M4 tracks apart from 196 to 320 um, in the north half.
+     - A placement region (earlier revision of the flow) put the skid's registers at x 532 to 549 um, y 172 to 282 um, crowded where the collector's bus leaves the channel (runs/2026-12-24_top_rebuild.rst, R21). With the registers in their pins' rows, the study top's global route ends without overflow (run S2, runs/2026-12-24_top_global_route.rst).
    * - R18
      - 233 pins broke the 320 ps slew limit once extracted (worst 996 ps on 226 um of the clock gates' test enable net), under the limit with global-route parasitics: nets edited after the last repair were never buffered, and long channel nets come out 1.3 times slower than estimated because of their neighbours.
      - serious
@@ -115,5 +115,5 @@ The plan was reviewed before design work by readers who had no part in it, each 
    * - R21
      - The rebuilt top's global route did not converge (stopped after 19 to 31 extra iterations). Its congestion reports show two causes: routing cells over the lanes that hold an M6 strap keep three tracks, and rows of them across all four lane columns overflowed by one, since each pass-through bit runs straight across; and the output skid's cells packed at 69 to 76% in the east strip where the collector's bus turns north.
      - serious
-     - M6 at its full capacity in the global route, and the skid's cells padded two sites a side (overflow after three extra iterations 3,193, then 530, then 334). Regions that moved the skid north or into the channel made it 16 to 50 times worse. The corner's density is still open.
-     - Global route runs A to V3 with their congestion reports (runs/2026-12-24_top_global_route.rst); a converged global route of the rebuilt top, not yet reached.
+     - M6 at its full capacity in the global route (overflow after three extra iterations 3,193, then 530); the skid's registers in their pins' rows (R17), which left 164 in one column beside the rows holding four registers, and the output pins five M4 tracks apart instead of three: 0. Regions that moved the skid north or into the channel had made it 16 to 50 times worse.
+     - Global route runs A to V3, S1 and S2 with their congestion reports (runs/2026-12-24_top_global_route.rst); the study top's global route stage (S2 placement, earlier lane views) ended without overflow, with setup -11.7 ps at SS on ``m_axis_tready`` (R16) after its repair.

@@ -106,3 +106,39 @@ constraints now apply to ``s_axis_*`` and ``m_axis_*`` (sign-off reads
 364 ps); hold +22.8 ps at SS and +12.2 ps at FF. In shift mode, timed by the
 new ``shift_repair`` stage with the shift constraints alone, hold was
 +12.9 ps at FF before its repair and +15.0 ps after.
+
+The skid's registers in their pins' rows (2026-12-25)
+-----------------------------------------------------
+
+Two further runs on the same study build, each from the floorplan or the
+placement on, with the same three extra iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement and routing settings
+     - Overflow after the extra iterations
+     - Where
+   * - S1
+     - as D without the region: each bit's output register and spill
+       register placed by script in the east strip's row of its pin, the
+       output register nearest the edge (``place.tcl``), fixed for global
+       placement and free after it; pins 0.144 um apart as before
+     - 164 (3 iterations, all horizontal)
+     - one column of routing cells (x 544.35 to 544.92 um, y 220 to 290 um),
+       the west edge of the rows that hold two bits' four registers:
+       capacity 14 to 21 tracks, usage 15 to 24
+   * - S2
+     - as S1, output pins 0.24 um apart (five M4 tracks; 196 to 320 um)
+     - 0
+     - 
+
+With the registers in rows, the collector's bus climbs the strip and each bit
+turns east at its own height, as the pass-through does; what was left was the
+horizontal demand of four registers' wires in a row, which the wider pin pitch
+halves in most rows. S2's placement also met the output port's setup with the
+ECO revision's 455 ps outside (after the tree's repair, placement parasitics:
+setup +16.4 ps at SS, hold +1.2 ps at FF; flat ``core_clk`` insertion
+570.8 ps, skew 60.9 ps at SS; 1,285 hold buffers in the tree's repair). The
+flow keeps S2.

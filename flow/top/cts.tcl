@@ -231,9 +231,9 @@ set strip_start [clock_buffer clkbuf_core_strip_west_0 $west_node_x $channel_y $
 dict set region_net west_strip [clock_path clkbuf_core_strip_west $strip_start \
   [list $west_node_x $channel_y] [list $west_strip_x $channel_y]]
 dict set region_x west_strip $west_strip_x
-# The east strip holds the output skid, whose registers reach 110 um north of
-# the channel, so its feed leaves the trunk one stage before the centre node
-# and runs straight along the channel.
+# The east strip holds the output skid, whose registers stand in their pins'
+# rows up to 148 um north of the channel's middle, so its feed leaves the
+# trunk one stage before the centre node and runs straight along the channel.
 set trunk_tap [[[$block findInst clkbuf_core_trunk_2] findITerm Y] getNet]
 lassign [[$block findInst clkbuf_core_trunk_2] getLocation] trunk_x trunk_y
 dict set region_net east_strip [clock_path clkbuf_core_strip_east $trunk_tap \

@@ -1,7 +1,10 @@
 # Top build, through placement
 
 TOP_BUILD ?= build/top
-TOP_THREADS = 8
+# Threads of every top stage, pinned: the router's result repeats only at a
+# fixed count. Twelve of the machine's fifteen cores leave room for the lane's
+# sign-off beside the top's route.
+TOP_THREADS = 12
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 TOP_WRAPPERS = rtl/common/dce_clock_mux.sv rtl/common/dce_clock_gate.sv
 TOP_SDC = flow/top/dce_top_flow.sdc flow/sdc/dce_top_func.sdc flow/sdc/dce_top_shift.sdc
