@@ -66,12 +66,42 @@ global_route -start_incremental
 # is raised to 200 rows here and below.
 detailed_placement -max_displacement {500 200}
 global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -verbose
-repair_timing -hold -setup_margin $::env(LANE_SETUP_MARGIN) -hold_margin 10 -verbose
-global_route -start_incremental
-detailed_placement -max_displacement {500 200}
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+
+# Repair setup and hold, legalise, and repeat while legalisation moves a cell
+# far
+# The repair upsized an AND5 on the dictionary compare path, and legalisation
+# put it 10.7 um east, across dictionary way 3's register file, for want of
+# room beside it; the lane then missed setup by 124.5 ps at SS once extracted
+# (97 endpoints at the count file's write mask), after the repair had ended at
+# +10.9 ps. After each legalisation the cells that moved over 5 um are named,
+# and the repair runs again on the legal placement, up to three rounds.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -verbose
+  repair_timing -hold -setup_margin $::env(LANE_SETUP_MARGIN) -hold_margin 10 -verbose
+  set before [cell_places]
+  global_route -start_incremental
+  detailed_placement -max_displacement {500 200}
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+  set far {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    lassign [dict get $before [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > [ord::microns_to_dbu 5.0]} {
+      lappend far [format "%s %.1f um" [$inst getName] [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]]
+    }
+  }
+  puts "repair round $round: [llength $far] cells moved over 5 um by legalisation: [join $far {, }]"
+  if {![llength $far]} break
+}
 
 utl::teeStringBegin
 check_placement -verbose
