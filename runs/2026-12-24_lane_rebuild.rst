@@ -132,3 +132,71 @@ guide wires, as every repair route of these runs did from its first attempt,
 and it was stopped before it ended. Every repair route
 thus works on the whole lane rather than on the changed nets, which is the
 next thing to find out.
+
+Slew repaired before the route (2026-12-25)
+-------------------------------------------
+
+The repair on the routed database is no longer asked to add cells. The
+global-route estimate was compared with the extraction of the routed lane
+(``5_3_route.odb`` against ``5_4_eco_before.spef``): over 1,377 pins above
+150 ps the extracted slew was 0.83 to 1.43 times the estimate (median 1.05,
+95th percentile 1.21; the scan enable nets highest), and sign-off's own
+extraction had read 3 to 6% above the flow's on the two pins that failed. The
+global-route stage now repairs slew with a 35% margin (208 ps), and the
+repair stage keeps a lane that lists no pin within 5% of the limit as it was
+routed (commit 85c171b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What the log says
+     - Follow-up
+   * - Global route, 35% margin
+     - 66 slew violations at 208 ps, 102 buffers in 64 nets; legalization
+       stopped on one BUFx16f put between two page buffers (DPL-0036), whose
+       nearest free site was 36 um south
+     - legalizer reach raised to 200 rows; then overflow 0, setup at SS
+       -152.2 ps with global-route parasitics (-123.1 ps before the stage's
+       repair; +10.8 ps with placement parasitics after the tree), hold at
+       FF +6.3 ps
+   * - Detailed route (seeds 1 and 2, 6 threads each)
+     - 10,174 violations after the first pass, 1 from the eighth iteration
+       to the end in both: an M4 to M5 via 84 nm outside ``u_page_odd0``'s
+       pin edge, whose M4 enclosure lay 61 nm from the memory's obstruction
+       (net ``_20257_``)
+     - a run with cut blockages on V2 to V4 from 120 to 24 nm outside every
+       memory edge stood at 65 markers (cuts at the memories' pin access)
+       after ten iterations and was stopped
+   * - Marker net routed again (route stage, round 1)
+     - the net's wire destroyed and routed globally again; the detailed
+       route that followed ended with 0 markers after about 20 minutes
+     - kept in the route stage (commit e6c2713)
+   * - Repair on the routed database
+     - ``pins within 5% of the slew limit: 0 nets to buffer``; the lane is
+       kept as routed (49 s)
+     - final database, GDS and hand-off views written
+
+The route stage's database in the build folder is the seed-1 run followed by
+a scratch run of the stage's marker round on its result (the same commands as
+``route.tcl`` of commit e6c2713, which keeps seed 1); the stage's stamp was
+renewed rather than the 33-minute route run a third time.
+
+Sign-off of that lane, and a second repair round
+------------------------------------------------
+
+A full ``signoff run signoff/dce_lane.toml`` of the lane above (commit
+e6c2713, 4 jobs) passed electrical (no slew miss) and routing (no marker) and
+failed only slack and record (the figures moved from ``runs/signoff.csv``)::
+
+    fail setup/func/SS: -0.12454 ns (at least 0), g_dict_way[3].u_dict_way.u_macro/rdata_out[63] to u_dict_count.u_macro/wmask_in[57]; 97 of 13751 endpoints miss, by 8.298 ns in all
+
+The global-route stage's repair had ended at +10.9 ps (its own figure); the
+legalisation after it moved four cells over 5 um, among them ``_28956_``
+(AND5x2, upsized by the repair) 10.7 um east across dictionary way 3's
+register file, the only cell on the failing paths that moved. The stage's
+timing after it read -152.2 ps. The stage now repeats the repair on the legal
+placement while legalisation moves a cell over 5 um (commit 895ad1a): round 1
+moved ``_28956_`` and three clones of it by about 10.5 um, round 2 moved none,
+and the stage ended at -8.6 ps at SS with global-route parasitics, hold
++10.0 ps at FF. The AND5x2 still stands across the register file.

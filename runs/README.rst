@@ -186,3 +186,23 @@ Every run that decided something has a record in this folder. The table lists th
      - 1 marker (run 3)
      - 18,412 (die)
      - ``2026-12-24_lane_rebuild.rst``
+   * - 2026-12-25 top global route study, skid registers in their pins' rows (S1, S2)
+     - top
+     - global route stage (study build on the earlier lane views)
+     - +16.4 (SS, after the tree's repair); -11.7 (SS, after the global-route stage's repair)
+     - -130.5 (global route)
+     - +4.4 (FF, global route)
+     - 164 (S1, three extra iterations); 0 (S2, kept)
+     - 
+     - 189,613 (die)
+     - ``2026-12-24_top_global_route.rst``
+   * - 2026-12-25 lane with slew repaired before the route, full ``signoff run``
+     - lane
+     - sign-off (SIGNOFF FAIL: slack, record)
+     - -124.5 (SS, extracted)
+     - 
+     - 
+     - 0
+     - 0 markers after one marker round
+     - 18,412 (die)
+     - ``2026-12-24_lane_rebuild.rst``

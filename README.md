@@ -10,9 +10,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7): the lane's bench, design and function checks pass on the new RTL, but synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane was rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). A full `signoff run` of that rebuild failed only in electrical: two slot address pins at 332.1 ps and 324.0 ps against 320 ps. The repair stage on the routed database now buffers every net with a pin within 5% of the limit and leaves the memories' tie nets alone, but every run whose log was kept stopped its first route on one register's scan enable pin (DRT-1231); the cell is moved aside and the route that follows reworks the whole lane, and it ended clean in two runs and with one spacing marker beside a page buffer in another (table in the same record). The lane on the current RTL is therefore **not signed off**.
+- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7), and synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane is rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). The rebuild's earlier misses are fixed in the flow: slew is repaired before the route with a margin for the extraction (35%), so the repair on the routed database lists no pin and keeps the lane as routed, and the route stage routes the net at a leftover marker again (commits 85c171b, e6c2713). A full `signoff run` of that lane (commit e6c2713) then passed electrical and routing and failed only setup, -124.5 ps at SS on the count file's write mask, because legalisation had moved an upsized gate across a register file; the global-route stage now repairs again after such a move (commit 895ad1a). The lane on the current RTL is **not signed off** until its next full run.
 - The top figures below come from the routed top of commit a5264bd (SIGNOFF OPEN, 24 checks passing; excerpt in `runs/signoff/dce_top.txt`, record `runs/2026-12-24_top_route.rst`). Its misses stand in `signoff/pending`. The gate-level row is gone: with the corrected lane assertions all 24 gate-level runs of that top pass.
-- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate and held in the north-east corner, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. A rebuild on the earlier lane views reached the tree's repair with flat `core_clk` insertion 570.7 ps and skew 60.7 ps at SS (`runs/2026-12-24_top_rebuild.rst`). Its global route does not converge: the congestion reports showed M6 strap rows over the lanes and the output skid's crowded corner at the central channel's east end; the fixes so far took the overflow after three extra iterations from 3,193 to 334, and full routes were stopped at their 29th and 31st extra iterations (`runs/2026-12-24_top_global_route.rst`). The rebuilt top has therefore not been routed or signed off.
+- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate, its registers placed in their pins' rows in the east strip's north half, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. On the earlier lane views, the study top's global route now ends without overflow (from 3,193 after three extra iterations; `runs/2026-12-24_top_global_route.rst`, run S2), with flat `core_clk` insertion 570.8 ps and skew 60.9 ps at SS after the tree's repair and setup -11.7 ps at SS (`m_axis_tready` with 455 ps outside) after the global-route stage's repair. The rebuilt top has not been routed to the end or signed off.
 
 | Item | State |
 |---|---|
@@ -20,9 +20,9 @@ The design is **not signed off**.
 | Reference model (encoder and decoder) and generated vectors | done |
 | RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16) |
 | Top and lane benches, coverage, mutants | pass on the current RTL (top: this revision; lane: see the CI result) |
-| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL on 2 slew pins; its repair stage stops on DRT-1231 and has not ended clean since |
+| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL at e6c2713 on setup alone (-124.5 ps at SS), fixed in the global-route stage since |
 | Top floorplan, grid, placement, scan, clock trees, repair | rebuilt with this revision's flow through the tree's repair and the shift-mode hold repair, on the earlier lane views |
-| Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); this revision's global route does not converge (overflow in the east strip's corner) |
+| Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); this revision's global route ends without overflow on the study top (run S2); no top of this revision routed to the end yet |
 | Top repair on the routed database | a build stage (`flow/top/eco.tcl`), not yet run on a routed top of this flow |
 | ECO revision | open |
 
@@ -112,10 +112,10 @@ Other targets: `make lane` (lane through placement, report and picture), `make l
 - The lane's `test_mode` input is read by nothing inside the lane, since the top selects the scan clock ahead of it. It is listed under `[[allow]]` in the lane's sign-off configuration and should leave the lane's port list at the next lane RTL change.
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
-- The lane's repair on the routed database stops on `cfg_seq_base_q[1]`'s scan enable pin (DRT-1231) in every run whose log was kept, whatever the listed nets or the neighbours' wires. The routed lane as it stands gives that pin an access point; runs that kept the lane's own fill, or held every scan enable net out of the repair (the register is 120 um from the changed nets), stopped the same way, and every repair route assigned tracks to the whole lane's guides rather than to the changed nets. Moving the register aside leads to a route of the whole lane whose end (clean or one marker) is not in the stage's control (`runs/2026-12-24_lane_rebuild.rst`).
+- The lane's repair on the routed database stopped on a scan register's scan enable pin (DRT-1231) in every run that added cells, and its route then reworked the whole lane. The flow now leaves it nothing to do (slew repaired before the route), so that path is not exercised; it is untested whether it would end clean (`runs/2026-12-24_lane_rebuild.rst`).
 - The planned top tree still leaves about 8,600 hold buffers after the tree (margin 15 ps): 1,020 ingest inputs, whose minimum budget counts from the mean arrival, and paths between a clock gate's branch and the free branch of one region, which part at the region buffer. A shared region delay ahead of the branches is applied only where every branch needs it.
-- The rebuilt top's global route does not converge. Its congestion reports put the last overflow (334 after three extra iterations) in the east strip where the collector's bus enters the output skid, whose cells stand at 69 to 76% there; moving the skid north or into the channel made it worse, and the corner's density is not solved yet (`runs/2026-12-24_top_global_route.rst`).
-- With the ECO revision's 455 ps outside, `m_axis_tready` into the output skid's registers misses setup by 23.2 ps at SS after the tree's repair (placement parasitics): over 1,000 multiplexer selects hang on it, and the skid's clock arrives about 90 ps ahead of the budget's reference register.
+- The output skid's registers stand in their pins' rows, so the output pins keep five M4 tracks between them (196 to 320 um); at three tracks the global route overflowed beside the rows holding four registers. The global-route estimate puts the skid's clock about 42 ps earlier than the placement estimate that balanced it, and `m_axis_tready` missed by 11.7 ps at SS after the global-route stage's repair on the study top.
+- With the ECO revision's 455 ps outside, `m_axis_tready` drives over 500 multiplexer selects along 124 um of rows. On the study top it met setup after the tree's repair (+16.4 ps at SS, placement parasitics) and missed by 11.7 ps after the global-route stage's repair; the routed and extracted figure is not known yet.
 - Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives, because their neighbours set their capacitance (`runs/2026-12-24_wire_rc.rst`). The flow now buffers wires over 150 um with a 30% slew margin after the tree; whether that clears the extracted slew limit is not yet known.
 - The grid's static drop at 5.12 um M7 pitch is an own estimate (1.77% and 1.73% on the earlier placement) against the 2.0% share; the sign-off IR check has not run on it.
 - The top's detailed route took 2 h 50 min on 7 threads on the earlier top.
