@@ -200,3 +200,18 @@ placement while legalisation moves a cell over 5 um (commit 895ad1a): round 1
 moved ``_28956_`` and three clones of it by about 10.5 um, round 2 moved none,
 and the stage ended at -8.6 ps at SS with global-route parasitics, hold
 +10.0 ps at FF. The AND5x2 still stands across the register file.
+
+The memories' pin edges and the M5 straps
+-----------------------------------------
+
+The route of commit 895ad1a ended its first pass with 4 markers, all beside
+``u_page_odd0``'s pin edge (x = 54.432 um): the via of ``_20257_`` as before,
+and ``_20236_`` at 127.25 um against the memory and a VDD shape. Three marker
+rounds rerouting both nets left 4 markers each. The lane's M5 straps
+(offset 2.16 um, pitch 4.32 um) put a VSS and VDD pair at 53.94 to 54.25 um,
+0.18 um west of that edge, and another pair as close to ``u_page_odd1``'s
+(101.952 um); the three M5 tracks between the pair and the edge are the only
+vertical way down there, and vias on them reach the memory's obstruction.
+The offset is now 0.54 um, which keeps every pair at least 0.75 um from each
+memory's pin edge (1.8 um at both odd page buffers), and the lane is rebuilt
+from its floorplan (the pin slots along the south edge follow the straps).

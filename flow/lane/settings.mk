@@ -25,10 +25,16 @@ LANE_PAIR_CHANNEL = 6.48,13.824,13.824
 LANE_REGFILE_CHANNEL = 14.904
 
 # Power grid (M5 straps, which are also the supply pins)
+# The offset keeps every strap pair at least 0.75 um from each memory's pin
+# edge. At 2.16 um a pair stood 0.18 um west of both odd page buffers' pin
+# edges, so vertical routes on M5 took the three tracks next to the edge, and
+# their M4 to M5 vias came within 61 nm of the memory's obstruction: every
+# route of the lane since the slew margin ended with one to four such
+# markers beside u_page_odd0, and rerouting those nets did not clear them.
 LANE_STRAP_WIDTH = 0.12
 LANE_STRAP_SPACING = 0.072
 LANE_STRAP_PITCH = 4.32
-LANE_STRAP_OFFSET = 2.16
+LANE_STRAP_OFFSET = 0.54
 
 # Placement and repair
 LANE_PLACE_DENSITY = 0.62
