@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7), and synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane is rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). The rebuild's earlier misses are fixed in the flow: slew is repaired before the route with a margin for the extraction (35%), so the repair on the routed database lists no pin and keeps the lane as routed, and the route stage routes the net at a leftover marker again (commits 85c171b, e6c2713). A full `signoff run` of that lane (commit e6c2713) then passed electrical and routing and failed only setup, -124.5 ps at SS on the count file's write mask, because legalisation had moved an upsized gate across a register file; the global-route stage now repairs again after such a move (commit 895ad1a). The lane on the current RTL is **not signed off** until its next full run.
+- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7), and synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane is rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). The rebuild's earlier misses are fixed in the flow: slew is repaired before the route with a margin for the extraction (35%), so the repair on the routed database lists no pin and keeps the lane as routed, and the route stage routes the net at a leftover marker again (commits 85c171b, e6c2713). A full `signoff run` of that lane (commit e6c2713) then passed electrical and routing and failed only setup, -124.5 ps at SS on the count file's write mask, because legalisation had moved an upsized gate across a register file; the global-route stage now repairs again after such a move (commit 895ad1a). The route after that fix ended with four markers beside one page buffer's pin edge, where an M5 strap pair stood 0.18 um from the edge; the straps now keep 0.75 um from every memory pin edge (commit 1a70c8f), and the lane is rebuilt from its floorplan. The lane on the current RTL is **not signed off** until its next full run.
 - The top figures below come from the routed top of commit a5264bd (SIGNOFF OPEN, 24 checks passing; excerpt in `runs/signoff/dce_top.txt`, record `runs/2026-12-24_top_route.rst`). Its misses stand in `signoff/pending`. The gate-level row is gone: with the corrected lane assertions all 24 gate-level runs of that top pass.
 - This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate, its registers placed in their pins' rows in the east strip's north half, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. On the earlier lane views, the study top's global route now ends without overflow (from 3,193 after three extra iterations; `runs/2026-12-24_top_global_route.rst`, run S2), with flat `core_clk` insertion 570.8 ps and skew 60.9 ps at SS after the tree's repair and setup -11.7 ps at SS (`m_axis_tready` with 455 ps outside) after the global-route stage's repair. The rebuilt top has not been routed to the end or signed off.
 
