@@ -142,3 +142,19 @@ ECO revision's 455 ps outside (after the tree's repair, placement parasitics:
 setup +16.4 ps at SS, hold +1.2 ps at FF; flat ``core_clk`` insertion
 570.8 ps, skew 60.9 ps at SS; 1,285 hold buffers in the tree's repair). The
 flow keeps S2.
+
+The flow's own top on the rebuilt lane (2026-12-25)
+---------------------------------------------------
+
+``make top-gds`` (12 threads) then rebuilt the top from synthesis on the
+views of the lane routed at commit 895ad1a (whose route was later found to
+end with markers, so those views are superseded). Stage times: placement
+209 s, scan 36 s, tree 57 s, tree repair 418 s, shift repair 49 s, global
+route with its repair 734 s. Global route ended without overflow. With
+global-route parasitics, before the stage's repair: setup -35.5 ps at SS,
+hold -5.7 ps at FF, flat ``core_clk`` insertion 557.4 ps and skew 65.7 ps at
+SS; after it (87 setup buffers, 10 hold buffers): setup -6.8 ps at SS (TNS
+-66.2 ps), hold +5.3 ps at FF, insertion 578.2 ps and skew 81.1 ps at SS,
+389.0 ps and 66.2 ps at FF. Its detailed route had 27,373 violations after
+the first pass (55 minutes, beside the lane's route on the same cores) and
+was stopped, since the lane's views were to change again.

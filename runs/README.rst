@@ -206,3 +206,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 0 markers after one marker round
      - 18,412 (die)
      - ``2026-12-24_lane_rebuild.rst``
+   * - 2026-12-25 top of the flow on the lane of 895ad1a (superseded views)
+     - top
+     - global route stage; detailed route stopped after its first pass
+     - -6.8 (SS, global route, repaired)
+     - -66.2
+     - +5.3 (FF)
+     - 0
+     - 27,373 violations after the first pass (stopped)
+     - 189,613 (die)
+     - ``2026-12-24_top_global_route.rst``
