@@ -22,7 +22,7 @@ The design is **not signed off**.
 | Top and lane benches, coverage, mutants | pass on the current RTL (top: this revision; lane: see the CI result) |
 | Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL at e6c2713 on setup alone (-124.5 ps at SS), fixed in the global-route stage since |
 | Top floorplan, grid, placement, scan, clock trees, repair | rebuilt with this revision's flow through the tree's repair and the shift-mode hold repair, on the earlier lane views |
-| Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); this revision's global route ends without overflow on the study top (run S2); no top of this revision routed to the end yet |
+| Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); this revision's flow reaches a global route without overflow (study top, and `make top-gds` on an intermediate lane: setup -6.8 ps SS, hold +5.3 ps FF after its repair); no top of this revision routed to the end yet |
 | Top repair on the routed database | a build stage (`flow/top/eco.tcl`), not yet run on a routed top of this flow |
 | ECO revision | open |
 
