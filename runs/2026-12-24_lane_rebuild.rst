@@ -215,3 +215,19 @@ vertical way down there, and vias on them reach the memory's obstruction.
 The offset is now 0.54 um, which keeps every pair at least 0.75 um from each
 memory's pin edge (1.8 um at both odd page buffers), and the lane is rebuilt
 from its floorplan (the pin slots along the south edge follow the straps).
+
+The rebuild with the straps moved (commit 1a70c8f, stopped)
+-----------------------------------------------------------
+
+The lane was rebuilt from its floorplan in a build folder of its own
+(synthesis reused, 6 threads). Global route: overflow 0, no cell moved over
+5 um by legalisation, setup +19.6 ps at SS and hold +9.8 ps at FF with
+global-route parasitics. The detailed route's first pass went 10,646, 1,470,
+1,046, 31, 9 and held 4 markers for 16 iterations, then 1 to its end: no
+marker beside the odd page buffers any more, but one short where net
+``net6704``'s M4 wire enters ``u_page_even1``'s obstruction by 24 nm at the
+memory's pin edge (x = 87.973 um, y = 142.08 um). The route stage's marker
+round 1 on that net ended with 2 markers (the same short twice); round 2 was
+running at the session's stop. The lane on the current RTL is therefore still
+not routed clean, and its pin access at the page buffers' pin edges is the
+open cause.

@@ -216,3 +216,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 27,373 violations after the first pass (stopped)
      - 189,613 (die)
      - ``2026-12-24_top_global_route.rst``
+   * - 2026-12-25 lane rebuild with the M5 straps moved (1a70c8f)
+     - lane
+     - detailed route with marker rounds (stopped in round 2)
+     - +19.6 (SS, global route)
+     - 0
+     - +9.8 (FF, global route)
+     - 0
+     - 1 (short at u_page_even1's pin edge)
+     - 18,412 (die)
+     - ``2026-12-24_lane_rebuild.rst``

@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7), and synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane is rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). The rebuild's earlier misses are fixed in the flow: slew is repaired before the route with a margin for the extraction (35%), so the repair on the routed database lists no pin and keeps the lane as routed, and the route stage routes the net at a leftover marker again (commits 85c171b, e6c2713). A full `signoff run` of that lane (commit e6c2713) then passed electrical and routing and failed only setup, -124.5 ps at SS on the count file's write mask, because legalisation had moved an upsized gate across a register file; the global-route stage now repairs again after such a move (commit 895ad1a). The route after that fix ended with four markers beside one page buffer's pin edge, where an M5 strap pair stood 0.18 um from the edge; the straps now keep 0.75 um from every memory pin edge (commit 1a70c8f), and the lane is rebuilt from its floorplan. The lane on the current RTL is **not signed off** until its next full run.
+- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7), and synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane is rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). The rebuild's earlier misses are fixed in the flow: slew is repaired before the route with a margin for the extraction (35%), so the repair on the routed database lists no pin and keeps the lane as routed, and the route stage routes the net at a leftover marker again (commits 85c171b, e6c2713). A full `signoff run` of that lane (commit e6c2713) then passed electrical and routing and failed only setup, -124.5 ps at SS on the count file's write mask, because legalisation had moved an upsized gate across a register file; the global-route stage now repairs again after such a move (commit 895ad1a). The route after that fix ended with four markers beside one page buffer's pin edge, where an M5 strap pair stood 0.18 um from the edge; the straps now keep 0.75 um from every memory pin edge (commit 1a70c8f). The rebuild with them (setup +19.6 ps at SS after the global-route stage) ended its route with one short where a wire enters another page buffer's obstruction at its pin edge, which the marker rounds had not cleared at the last stop (`runs/2026-12-24_lane_rebuild.rst`). The lane on the current RTL is **not signed off**.
 - The top figures below come from the routed top of commit a5264bd (SIGNOFF OPEN, 24 checks passing; excerpt in `runs/signoff/dce_top.txt`, record `runs/2026-12-24_top_route.rst`). Its misses stand in `signoff/pending`. The gate-level row is gone: with the corrected lane assertions all 24 gate-level runs of that top pass.
 - This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate, its registers placed in their pins' rows in the east strip's north half, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. On the earlier lane views, the study top's global route now ends without overflow (from 3,193 after three extra iterations; `runs/2026-12-24_top_global_route.rst`, run S2), with flat `core_clk` insertion 570.8 ps and skew 60.9 ps at SS after the tree's repair and setup -11.7 ps at SS (`m_axis_tready` with 455 ps outside) after the global-route stage's repair. The rebuilt top has not been routed to the end or signed off.
 
@@ -20,7 +20,7 @@ The design is **not signed off**.
 | Reference model (encoder and decoder) and generated vectors | done |
 | RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16) |
 | Top and lane benches, coverage, mutants | pass on the current RTL (top: this revision; lane: see the CI result) |
-| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL at e6c2713 on setup alone (-124.5 ps at SS), fixed in the global-route stage since |
+| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL at e6c2713 on setup alone (-124.5 ps at SS), fixed in the global-route stage since; the rebuild of 1a70c8f stops its route on one short at a page buffer's pin edge |
 | Top floorplan, grid, placement, scan, clock trees, repair | rebuilt with this revision's flow through the tree's repair and the shift-mode hold repair, on the earlier lane views |
 | Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); this revision's flow reaches a global route without overflow (study top, and `make top-gds` on an intermediate lane: setup -6.8 ps SS, hold +5.3 ps FF after its repair); no top of this revision routed to the end yet |
 | Top repair on the routed database | a build stage (`flow/top/eco.tcl`), not yet run on a routed top of this flow |
@@ -113,6 +113,7 @@ Other targets: `make lane` (lane through placement, report and picture), `make l
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
 - The lane's repair on the routed database stopped on a scan register's scan enable pin (DRT-1231) in every run that added cells, and its route then reworked the whole lane. The flow now leaves it nothing to do (slew repaired before the route), so that path is not exercised; it is untested whether it would end clean (`runs/2026-12-24_lane_rebuild.rst`).
+- The lane's route leaves one to four markers at the page buffers' pin edges (M4 wires or vias against the memories' whole-area M4 obstruction). Moving the M5 straps cleared those beside the odd page buffers; one short into `u_page_even1` at its pin edge is open, and rerouting the net alone has not cleared these markers except once.
 - The planned top tree still leaves about 8,600 hold buffers after the tree (margin 15 ps): 1,020 ingest inputs, whose minimum budget counts from the mean arrival, and paths between a clock gate's branch and the free branch of one region, which part at the region buffer. A shared region delay ahead of the branches is applied only where every branch needs it.
 - The output skid's registers stand in their pins' rows, so the output pins keep five M4 tracks between them (196 to 320 um); at three tracks the global route overflowed beside the rows holding four registers. The global-route estimate puts the skid's clock about 42 ps earlier than the placement estimate that balanced it, and `m_axis_tready` missed by 11.7 ps at SS after the global-route stage's repair on the study top.
 - With the ECO revision's 455 ps outside, `m_axis_tready` drives over 500 multiplexer selects along 124 um of rows. On the study top it met setup after the tree's repair (+16.4 ps at SS, placement parasitics) and missed by 11.7 ps after the global-route stage's repair; the routed and extracted figure is not known yet.
