@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it, each working concrete cases through one kind of fault. The table keeps every finding with its fix and the test or run that covers it. Test names are runs of the lane bench (``lane:``) and the top bench (``top:``).
+The plan was checked against concrete cases, one kind of fault at a time, and rows R1 to R13 keep those findings. Rows R14 and later keep the findings of the layout runs and sign-off. Every row gives the fix and the test or run that covers it, and a row whose cover is still open says so. Test names are runs of the lane bench (``lane:``) and the top bench (``top:``).
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +21,12 @@ The plan was reviewed before design work by readers who had no part in it, each 
      - One frequency snapshot per lane copied at every page end. With ``m_axis_tready`` low for 600 cycles, or eight incompressible frequency-form lanes, page N+1's end overwrites the snapshot that page N's drain still reads.
      - serious
      - A page is handed to the drain only when the drain is free. Snapshot, sizes, n, W, K, mask and sequence are latched at the hand-off, and the lane withdraws ``in_room`` 16 values before the page's end while the drain is busy.
-     - ``top:backpressure`` and ``lane:backpressure`` (output held off across two page ends on frequency-form pages). RTL assertion that no hand-off is given while the drain is busy.
+     - ``top:backpressure`` and ``lane:lane_backpressure`` (output held off across two page ends on frequency-form pages). RTL assertion that no hand-off is given while the drain is busy.
    * - R3
      - Short pages. Page N is draining, page N+1 ends after 100 rows, and the rows in flight for page N+2 find no free page buffer, slot RAM or table. One-row pages back to back fail the same way.
      - serious
      - Lanes drive a registered ``in_page_free``. After a row with ``tlast`` the top holds the next row for the 10-cycle round trip and then until every lane's ``in_page_free`` is high.
-     - ``top:short_pages`` and ``lane:short_pages`` (a full page, a 100-row page, full pages; 20 one-row pages; ``tlast`` on every row for 64 rows with the output held off for 1000 cycles). RTL assertion that the writer never touches a pair or slot RAM that the drain owns.
+     - ``top:short_pages`` and ``lane:lane_short_pages`` (a full page, a 100-row page, full pages; 20 one-row pages; ``tlast`` on every row for 64 rows with the output held off for 1000 cycles). RTL assertion that the writer never touches a pair or slot RAM that the drain owns.
    * - R4
      - The plan made pass-through bit 528 a valid strobe. With bit 528 low and bit 0 toggling, ``xfer_out[0]`` holds stale data, and the requirements define no bit of the bus.
      - serious
@@ -41,12 +41,12 @@ The plan was reviewed before design work by readers who had no part in it, each 
      - A 110 x 144 um lane at 53% leaves 0.083 um2 a cell, below an AO22x1. Realistic cells give 54 to 55%, and 58 to 59% at depth 24.
      - serious
      - The lane area comes from the first synthesis at 53% utilization, and width and height from the 1.6:1 outline formula.
-     - First-synthesis area record in runs/, utilization in the CI floorplan check, the top's aspect ratio in the same check.
+     - First-synthesis area record (run record "Lane first synthesis and frequency table depth"), utilization in the CI floorplan check, the top's aspect ratio in the same check.
    * - R7
      - The locked cell ceilings of 52,000 and 32,000 let synthesis reach 78,000 and 48,000 under the size check's factor of 1.5.
      - serious (not taken)
      - Not taken. The cell counts of the requirements are estimates, and synthesis settings alone move them by half, so the ceilings sit at twice each estimate. ``FREQ_DEPTH`` sets the size at the first synthesis, and the placed-cell count is reported against 26,000 and 16,000.
-     - First synthesis at depths 8, 16 and 24 in runs/, placed-cell figures in the README.
+     - First synthesis at depths 8, 16 and 24 (the same record), placed-cell figures in the README.
    * - R8
      - With the delta form disabled a page reaches 66 beats (33,344 bits dictionary alone, 33,464 bits frequency alone at depth 24), so eight lanes offer 528 beats a page and the page interval is about 540 cycles.
      - minor
@@ -56,7 +56,7 @@ The plan was reviewed before design work by readers who had no part in it, each 
      - ``in_room`` of the far lanes, ``cfg_*`` and the splitter's fields cross up to 480 um to and from the west strip, and the registers added to cover that change the in-flight count k.
      - minor
      - Registered in the central channel at every column. k = 2c + 1 at column c, 9 at most, and the lane withdraws room 16 values ahead.
-     - Flat timing after the top's global placement, ``top:room`` (one lane withdraws room mid-page while the others run) and ``lane:room`` (top emulated with exactly k values in flight), checking that no value is lost or repeated.
+     - Flat timing after the top's global placement, ``top:room`` (one lane withdraws room mid-page while the others run) and ``lane:lane_room`` (top emulated with exactly k values in flight), checking that no value is lost or repeated.
    * - R10
      - Page A is in the drain behind a low ``m_axis_tready`` when page B ends at row 100 with ``tlast``. Every ``in_page_free`` is still high from A's hand-off, so a stale level could release page C's first row into a lane whose two page buffers are both taken.
      - none (the design holds)
@@ -81,26 +81,26 @@ The plan was reviewed before design work by readers who had no part in it, each 
      - The top's ``core_clk`` tree of the first routed top hung every top register about 500 ps deep behind a clock gate copy or the free tree, with launch and capture parting near the root. The 5% derates then cost about 50 ps on every path between branches and to the lanes: 9,413 hold buffers after the tree, 2,110 at global route, 602.5 ps flat insertion at SS, and a sub-picosecond change in the lane views moved skew by 25 ps.
      - serious
      - Planned tree (specification, Clock distribution): trunk, central-channel tree with one tap a lane column, regions fed from the taps, branch delays set to the lane's internal latency, far register groups and wide clock gates split.
-     - Flat insertion and skew after the tree (570.7 ps and 60.7 ps at SS) and hold buffers at each stage (runs/2026-12-24_top_rebuild.rst); ``make flat-timing`` on the final netlists, not yet run.
+     - Flat insertion and skew after the tree (570.7 ps and 60.7 ps at SS) and hold buffers at each stage (run record "Top rebuild: planned clock tree, grid and repairs (through the tree's repair)"). After the global-route stage's repair on the flow's top of the lane of commit 895ad1a, 578.2 ps and 81.1 ps at SS (run record "Top global route: where the overflow was, and what cleared it"). ``make flat-timing`` on the final netlists, not yet run.
    * - R15
      - The first pass-through stage missed hold at FF by 23.8 ps over 608 endpoints, and in scan shift ``scan_out[39]`` missed hold by 53.1 ps, because the ``xfer_clk`` tree led ``core_clk``'s registers, whose mean sets the scan ports' budget.
      - serious
      - Binary tree of equal arms along each stage column (registers within a few picoseconds), and delay on the ``xfer_clk`` trunk up to ``core_clk``'s mean latency. A flow stage (``shift_repair``) repairs hold with the shift constraints alone before the global route.
-     - ``xfer_clk`` skew 3.1 ps after the tree (runs/2026-12-24_top_rebuild.rst); shift hold at FF +12.9 ps before and +15.0 ps after the shift stage's repair, placement parasitics (runs/2026-12-24_top_global_route.rst); ``signoff run`` slack and clocks of the routed rebuilt top, not yet run.
+     - ``xfer_clk`` skew 3.1 ps after the tree (run record "Top rebuild: planned clock tree, grid and repairs (through the tree's repair)"); shift hold at FF +12.9 ps before and +15.0 ps after the shift stage's repair, placement parasitics (run record "Top global route: where the overflow was, and what cleared it"); ``signoff run`` slack and clocks of the routed rebuilt top, not yet run.
    * - R16
      - ``m_axis_tready`` reached the output skid's clock gate enables, whose 92 ps setup time and clock 190 ps ahead of the registers left the 364 ps budget 45 ps short at SS, and the ECO revision's 455 ps budget shorter still.
      - serious
      - RTL: the output skid's main register holds by a multiplexer, and its spill register loads on every write, so no clock gate depends on the port.
-     - ``top:backpressure`` and the other top runs, and mutants, pass on the new RTL. The flow's constraints time ``s_axis_*`` and ``m_axis_*`` with 455 ps outside: after the tree's repair ``m_axis_tready`` into the skid's registers misses by 23.2 ps at SS with placement parasitics (its fanout of over 1,000 multiplexer selects, and the skid's clock about 90 ps ahead of the budget's reference), so the ECO budget is not met yet (runs/2026-12-24_top_global_route.rst). Setup on the routed rebuilt top, not yet run.
+     - ``top:backpressure`` and the other top runs, and mutants, pass on the new RTL. The flow's constraints time ``s_axis_*`` and ``m_axis_*`` with 455 ps outside. In run D of the run record "Top global route: where the overflow was, and what cleared it", ``m_axis_tready`` into the skid's registers missed by 23.2 ps at SS after the tree's repair (placement parasitics), with a fanout of over 1,000 multiplexer selects and the skid's clock about 90 ps ahead of the budget's reference. With the skid's registers in their pins' rows (R17, run S2) it met setup after the tree's repair (+16.4 ps at SS) and missed by 11.7 ps after the global-route stage's repair (run table, runs S1 and S2), so the ECO budget is not met yet. Setup on the routed rebuilt top, not yet run.
    * - R17
      - The output skid sat north of the middle of the east strip, out of reach of the ECO revision's pins on the east half of the north edge.
      - minor
      - Each bit's output register and spill register stand by script in the east strip's row of the bit's pin, the output register nearest the edge; the output pins lie five M4 tracks apart from 196 to 320 um, in the north half.
-     - A placement region (earlier revision of the flow) put the skid's registers at x 532 to 549 um, y 172 to 282 um, crowded where the collector's bus leaves the channel (runs/2026-12-24_top_rebuild.rst, R21). With the registers in their pins' rows, the study top's global route ends without overflow (run S2, runs/2026-12-24_top_global_route.rst).
+     - A placement region (earlier revision of the flow) put the skid's registers at x 532 to 549 um, y 172 to 282 um, crowded where the collector's bus leaves the channel (run record "Top rebuild: planned clock tree, grid and repairs (through the tree's repair)", R21). With the registers in their pins' rows, the study top's global route ends without overflow (run S2 of the run record "Top global route: where the overflow was, and what cleared it").
    * - R18
      - 233 pins broke the 320 ps slew limit once extracted (worst 996 ps on 226 um of the clock gates' test enable net), under the limit with global-route parasitics: nets edited after the last repair were never buffered, and long channel nets come out 1.3 times slower than estimated because of their neighbours.
      - serious
-     - Slew, capacitance and long wires repaired after the clock tree with margins, and a wire estimate fitted to the extraction (runs/2026-12-24_wire_rc.rst).
+     - Slew, capacitance and long wires repaired after the clock tree with margins, and a wire estimate fitted to the extraction (run record "Wire estimate calibrated against extraction").
      - ``signoff run`` electrical of the routed rebuilt top, not yet run.
    * - R19
      - Static IR drop 3.14% (VDD) and 2.86% (VSS) at SS against the top's 2.0% share, with M7 straps 20 um apart.
@@ -116,4 +116,89 @@ The plan was reviewed before design work by readers who had no part in it, each 
      - The rebuilt top's global route did not converge (stopped after 19 to 31 extra iterations). Its congestion reports show two causes: routing cells over the lanes that hold an M6 strap keep three tracks, and rows of them across all four lane columns overflowed by one, since each pass-through bit runs straight across; and the output skid's cells packed at 69 to 76% in the east strip where the collector's bus turns north.
      - serious
      - M6 at its full capacity in the global route (overflow after three extra iterations 3,193, then 530); the skid's registers in their pins' rows (R17), which left 164 in one column beside the rows holding four registers, and the output pins five M4 tracks apart instead of three: 0. Regions that moved the skid north or into the channel had made it 16 to 50 times worse.
-     - Global route runs A to V3, S1 and S2 with their congestion reports (runs/2026-12-24_top_global_route.rst); the study top's global route stage (S2 placement, earlier lane views) ended without overflow, with setup -11.7 ps at SS on ``m_axis_tready`` (R16) after its repair.
+     - Global route runs A to V4, S1 and S2 with their congestion reports (run record "Top global route: where the overflow was, and what cleared it"); the study top's global route stage (S2 placement, earlier lane views) ended without overflow, with setup -11.7 ps at SS on ``m_axis_tready`` (R16) after its repair.
+   * - R22
+     - The lane's first floorplan shared a 6.6 um channel between the pin edges of each page buffer pair, closed for the row's full 42 um, and the placer filled the channels with logic. Global routing stopped at 6,625 overflows, 6,153 of them over the memory row: the 276 signal pins of a pair had to leave the channel's mouth on M3 and M5, which holds 163 tracks after the router's adjustment.
+     - serious
+     - Memory row across the full lane width, page pair channels of 13.952 um and a slot pair channel of 6.760 um, placement blocked in the middle of each channel but for a 1.08 um strip along each pin edge, and the east column of register files 8.64 um below the row. The floorplan check holds every channel to its distinct nets over 24.6 tracks a micrometre plus the halos (specification, Floorplan).
+     - Global route without overflow on the revised floorplan (run record "Lane scan chains, clock tree and global routing", section Floorplan for routing). The floorplan check in CI, which fails on the first floorplan. The lane's SIGNOFF PASS at commit ef5ebf1.
+   * - R23
+     - The lane's first detailed route held 9 markers. Eight lay between a signal pin on the track 0.12 um before an M5 strap pair and the pair's VSS strap at the die edge.
+     - minor
+     - Pins keep 0.15 um before and 0.1 um after every strap pair.
+     - Second detailed route with no marker (run record "Lane detailed routing, slew repair and first full sign-off").
+   * - R24
+     - Fill stopped at once with DPL-0050 on the lane's revised floorplan, because its list named only LVT decaps and fillers while the lane also uses RVT and SLVT cells.
+     - minor
+     - Fill lists the decaps and fillers of all three Vt flavours.
+     - The routed lane and its SIGNOFF PASS at commit ef5ebf1 (run record "Lane detailed routing, slew repair and first full sign-off").
+   * - R25
+     - The lane's tree with LVT buffers put the register mean at 292 ps at SS, over the plan's lane budget of 250 ps. A memory clock pin on a leaf net slowed that leaf's registers, and the slot RAMs were clocked 130 ps after the register mean.
+     - serious
+     - SLVT clock buffers, a BUFx16f at the lane's clock pin, the tree builder's repeaters ahead of the root and the clock gates removed, and a BUFx12 of its own for each memory, fed from one level above the nearest leaf.
+     - Tree after its repair 243.7 ps and 34.2 ps at SS (run record "Lane scan chains, clock tree and global routing"). Lane sign-off at commit ef5ebf1: latency 188.7 ps and skew 32.3 ps at SS over the registers. Over every sink, memories included, the routed lane's skew is 56.5 ps against the plan's 40 ps.
+   * - R26
+     - Once routed and extracted, 13 lane pins broke the 320 ps slew limit (worst 360.8 ps), although global-route parasitics put them under it. On the lane rebuilt for R20, the repair on the routed database left two pins over the limit, pushed over by its reroute of neighbour nets.
+     - serious
+     - First a slew repair on the routed database with a 15% margin. Since commit 85c171b slew is repaired in the global-route stage with a 35% margin, and the repair on the routed database keeps a lane that lists no pin within 5% of the limit as it was routed.
+     - SIGNOFF PASS of the lane at commit ef5ebf1 (first fix). Electrical passed in the full sign-off of the lane at commit e6c2713 (current fix, run record "Lane rebuild on the corrected assertions").
+   * - R27
+     - The full sign-off of the rebuilt lane at commit e6c2713 failed setup by 124.5 ps at SS on the count file's write mask. Legalisation after the global-route stage's repair had moved an upsized AND5x2 10.7 um east across dictionary way 3's register file.
+     - serious
+     - The global-route stage repairs again while legalisation moves a cell more than 5 um (commit 895ad1a).
+     - The stage ended at -8.6 ps at SS with global-route parasitics, and the rebuild of commit 1a70c8f at +19.6 ps with no cell moved over 5 um (run record "Lane rebuild on the corrected assertions"). Not yet covered: setup of a routed and extracted lane on the current RTL.
+   * - R28
+     - Routes of the rebuilt lane ended with one to four markers beside the page buffers' pin edges, M4 wires or vias against the memories' whole-area M4 obstruction. An M5 strap pair stood 0.18 um from the pin edge of both odd page buffers and left three tracks there to reach down.
+     - serious
+     - Nets at a leftover marker are routed again, up to three rounds (commit e6c2713), and the M5 straps are offset 0.54 um, at least 0.75 um from every memory's pin edge (commit 1a70c8f).
+     - Not yet covered. The rebuild of commit 1a70c8f has no marker beside the odd page buffers, but one short into ``u_page_even1`` at its pin edge, which its marker rounds had not cleared at the last stop (run record "Lane rebuild on the corrected assertions").
+   * - R29
+     - The lane's repair on the routed database stopped on a scan register's scan enable pin without an access point (DRT-1231) in every run that added cells, whatever fill or nets it changed, and the route that followed reworked the whole lane.
+     - minor
+     - The stage moves the named register two sites aside and routes its nets again. Since R26 the stage adds no cell on a lane that meets the slew limit.
+     - Not yet covered. The path is no longer exercised, and whether it ends clean is untested (run record "Lane rebuild on the corrected assertions").
+   * - R30
+     - Sign-off found the lane's ``test_mode`` input read by nothing, because the top's clock multiplexers select the scan clock ahead of the lane.
+     - minor
+     - Listed under ``[[allow]]`` in the lane's sign-off configuration. The port should leave the lane's port list at the next lane RTL change.
+     - Lane sign-off structure check at commit ef5ebf1. The port change is not yet made.
+   * - R31
+     - Synthesis merged the units' own reset registers, the third stage of the reset pipeline (R11), into one register that drove the reset of every unit across about 300 um.
+     - serious
+     - A synthesis hook keeps one reset register for each unit and each splitter column, 11 flip-flops more, each beside its unit.
+     - Top placement with each unit's reset register beside its unit, its first net inside 12 um (run record "Top placement on the placed lane's views"). The gate-level runs of ``signoff run``, ``top:corners`` among them (R20).
+   * - R32
+     - The lane views as ``write_timing_model`` wrote them put the delay of the lane's clock gates into the clock pin's clock tree path, and the timer subtracted that path from every clock-to-output arc. Lane outputs arrived about 1 ns before the clock edge, and the first top placement's timing was void.
+     - serious
+     - The views set the clock tree path to zero, since the lane's own tree latency stands inside the arcs.
+     - Top placement on the corrected views, with ``out_valid`` 187.6 ps after the lane's clock at SS (run record "Top placement on the placed lane's views").
+   * - R33
+     - The resizer left ``scan_en`` unbuffered while it was under case analysis, with 2.8 ns of slew at every clock gate's test enable, and the tied ``scan_out[39:32]`` shared one tie cell across the die (1,268 ps of slew).
+     - minor
+     - Placement frees ``scan_en`` and ``test_mode`` while ports are buffered and long nets repaired, and every tied pin gets its own tie cell.
+     - Top placement with no slew violation (run record "Top placement on the placed lane's views"). Once routed, the test enable net of the output skid's and fourth collector's clock gates still reached 996 ps (R18).
+   * - R34
+     - Pins centred on the die edge lay partly outside the die (GRT-0036), pins 0.2 um long cut the south channels' M5 straps short of the bottom row's rail (PSM-0069), and the top's last router markers were spacing errors between west-edge pins and the grid's edge shapes.
+     - minor
+     - Pins lie inside the die, touching the edge, 0.12 um long. Rows end 1.08 um short of the west and east edges, and the grid keeps M3 to M7 clear within 1.5 um of them.
+     - Routed top of commit a5264bd with no marker, routing and LVS passing (pins inside the die). Grid script with the edge keep-out runs with both nets connected (Top power grid, Checks). Not yet covered: detailed route of a top with the rows and keep-out of this revision.
+   * - R35
+     - The top's repair on its routed and extracted database stopped in its detailed route on a scan enable pin without an access point (DRT-1231), after hold buffers legalised beside an untouched register took its access. A run with slew repair first stalled in the incremental global route.
+     - serious
+     - Slew and long wires are repaired after the tree with margins (R18), and the repair on the routed database is a build stage (``make top-eco``) that the final stage reads.
+     - Not yet covered. The stage has not run on a routed top of this flow (run record "Top detailed route, final views and the first full top sign-off run", section Repair on the routed database).
+   * - R36
+     - Sign-off of the routed top of commit a5264bd found a clock slew of 119.75 ps at TT against 60 ps at 5 register clock pins (``u_collect4.south_hold_q`` and its neighbours), on a lightly loaded leaf of the free tree far from its buffer.
+     - serious
+     - None of its own. The cause was not traced, and the planned tree (R14) rebuilds every branch.
+     - Not yet covered: ``signoff run`` clocks of a routed top of this flow.
+   * - R37
+     - Placed logic cells exceed the plan: 27,968 a lane and 22,502 in the top, 246,246 in all, against 26,000, 16,000 and 224,000.
+     - minor
+     - The specification states the corrected sizes and their causes (Size). Nothing was padded or cut.
+     - ``make cell-report`` on the final databases of commit a5264bd. Not yet covered: the lane and top on the current RTL.
+   * - R38
+     - The lane drain's code stage missed setup at SS (-95 ps in a quick placed estimate, commit acb139e), and the first synthesis ran while its retiming was in progress.
+     - serious
+     - Drain retimed before the RTL freeze: the delta subtract in 16-bit blocks, the coder's word selects decoded a cycle early, one more join stage in the packer, and an entry count in the output queue.
+     - Lane placement at +54.2 ps at SS (run record "Lane floorplan and placement"). Lane sign-off at commit ef5ebf1, setup +9.1 ps at SS, benches, coverage and mutants.

@@ -26,17 +26,6 @@ Clocks and modes
 
 No signal crosses between ``core_clk`` and ``xfer_clk``. Each functional clock passes one clock multiplexer at the root of its tree, which selects ``scan_clk`` when ``test_mode`` is high. The modes are ``func`` (``test_mode`` and ``scan_en`` low; also scan capture) and ``shift`` (both high). Clock gates are ASAP7 integrated clock gates with ``scan_en`` on the test enable.
 
-Clock distribution
-------------------
-
-``core_clk`` reaches the lanes and the top's registers through one planned tree. A buffer beside the clock multiplexer at the south edge drives a trunk up the channel between lane columns 2 and 3 and along the central channel to the centre of the four lane columns. There the tree splits into a west and an east half, each half splits again at the centre of its two columns, and each column ends in a tap on the middle line of the central channel at the x of the lanes' clock pins. The tap drives the clock pins of the column's north and south lane directly. Repeaters stand about 100 um apart, where a BUFx16f stage with its wire is fastest.
-
-Every top register belongs to the region of the nearest tap: the stretch of central channel of a lane column, the west strip or the east strip. The west strip is fed from the west pair node, and the east strip, which holds the output skid, from the trunk one stage before the centre. A region buffer beside each column tap feeds the region's branches, each through a repeated wire of its own: a group of free registers behind a root buffer at its centre, or one clock gate. Registers more than 40 um north or south of the channel's middle line form groups of their own. Clock gates drive at most 130 registers within 60 um, and a gate with more is copied, each copy placed at the centre of its group.
-
-The lane's registers lie, on average, 189 ps after its clock pin at SS (127 ps at FF). Each top branch is brought to the lane pins' arrival plus that latency by BUFx16f delay stages in front of its entry, so that the top's registers meet the lanes' registers. The balance is set at SS. Since launch and capture of a path between two branches part only at the region buffer or a tree node, the 5% derates act on about 190 ps to 300 ps of unshared tree.
-
-``xfer_clk`` has a trunk of its own to the middle of each pass-through stage column, where a binary tree of equal arms splits the column in halves four times. Each of the sixteen leaves clocks the registers within 9.5 um of it, so the stage's registers lie within a few picoseconds of each other. Its trunk carries delay stages that bring it to ``core_clk``'s mean latency, because in scan shift ``scan_clk`` drives both trees and the pass-through chains' ports count from the mean arrival of every register.
-
 Values, pages and rows
 ----------------------
 
@@ -247,10 +236,241 @@ Throughput
 
 A lane takes one value a cycle. The drain takes 256 cycles plus its pipeline, so it ends well before the next page does (512 cycles) while the output keeps up. Eight incompressible lanes offer up to 528 beats in 512 cycles to a one-beat-a-cycle output, so a lane then completes a page about every 540 cycles, and every 512 cycles when the output keeps up, within the specification's 640-cycle bound on page completion. Latency from a page's first value to its last beat is not bounded by 640 cycles. Four single-port page buffer macros that also take one write a cycle need at least 171 cycles to read a page back after its last value.
 
+Floorplan
+---------
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane's outline follows from its cell area and from the shape of the top. Synthesis at ``FREQ_DEPTH`` 8 gives 27,968 logic cells, whose area is 4,725 um2 when every flip-flop is counted at the size of its scan twin, and the eleven memories take 4,916 um2. At the planned utilisation of 53% the lane's core needs A = (4,725 + 4,916) / 0.53 = 18,190 um2.
+
+The top is planned at about 1.6:1. It has four lane columns with a 20 um strip at the west and east sides and a 12 um channel between columns, and two lane rows around a 34 um central channel. A lane of width w and height h gives a top of 4w + 76 by 2h + 34, so the ratio of 1.6 requires h = 1.25 w + 6.75. The lane's core is 1.08 um shorter than its die, so w (1.25 w + 5.67) = A, which gives w = 118.4 um and h = 154.7 um. The width is rounded up to a multiple of 0.432 um (eight sites and nine M5 tracks) and the height to a multiple of 0.54 um, so that a mirrored lane keeps its rails on the top's rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Lane outline
+     - 118.800 x 154.980 um (18,411.6 um2)
+   * - Lane core
+     - 118.800 x 153.900 um (18,283.3 um2)
+   * - Planned utilisation (cells at scan flip-flop size and memories over the core)
+     - 52.7%
+   * - Measured utilisation, lane signed off at commit ef5ebf1
+     - 52.9% after placement, 54.5% routed
+
+Lane contents
+~~~~~~~~~~~~~
+
+The two slot RAMs and the four page buffers form one row across the full width, along the edge away from the pins. The five register files (the four dictionary ways and the count file) stand in two columns along the west edge below that row. Each pair of memories faces its pin edges across a channel. Such a channel must hold one vertical M3 or M5 track for every distinct net on its pins, at 24.6 tracks a micrometre after the router's adjustment of 0.25, and the 0.864 um halo on both sides. By this rule the page pairs need 10.0 um and 10.3 um, and they get 13.952 um. The middle of each page pair channel is blocked for placement, so that only a 1.08 um strip along each pin edge takes the hold buffers of the memory inputs. The slot pair's channel is 6.760 um wide and the register files' channel 14.968 um. The east column of register files stands 8.64 um below the row, which opens a passage on M2 and M4 above it. The floorplan check in CI holds every channel to the rule above.
+
+The lane routes on M2 to M5. Its 618 signal pins are on M5 along the edge that faces the central channel, grouped from west to east as ingest, configuration, control (clock, reset and scan), flow control and output beats, and spread over at least every other free track. A pin keeps 0.15 um before and 0.1 um after each supply strap pair. The supply straps are M5 pairs (0.12 um wide, 0.072 um apart) every 4.32 um, and they are also the lane's supply pins. Their offset of 0.54 um keeps every pair at least 0.75 um from each memory's pin edge, because with a pair 0.18 um from a page buffer's pin edge the vias beside it reached the memory's obstruction.
+
+Top outline
+~~~~~~~~~~~
+
+With the lane above, the top's die is 4w + 76 by 2h + 34, that is 551.2 x 344.0 um. The lane columns start on the M5 track grid (the first at x = 20.016 um, the next ones 130.800 um apart), and the die is rounded up to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 551.232 x 343.980 um (1.603:1, 189,612.8 um2)
+   * - Lane column c (1 to 4)
+     - lane c - 1 in the north row (R0, pins on its south edge) and lane c + 3 in the south row (MX, pins on its north edge), both flush with the die's edge
+   * - West and east strips
+     - 20.016 um
+   * - Channels between lane columns
+     - 12.000 um
+   * - Central channel
+     - 34.020 um (y = 154.980 to 189.000 um)
+   * - Rows
+     - 1.08 um short of the west and east edges, one row short of the north and south edges, 2 um short of every lane
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip
+     - Ingest skid buffer, issue stage and configuration decoder
+   * - Central channel
+     - The row splitter's column registers, the collector stages, and the ``core_clk`` taps with their region buffers
+   * - Channel 1 (between columns 1 and 2) and channel 3 (between columns 3 and 4)
+     - Pass-through stage 1 and stage 2, each register at the height of its bit's pins
+   * - Channel 2 (between columns 2 and 3)
+     - Both clock multiplexers, the ``core_clk`` trunk, the reset pin register, and the south pins of clocks, reset and the top's ``core_clk`` scan chains
+   * - East strip
+     - The output skid buffer, with the two registers of each bit in the row of the bit's pin
+
+Cell area does not set these widths. After placement the top's cells took 11.0% of the area beside the lanes (4,636 um2 of 42,022 um2, run record "Top placement on the placed lane's views"). Over a lane the top keeps M1 to M4 clear, and M5 clear but for a 1 um strip along the lane's pin edge for the pin stubs, so only M6 (horizontal) and M7 (vertical) cross the lanes. The strips and channels carry the rest of the top's wiring. The plan does not record a sizing of the strip and channel widths beyond this. ``make channel-check`` holds the final top to the outline above, and it passed on the top of commit a5264bd.
+
+Pins
+~~~~
+
+The pin spacing is set by the registers behind the pins and by the tracks around them. The integration notes (Majalengka-DCE integration notes, Pin map) give every span.
+
+- The ingest stream enters on the west edge on M4, three tracks (0.144 um) apart and centred on the central channel, where its skid buffer stands.
+- The output stream leaves on the east edge on M4, five tracks (0.240 um) apart and centred at three quarters of the die's height. At three tracks apart, global routing overflowed by 164 beside the rows that hold two bits' four skid registers (review case R21). The ECO revision moves these pins, in the same order, to the east half of the north edge.
+- Bit i of ``xfer_in`` and ``xfer_out`` share one height on M6, nine tracks (0.576 um) from the next bit, so that each bit runs straight across on its own track and an M6 supply strap fits between two bits.
+- Clocks, reset, scan and ``error_flag`` sit on the south edge on M5, three tracks apart, in the strips and channels, since the south lanes cover the rest of that edge.
+
+Power grid
+----------
+
+The static IR drop is shared out as 1.0% of the supply inside each lane and 2.0% in the top. At SS the block draws about 709 mW, 1.126 A at 0.63 V, and each lane 86.2 mW of it (77.3 mW in the memories), so the top's share is 12.6 mV. The memories' power comes from their Liberty views, so every drop below is an estimate.
+
+Inside the lane the M5 straps above carry the current. The lane's drop was 0.66% (4.2 mV) in the sign-off of commit ef5ebf1, 0.34% under its share.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Pitch per net
+     - Use
+   * - M1, M2
+     - 0.018 um rails
+     - 0.54 um
+     - Follow-pin rails of the top's rows
+   * - M5
+     - 0.12 um pairs, 0.072 um apart
+     - 5.4 um
+     - Straps in the strips and channels, joining the rails to M6
+   * - M6
+     - 0.288 um
+     - 4.608 um
+     - Straps across the die between pass-through bits (a VDD strap after every eighth bit and a VSS strap four bits later), which feed the lanes' M5 straps
+   * - M7
+     - 0.544 um
+     - 5.12 um
+     - Straps across the die, VDD and VSS alternating every 2.56 um, which are the block's supply pins
+
+An M6 strap centred between two bits keeps 128 nm to each bit track. The next width in the kit's table would leave 64 nm where 72 nm is needed, so 0.288 um is the widest M6 strap. M7 uses the widest width in the kit's table, so its pitch is the one free choice. With M7 straps every 20 um the routed top of commit a5264bd dropped 3.14% (VDD) and 2.86% (VSS) in sign-off. Rebuilt on that top's placement, the grid dropped 2.26% at a pitch of 10.24 um and 1.77% (VDD) and 1.73% (VSS) at 5.12 um. At 2.56 um it dropped 1.57%, but its straps and vias took 24% of M6 and M7 and the global route of the first rebuilt top did not converge. The grid therefore uses 5.12 um, about 0.23% under the share. The Top power grid document gives the derivation. M3 to M7 stay clear within 1.5 um of the west and east edges, so that no strap or via stack comes near the edge pins.
+
+Clock distribution
+------------------
+
+``core_clk`` reaches the lanes and the top's registers through one planned tree. A buffer beside the clock multiplexer at the south edge drives a trunk up the channel between lane columns 2 and 3 and along the central channel to the centre of the four lane columns. There the tree splits into a west and an east half, each half splits again at the centre of its two columns, and each column ends in a tap on the middle line of the central channel at the x of the lanes' clock pins. The tap drives the clock pins of the column's north and south lane directly. Repeaters stand about 100 um apart, where a BUFx16f stage with its wire is fastest.
+
+Every top register belongs to the region of the nearest tap: the stretch of central channel of a lane column, the west strip or the east strip. The west strip is fed from the west pair node, and the east strip, which holds the output skid, from the trunk one stage before the centre. A region buffer beside each column tap feeds the region's branches, each through a repeated wire of its own: a group of free registers behind a root buffer at its centre, or one clock gate. Registers more than 40 um north or south of the channel's middle line form groups of their own. Clock gates drive at most 130 registers within 60 um, and a gate with more is copied, each copy placed at the centre of its group.
+
+The lane's registers lie, on average, 189 ps after its clock pin at SS (126 ps at FF), by the hand-off views of the lane signed off at commit ef5ebf1. Each top branch is brought to the lane pins' arrival plus that latency by BUFx16f delay stages in front of its entry, so that the top's registers meet the lanes' registers. The balance is set at SS. Since launch and capture of a path between two branches part only at the region buffer or a tree node, the 5% derates act on about 190 ps to 300 ps of unshared tree.
+
+``xfer_clk`` has a trunk of its own to the middle of each pass-through stage column, where a binary tree of equal arms splits the column in halves four times. The stage column spans the 304.1 um of the pass-through pins, so the sixteen leaves stand 19.0 um apart and each clocks the registers within 9.5 um of it. The stage's registers therefore lie within a few picoseconds of each other. Its trunk carries delay stages that bring it to ``core_clk``'s mean latency, because in scan shift ``scan_clk`` drives both trees and the pass-through chains' ports count from the mean arrival of every register.
+
+Tree sizes and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flat ``core_clk`` insertion over every register of top and lanes must stay within 595 ps, and its skew within 100 ps, at every corner. The lane's own tree was planned at 250 ps of insertion and 40 ps of skew. The lane signed off at commit ef5ebf1 has 188.7 ps and 32.3 ps at SS.
+
+The lengths of the top's tree follow from the floorplan. A lane's clock pin lies in its control pin group, about 20 um east of the lane's west edge. The column taps are therefore 130.8 um apart, and the centre node, at the mean x of the four taps, lies about 40 um west of channel 2, where the multiplexer stands at the south edge. The trunk runs about 171 um up the channel and 40 um along the central channel, with three repeaters. Each half runs 130.8 um with two and each column feed 65.4 um with one. A BUFx16f stage with 100 um of M5 takes about 45 ps at SS, so the lane pins are reached after the multiplexer, the source buffer and six repeater stages, at 340.6 ps to 342.2 ps at SS (build 4 of the run record "Top rebuild: planned clock tree, grid and repairs (through the tree's repair)", placement parasitics). The lanes' registers follow about 189 ps later, and the top's registers are balanced to them.
+
+.. list-table:: Flat core_clk insertion and skew at SS
+   :header-rows: 1
+
+   * - Top and stage
+     - Insertion
+     - Skew
+     - Margin to 595 ps and 100 ps
+     - Run record
+   * - Planned tree, after the tree (placement parasitics)
+     - 570.7 ps
+     - 60.7 ps
+     - 24.3 ps, 39.3 ps
+     - "Top rebuild: planned clock tree, grid and repairs", build 4
+   * - Planned tree, study top S2, after the tree's repair (placement parasitics)
+     - 570.8 ps
+     - 60.9 ps
+     - 24.2 ps, 39.1 ps
+     - "Top global route: where the overflow was, and what cleared it", run S2
+   * - Planned tree, flow's top on the lane of commit 895ad1a, after the global-route stage's repair
+     - 578.2 ps
+     - 81.1 ps
+     - 16.8 ps, 18.9 ps
+     - The same record, section "The flow's own top on the rebuilt lane"
+   * - Earlier tree, routed and extracted (commit a5264bd), by ``make flat-timing``
+     - 602.5 ps
+     - 98.5 ps
+     - -7.5 ps, 1.5 ps
+     - "Top detailed route, final views and the first full top sign-off run"
+
+The lanes' part of these figures comes from the lane's views, whose memories have a typical view only, so the flat figures are estimates. The planned tree has not yet been routed and extracted. At FF the flow's top of commit 895ad1a reached 389.0 ps and 66.2 ps after the global-route stage's repair.
+
+Port budgets
+------------
+
+Every functional port of the top gets a fixed part of its clock's period outside the block, counted from the mean arrival of that clock at the block's registers, with a minimum of 0. The rest of the period, less the setup uncertainty, is the block's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Share of the period
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``core_clk``
+     - 364 ps (455 ps in the ECO revision)
+     - 40% (50%)
+   * - ``core_rst_n``, ``error_flag``
+     - ``core_clk``
+     - 410 ps
+     - 45%
+   * - ``xfer_in``, ``xfer_out``
+     - ``xfer_clk``
+     - 450 ps
+     - 45%
+   * - ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 37
+     - ``core_clk``
+     - 363.6 ps
+     - 40%
+   * - ``scan_in`` and ``scan_out`` of chains 38 and 39
+     - ``xfer_clk``
+     - 400 ps
+     - 40%
+   * - Every port in scan shift
+     - ``scan_clk``
+     - 4.0 ns
+     - 40%
+
+Inputs are driven by a BUFx2_ASAP7_75t_R and outputs load 5 fF. The setup uncertainty is 27.3 ps on ``core_clk`` and 30 ps on ``xfer_clk``, 3% of each period, and 300 ps on ``scan_clk``, and the hold uncertainty is 8 ps on every clock. Cells and nets are derated by 5% either way, and inside the lane the memories by 10%, since their views are typical only. A stream port's path therefore has 518 ps inside the block at 364 ps outside and 427 ps at 455 ps. The flow's constraints apply the ECO revision's 455 ps to ``s_axis_*`` and ``m_axis_*`` in both revisions, so that the ECO revision needs only resizing and buffering, while sign-off of the base revision reads 364 ps.
+
+Every lane port gets 40% of ``core_clk``'s period outside the lane (363.6 ps), and 4.0 ns in scan shift. Each lane port faces a register of the top in the central channel at most about 40 um away, so the lane's outputs are loaded with 8 fF (about 7 fF for 40 um of channel wire and one register).
+
 Size
 ----
 
-The planned sizes were 26,000 cells a lane, 16,000 in the top and about 224,000 in all. With ``FREQ_DEPTH`` at 8, its lowest accepted value, the lane has about 28,000 logic cells and the top about 23,000, so the block holds about 247,000 placed cells without buffers, ties and taps. These are the corrected planned sizes. The lane's part comes from the function as specified at the smallest table (runs of the first synthesis at depths 8, 16 and 24). The top's part is mostly registers that the data flow needs, each 516 or 512 bits wide:
+The plan sized the block at about 26,000 logic cells a lane, 16,000 in the top and 224,000 in all. The cell report (``make cell-report``) counts placed logic cells without buffers, ties and taps. On the final databases of commit a5264bd, with ``FREQ_DEPTH`` at 8, its lowest accepted value, it gives the following. These measured counts are the corrected planned sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Measured
+     - Over the plan
+   * - Lane
+     - 26,000
+     - 27,968
+     - 1,968 (7.6%)
+   * - Top
+     - 16,000
+     - 22,502
+     - 6,502 (40.6%)
+   * - Block, eight lanes and the top
+     - 224,000
+     - 246,246
+     - 22,246 (9.9%)
+
+Nothing was added to reach a size, and no function was cut to meet one. Both levels stay within the sign-off ceilings of 52,000 and 32,000 cells (review case R7).
+
+The lane's excess comes from the function as specified at the smallest table. The first synthesis at depth 8 gave 27,186 cells without buffers and ties, 4.6% over the plan, and each further step of 8 table entries costs about 5,200 cells (run record "Lane first synthesis and frequency table depth"). That synthesis had 6,227 flip-flops against the plan's 4,700, mainly because of the drain's four-beat output queue, its open beat and the table snapshot. The placed lane of the RTL freeze has 782 cells more, 258 of them flip-flops. The first synthesis ran while the drain's retiming was in progress, and the RTL freeze completed it, but the split of these 782 cells by unit was not measured. The lane on the current RTL, with the corrected assertions, maps to 27,195 cells against 27,496 by the rebuild's own count (run record "Lane rebuild on the corrected assertions"), and the cell report has not yet been run on it.
+
+The top's excess is in registers that the data flow needs, each 516 or 512 bits wide, and in the logic that goes with every bit of them. The RTL holds the following registers:
 
 .. list-table::
    :header-rows: 1
@@ -274,4 +494,4 @@ The planned sizes were 26,000 cells a lane, 16,000 in the top and about 224,000 
      - 675
      - the row buffer behind the page-boundary hold, masks and sequence bases
 
-Nothing was added to reach a size, and no function was cut to meet one.
+With the reset pipeline and the first collector column, the RTL holds 8,625 register bits, and the placed top has 8,619 flip-flops (run record "Top placement on the placed lane's views"). The other 13,883 logic cells of the final top were not broken down by unit. Most of the top's combinational logic in the RTL is per bit of these registers: the skid buffers' load selects, the collector's beat selects on 516 bits at every column, and the configuration checks on the 512-bit beat. The plan does not record which units its 16,000 cells counted, so the excess cannot be assigned to one of them. The top on the current RTL, whose output skid holds its main register by a multiplexer on each of its 516 bits instead of a clock gate (review case R16), has not yet been counted by the cell report.
