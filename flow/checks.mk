@@ -73,3 +73,19 @@ flat-timing:
 	  fi; \
 	done; \
 	exit $$status
+
+# Proofs of the lane mutants that the benches cannot catch
+# Each survivor is proved equivalent to the design, and a mutant beside it must
+# come out different, so that a proof which cannot fail does not pass.
+# MUTANT_PROOF_CASES picks cases, and MUTANT_PROOF_EXPECT overrides their
+# expected verdict, which shows a proof failing on a mutant that differs.
+MUTANT_PROOF_BUILD ?= $(CHECK_BUILD)/lane_mutant_proofs
+MUTANT_PROOF_LIMIT ?= 1800
+MUTANT_PROOF_CASES ?=
+MUTANT_PROOF_EXPECT ?=
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@echo "== lane mutant proofs"
+	python3 tests/formal/lane_mutant_proof.py --out $(MUTANT_PROOF_BUILD) --limit $(MUTANT_PROOF_LIMIT) \
+	  $(if $(MUTANT_PROOF_EXPECT),--expect $(MUTANT_PROOF_EXPECT)) $(MUTANT_PROOF_CASES)
