@@ -27,6 +27,40 @@ proc route_globally {name} {
   }
   puts "global route: overflow 0"
 }
+# Block V4 and M5 over each memory's pin edge
+# Over a memory M4 is obstructed, so a wire on an M5 track above the memory
+# can leave it only at a via outside. A global route that runs a pin's net up
+# M5 in a gcell which straddles the pin edge lets the router take a track over
+# the memory, and the via at its end then lands in the obstruction (the lane
+# of commit 1a70c8f ended every route so, whether or not the pin column itself
+# was blocked). A blockage one gcell wide inside each pin edge takes that half
+# of the gcell out of both routers. The global router's gcells are 0.57 um
+# here.
+set block [ord::get_db_block]
+set gcell 570
+set edges 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    lappend pin_x [[$iterm getBBox] xMin]
+  }
+  if {![llength $pin_x]} continue
+  if {[tcl::mathfunc::min {*}$pin_x] == [$outline xMin]} {
+    set strip [list [$outline xMin] [expr {[$outline xMin] + $gcell}]]
+  } else {
+    set strip [list [expr {[$outline xMax] - $gcell}] [$outline xMax]]
+  }
+  foreach layer {V4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [lindex $strip 0] [$outline yMin] [lindex $strip 1] [$outline yMax]
+  }
+  incr edges
+}
+puts "V4 and M5 blockages along memory pin edges: $edges"
+
 pin_access
 route_globally 5_1_congestion
 
