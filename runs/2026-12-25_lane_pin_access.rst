@@ -77,3 +77,51 @@ beside the pins. M5 over the rest of each memory stays open. The global route
 with the blockages needed extra iterations and ended without overflow, with the
 same timing after its repair as before (setup +19.6 ps at SS, hold +9.8 ps at
 FF).
+
+Result
+------
+
+The route with the blockages (commit e21d416) went 7,136, 815 and fewer
+markers and ended its first pass with none, so no marker round ran. The repair
+on the routed database found no pin within 5% of the slew limit and kept the
+lane as routed. The full ``signoff run signoff/dce_lane.toml --record`` of
+that lane gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 358 s
+   PASS  ir           2 of 2 items passed, 461 s
+   PASS  drc          3 of 3 items passed, 608 s
+   PASS  mutants      2 of 2 items passed, 651 s
+   SIGNOFF PASS dce_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane of commit ef5ebf1
+     - Lane of commit e21d416
+   * - Setup slack, SS
+     - +9.1 ps
+     - +32.9 ps
+   * - Hold slack, FF
+     - +7.0 ps
+     - +3.9 ps
+   * - Clock latency, skew, slew (sign-off)
+     - 188.7 ps, 32.3 ps, 39.9 ps
+     - 190.5 ps, 35.7 ps, 44.1 ps
+   * - Static IR drop (estimate)
+     - 0.66%
+     - 0.93% (5.85 mV)
+   * - Power at SS (estimate)
+     - 86.2 mW
+     - 86.2 mW
+   * - Cells after synthesis (sign-off's count)
+     - 31,481
+     - 31,413
+
+Hold at FF inside the lane is +3.9 ps, less than the 4 to 6 ps by which flat
+timing has read a block's internal hold worse than the block alone, so the
+flat timing of the top on these views is the check that decides it. The IR drop
+rose from 0.66% to 0.93%, still under the lane's 1.0% share; the cause was not
+analysed.

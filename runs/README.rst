@@ -226,3 +226,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 1 (short at u_page_even1's pin edge)
      - 18,412 (die)
      - ``2026-12-24_lane_rebuild.rst``
+   * - 2026-12-25 lane with the pin-edge blockages
+     - lane
+     - sign-off (SIGNOFF PASS)
+     - +32.9 (SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 18,412 (die)
+     - ``2026-12-25_lane_pin_access.rst``
