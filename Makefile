@@ -7,6 +7,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/lane/lane.mk
 -include flow/top/top.mk
+-include flow/top_eco/eco_rev.mk
 include flow/checks.mk
 
 .PHONY: all views signoff signoff-lane signoff-top
@@ -24,6 +25,7 @@ signoff: views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory top-eco-rev signoff-top-eco || status=1; \
 	for check in checks lane-scan-sim top-scan-sim; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

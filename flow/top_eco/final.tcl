@@ -1,0 +1,86 @@
+# ECO revision: final database, netlist and timing
+
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/top/open.tcl
+source $::env(PROJECT_ROOT)/flow/top/clock_report.tcl
+set eco_sdc $::env(TOP_BUILD)/sdc/dce_top_func.sdc
+open_stage 2_route.odb $eco_sdc
+set block [ord::get_db_block]
+set final $::env(TOP_BUILD)/8_final
+
+# Check the output stream's pins against the base's order
+# north_pins.txt lists the ports in the base's order, south to north on the
+# east edge; each must lie on M7 at the north edge, in its east half, and
+# west of the next.
+set die [$block getDieArea]
+set order [open $::env(TOP_BUILD)/reports/north_pins.txt]
+gets $order
+set previous -1
+set checked 0
+while {[gets $order line] >= 0} {
+  set port [lindex $line 0]
+  set bpins [[$block findBTerm $port] getBPins]
+  set box [[lindex $bpins 0] getBBox]
+  set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[llength $bpins] != 1 || $layer ne "M7" || [$box yMax] != [$die yMax]
+      || 2 * $x < [$die xMax] + [$die xMin] || $x <= $previous} {
+    error "pin order: $port ($layer, [$box xMin] [$box yMin] [$box xMax] [$box yMax]) breaks the base's order"
+  }
+  set previous $x
+  incr checked
+}
+close $order
+if {$checked != 518} {
+  error "pin order: $checked ports listed, expected 518"
+}
+puts "pin order: $checked output stream pins on M7 in the north edge's east half, west to east in the base's order"
+
+# Write the DEF and the netlist without physical cells
+check_supplies
+write_def $final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $final.v
+save_stage 8_final.odb
+
+# Extract and time at both corners with the ECO budgets
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final.spef
+read_spef $final.spef
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
+report_clock_tree "ECO revision, routed and extracted"
+report_corners "ECO revision, routed (extracted parasitics, propagated clocks)"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_checks -path_delay max -scenes slow -to [get_ports m_axis_*] -format full_clock_expanded -digits 1
+report_checks -path_delay max -scenes slow -from [get_ports m_axis_tready] -format full_clock_expanded -digits 1
+report_checks -path_delay max -scenes slow -from [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser}] -digits 1
+report_checks -path_delay max -scenes slow -to [get_ports s_axis_tready] -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Print the worst slack of each stream's ports
+set streams [dict create \
+  "m_axis outputs" [list -to [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tid*}]] \
+  "m_axis_tready" [list -from [get_ports m_axis_tready]] \
+  "s_axis inputs" [list -from [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser}]] \
+  "s_axis_tready" [list -to [get_ports s_axis_tready]]]
+set summary [open $::env(TOP_BUILD)/reports/8_final_ports.txt w]
+dict for {label selection} $streams {
+  foreach {scene delay} {slow max fast min} {
+    set path [find_timing_paths {*}$selection -path_delay $delay -scenes $scene]
+    set line [format "%-15s %-5s %s slack %7.1f ps" $label $scene [dict get {max setup min hold} $delay] \
+      [expr {1e12 * [get_property $path slack]}]]
+    puts $line
+    puts $summary $line
+  }
+}
+close $summary
