@@ -146,12 +146,12 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - The full sign-off of the rebuilt lane at commit e6c2713 failed setup by 124.5 ps at SS on the count file's write mask. Legalisation after the global-route stage's repair had moved an upsized AND5x2 10.7 um east across dictionary way 3's register file.
      - serious
      - The global-route stage repairs again while legalisation moves a cell more than 5 um (commit 895ad1a).
-     - The stage ended at -8.6 ps at SS with global-route parasitics, and the rebuild of commit 1a70c8f at +19.6 ps with no cell moved over 5 um (run record "Lane rebuild on the corrected assertions"). Not yet covered: setup of a routed and extracted lane on the current RTL.
+     - The stage ended at -8.6 ps at SS with global-route parasitics, and the rebuild of commit 1a70c8f at +19.6 ps with no cell moved over 5 um (run record "Lane rebuild on the corrected assertions"). The lane of commit e21d416 signed off with setup +32.9 ps at SS, routed and extracted (run record "Lane route: access to the memories' pin edges").
    * - R28
      - Routes of the rebuilt lane ended with one to four markers beside the page buffers' pin edges, M4 wires or vias against the memories' whole-area M4 obstruction. An M5 strap pair stood 0.18 um from the pin edge of both odd page buffers and left three tracks there to reach down.
      - serious
      - Nets at a leftover marker are routed again, up to three rounds (commit e6c2713), and the M5 straps are offset 0.54 um, at least 0.75 um from every memory's pin edge (commit 1a70c8f).
-     - Not yet covered. The rebuild of commit 1a70c8f has no marker beside the odd page buffers, but one short into ``u_page_even1`` at its pin edge, which its marker rounds had not cleared at the last stop (run record "Lane rebuild on the corrected assertions").
+     - The rebuild of commit 1a70c8f has no marker beside the odd page buffers, but one short into ``u_page_even1`` at its pin edge (run record "Lane rebuild on the corrected assertions"), whose cause and fix are R39.
    * - R29
      - The lane's repair on the routed database stopped on a scan register's scan enable pin without an access point (DRT-1231) in every run that added cells, whatever fill or nets it changed, and the route that followed reworked the whole lane.
      - minor
@@ -202,3 +202,8 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - serious
      - Drain retimed before the RTL freeze: the delta subtract in 16-bit blocks, the coder's word selects decoded a cycle early, one more join stage in the packer, and an entry count in the output queue.
      - Lane placement at +54.2 ps at SS (run record "Lane floorplan and placement"). Lane sign-off at commit ef5ebf1, setup +9.1 ps at SS, benches, coverage and mutants.
+   * - R39
+     - Every route of the lane of commit 1a70c8f ended with a short or spacing marker where ``net6704`` reached ``u_page_even1``'s pin ``wd_in[37]`` from an M5 track over the memory: the global route ran the net up M5 in a gcell that straddles the pin edge, the tracks outside were taken by the memory's read data near its lower corner, and over the memory the wire could not step out, so its via to M4 landed in the obstruction. Blocking only the pin column, and widening the net's guides, moved the via but kept it inside.
+     - serious
+     - The global-route stage places V4 and M5 blockages over a strip one gcell (0.57 um) wide inside every memory's pin edge, for both routers (commit e21d416).
+     - Lane route without a marker and SIGNOFF PASS of the lane at commit e21d416 (run record "Lane route: access to the memories' pin edges").

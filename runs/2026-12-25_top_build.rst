@@ -1,0 +1,109 @@
+Top build on the signed-off lane
+================================
+
+``make top-gds`` at commit e34822d (flow files as at e21d416), 12 threads
+pinned, on the hand-off views of the lane of commit e21d416, which gave
+SIGNOFF PASS (run record "Lane route: access to the memories' pin edges").
+Every stage ran from synthesis, since the lane's views had changed.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - floorplan, grid
+     - 9 s, 60 s
+   * - placement
+     - 152 s
+   * - scan
+     - 32 s
+   * - clock trees
+     - 45 s
+   * - tree repair (slew, setup, hold)
+     - 287 s
+   * - shift-mode hold repair
+     - 32 s
+   * - global route with its repair
+     - 734 s
+   * - fill
+     - 27 s
+
+Clock trees
+-----------
+
+The planned ``core_clk`` tree served 8 lane pins, 48 clock gates (37 of them
+copies) and 2,286 free registers. Flat figures over every register of top and
+lanes, from the stage logs (``report_clock_tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Parasitics
+     - SS insertion, skew
+     - FF insertion, skew
+     - ``xfer_clk`` skew SS
+   * - After the trees
+     - placement
+     - 573.1 ps, 60.0 ps
+     - 385.7 ps, 64.4 ps
+     - 2.0 ps
+   * - After the tree repair
+     - placement
+     - 569.1 ps, 57.2 ps
+     - 382.9 ps, 61.2 ps
+     - 3.1 ps
+   * - Global route, before its repair
+     - global route
+     - 554.4 ps, 60.6 ps
+     - 371.2 ps, 63.2 ps
+     - 3.5 ps
+   * - Global route, after its repair
+     - global route
+     - 592.7 ps, 84.2 ps
+     - 405.3 ps, 85.5 ps
+     - 13.5 ps
+
+The tree repair inserted 4,777 hold buffers (9,413 on the first top and about
+8,600 on the planned tree of 2026-12-24), the shift-mode repair 4 and the
+global-route stage 76.
+
+The global-route stage's repair raised the top registers' mean arrival at SS
+from 512.9 ps to 543.6 ps and their spread from 46.7 ps to 82.2 ps, and the
+``xfer_clk`` skew from 3.5 ps to 13.5 ps. A comparison of the databases before
+(6_3_shift.odb) and after (7_1_grt.odb) the stage finds no clock buffer, clock
+gate or register added, resized or moved. The repair added 123 buffers (76 of
+them for hold) and resized or swapped in Vt 249 cells, all on data nets, and
+legalisation moved about 1,075 data cells. The rise therefore comes from the estimate of the
+clock wires after the incremental global route, not from a change of the
+trees. Which of them the incremental route lengthened was not found. The
+extracted top decides it.
+
+Timing
+------
+
+.. code-block:: text
+
+   == timing after repair (placement parasitics, propagated clocks)
+   slow  setup WNS     1.1 ps  TNS       0.0 ps  hold WNS    24.9 ps
+   fast  setup WNS   203.3 ps  TNS       0.0 ps  hold WNS    11.5 ps
+   == timing at global route, repaired
+   slow  setup WNS    -4.4 ps  TNS     -51.2 ps  hold WNS    18.4 ps
+   fast  setup WNS   160.8 ps  TNS       0.0 ps  hold WNS     5.2 ps
+
+The worst setup path after the global-route stage runs from ``m_axis_tready``
+to ``u_output.u_skid.out_data[491]``, with the ECO revision's 455 ps outside
+that the flow's constraints apply. The base revision's sign-off reads 364 ps on
+that port.
+
+Global route: 1,036,709 um of wire, overflow 0 after extra iterations.
+
+Detailed route
+--------------
+
+The route stage started at 08:40. Its result, and everything after it (repair
+on the routed database, final views, GDS, sign-off), is recorded below when
+known.

@@ -10,21 +10,21 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The lane gave **SIGNOFF PASS** in a full `signoff run` at commit ef5ebf1. Its assertions were corrected since (commit a8a04c7), and synthesis maps the changed source differently (27,195 against 27,496 cells, the same function), so the lane is rebuilt from it (`runs/2026-12-24_lane_rebuild.rst`). The rebuild's earlier misses are fixed in the flow: slew is repaired before the route with a margin for the extraction (35%), so the repair on the routed database lists no pin and keeps the lane as routed, and the route stage routes the net at a leftover marker again (commits 85c171b, e6c2713). A full `signoff run` of that lane (commit e6c2713) then passed electrical and routing and failed only setup, -124.5 ps at SS on the count file's write mask, because legalisation had moved an upsized gate across a register file; the global-route stage now repairs again after such a move (commit 895ad1a). The route after that fix ended with four markers beside one page buffer's pin edge, where an M5 strap pair stood 0.18 um from the edge; the straps now keep 0.75 um from every memory pin edge (commit 1a70c8f). The rebuild with them (setup +19.6 ps at SS after the global-route stage) ended its route with one short where a wire enters another page buffer's obstruction at its pin edge, which the marker rounds had not cleared at the last stop (`runs/2026-12-24_lane_rebuild.rst`). The lane on the current RTL is **not signed off**.
+- The lane on the current RTL gives **SIGNOFF PASS** in a full `signoff run` at commit e21d416 (excerpt in `runs/signoff/dce_lane.txt`, record `runs/2026-12-25_lane_pin_access.rst`): setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted. Its route had ended with one marker at a page buffer's pin edge in every run since the assertions were corrected, because the global route ran a pin's net up M5 over the memory, where its via to M4 landed in the memory's obstruction. V4 and M5 are now blocked one gcell wide inside every memory pin edge, and the route ends without a marker. The lane signed off at ef5ebf1 on the earlier RTL is superseded.
 - The top figures below come from the routed top of commit a5264bd (SIGNOFF OPEN, 24 checks passing; excerpt in `runs/signoff/dce_top.txt`, record `runs/2026-12-24_top_route.rst`). Its misses stand in `signoff/pending`. The gate-level row is gone: with the corrected lane assertions all 24 gate-level runs of that top pass.
-- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate, its registers placed in their pins' rows in the east strip's north half, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. On the earlier lane views, the study top's global route now ends without overflow (from 3,193 after three extra iterations; `runs/2026-12-24_top_global_route.rst`, run S2), with flat `core_clk` insertion 570.8 ps and skew 60.9 ps at SS after the tree's repair and setup -11.7 ps at SS (`m_axis_tready` with 455 ps outside) after the global-route stage's repair. The rebuilt top has not been routed to the end or signed off.
+- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate, its registers placed in their pins' rows in the east strip's north half, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. On the earlier lane views, the study top's global route now ends without overflow (from 3,193 after three extra iterations; `runs/2026-12-24_top_global_route.rst`, run S2), with flat `core_clk` insertion 570.8 ps and skew 60.9 ps at SS after the tree's repair and setup -11.7 ps at SS (`m_axis_tready` with 455 ps outside) after the global-route stage's repair. On the signed-off lane, the flow's own top (`make top-gds`, `runs/2026-12-25_top_build.rst`) reached global route without overflow with 4,777 hold buffers after the tree (from 9,413 on the first top), flat insertion 569.1 ps and skew 57.2 ps at SS after the tree's repair, and setup -4.4 ps at SS (`m_axis_tready` with 455 ps outside) and hold +5.2 ps at FF after the global-route stage's repair; its detailed route was running at this landing. The rebuilt top has not been routed to the end or signed off.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review table (R1 to R21) | done |
+| Specification, interface, integration notes for both revisions, design review table (R1 to R39) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
 | RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16) |
-| Top and lane benches, coverage, mutants | pass on the current RTL (top: this revision; lane: see the CI result) |
-| Lane layout, hand-off views, full `signoff run` | SIGNOFF PASS at ef5ebf1; rebuilt on the current RTL: SIGNOFF FAIL at e6c2713 on setup alone (-124.5 ps at SS), fixed in the global-route stage since; the rebuild of 1a70c8f stops its route on one short at a page buffer's pin edge |
-| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt with this revision's flow through the tree's repair and the shift-mode hold repair, on the earlier lane views |
-| Top global and detailed route, GDS, full `signoff run` | from a5264bd (SIGNOFF OPEN); this revision's flow reaches a global route without overflow (study top, and `make top-gds` on an intermediate lane: setup -6.8 ps SS, hold +5.3 ps FF after its repair); no top of this revision routed to the end yet |
+| Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
+| Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416 |
+| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt by `make top-gds` on the signed-off lane's views (`runs/2026-12-25_top_build.rst`) |
+| Top global and detailed route, GDS, full `signoff run` | figures below from a5264bd (SIGNOFF OPEN); this revision's top reached global route without overflow on the signed-off lane (setup -4.4 ps SS with the ECO's 455 ps, hold +5.2 ps FF); its detailed route was running at this landing; no top of this revision routed to the end yet |
 | Top repair on the routed database | a build stage (`flow/top/eco.tcl`), not yet run on a routed top of this flow |
-| ECO revision | open |
+| ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`): on the earlier routed top its move stage moved the 518 `m_axis_*` pins to M7 on the north edge in pin order with 0.82% of the top's cells moved and the equivalence proof passing; its detailed route stopped on DRT-1231 (`runs/2026-12-25_top_eco_rev.rst`); not yet run on this revision's top, not signed off |
 
 ## RTL freeze
 
@@ -39,16 +39,16 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 
 | Target | Goal | Result | Run | Commit |
 |---|---|---|---|---|
-| Ingest stall, sustained workload | 0 cycles | 0 (lane and top) | `signoff run` (bench) | ef5ebf1 (lane), acb139e (top) |
-| Page interval | at most 640 cycles | 516 lane, 517 top workload; 528 top incompressible | `signoff run` (bench) | ef5ebf1 (lane), acb139e (top) |
-| Coverage, lines and branches | 90% | 100% at both levels | `signoff run` (coverage) | ef5ebf1 (lane), 2f03a08 (top) |
-| Mutants caught | 85% all, 70% control | lane 93.3% all, 100% control (survivors 18 and 20, listed below); top 30/30, 20/20 | `signoff run` (mutants) | ef5ebf1 (lane), acb139e (top) |
-| Lane cells | about 26,000 | 27,968 logic cells (33,567 placed with buffers, ties and taps) | `signoff run signoff/dce_lane.toml` | ef5ebf1 |
+| Ingest stall, sustained workload | 0 cycles | 0 (lane and top) | `signoff run` (bench) | e21d416 (lane), acb139e (top) |
+| Page interval | at most 640 cycles | 516 lane, 517 top workload; 528 top incompressible | `signoff run` (bench) | e21d416 (lane), acb139e (top) |
+| Coverage, lines and branches | 90% | 100% at both levels | `signoff run` (coverage) | e21d416 (lane), 2f03a08 (top) |
+| Mutants caught | 85% all, 70% control | lane 93.3% all, 100% control (survivors 18 and 20, proved equivalent by `make mutant-proofs`); top 30/30, 20/20 | `signoff run` (mutants) | e21d416 (lane), acb139e (top) |
+| Lane cells | about 26,000 | 27,968 logic cells (33,567 placed with buffers, ties and taps), lane of the earlier RTL; 31,413 cells after synthesis by sign-off's count at e21d416 | `signoff run signoff/dce_lane.toml` | ef5ebf1 |
 | Lane utilisation | 53% | 52.9% after placement (2e1f0ff); 54.5% routed (cells, taps and memories over the core) | same | ef5ebf1 |
-| Lane setup and hold, extracted, 5% OCV | met | setup +9.1 ps (SS), hold +7.0 ps (FF) | same | ef5ebf1 |
-| Lane clock, signoff's registers | | latency 188.7 ps at SS, skew 32.3 ps, clock slew 39.9 ps | same | ef5ebf1 |
-| Lane static IR drop | at most 1.0% | 0.66% (4.2 mV), an estimate since the memories' power is Liberty's | same | ef5ebf1 |
-| Lane power at SS | | 86.2 mW, an estimate (77.3 mW of it in the memories) | same | ef5ebf1 |
+| Lane setup and hold, extracted, 5% OCV | met | setup +32.9 ps (SS), hold +3.9 ps (FF) | `signoff run signoff/dce_lane.toml` | e21d416 |
+| Lane clock, signoff's registers | | latency 190.5 ps at SS, skew 35.7 ps, clock slew 44.1 ps | same | e21d416 |
+| Lane static IR drop | at most 1.0% | 0.93% (5.85 mV), an estimate since the memories' power is Liberty's | same | e21d416 |
+| Lane power at SS | | 86.2 mW, an estimate | same | e21d416 |
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | runs/dce_top_place.rst | 8f33ab1 |
 | Top cells | about 16,000 | 23,632 after synthesis (within the ceiling of 32,000) | same | 8f33ab1 |
 | SLVT share | at most 35% | lane 6.8%, top 0.0% (routed) | `make cell-report` on the final databases | a5264bd |
@@ -113,7 +113,7 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
 - The lane's repair on the routed database stopped on a scan register's scan enable pin (DRT-1231) in every run that added cells, and its route then reworked the whole lane. The flow now leaves it nothing to do (slew repaired before the route), so that path is not exercised; it is untested whether it would end clean (`runs/2026-12-24_lane_rebuild.rst`).
-- The lane's route leaves one to four markers at the page buffers' pin edges (M4 wires or vias against the memories' whole-area M4 obstruction). Moving the M5 straps cleared those beside the odd page buffers; one short into `u_page_even1` at its pin edge is open, and rerouting the net alone has not cleared these markers except once.
+- The lane's hold at FF is +3.9 ps inside the lane, less than the 4 to 6 ps by which flat timing has read a block's internal hold worse than the block alone; `make flat-timing` on the final top decides it.
 - The planned top tree still leaves about 8,600 hold buffers after the tree (margin 15 ps): 1,020 ingest inputs, whose minimum budget counts from the mean arrival, and paths between a clock gate's branch and the free branch of one region, which part at the region buffer. A shared region delay ahead of the branches is applied only where every branch needs it.
 - The output skid's registers stand in their pins' rows, so the output pins keep five M4 tracks between them (196 to 320 um); at three tracks the global route overflowed beside the rows holding four registers. The global-route estimate puts the skid's clock about 42 ps earlier than the placement estimate that balanced it, and `m_axis_tready` missed by 11.7 ps at SS after the global-route stage's repair on the study top.
 - With the ECO revision's 455 ps outside, `m_axis_tready` drives over 500 multiplexer selects along 124 um of rows. On the study top it met setup after the tree's repair (+16.4 ps at SS, placement parasitics) and missed by 11.7 ps after the global-route stage's repair; the routed and extracted figure is not known yet.
