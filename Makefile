@@ -13,9 +13,9 @@ include flow/checks.mk
 .PHONY: all views signoff signoff-lane signoff-top
 all: lane-gds lane-final-views top-gds
 
-# Hand-off views of the lane (GDS, LEF, Liberty at each corner, netlist, SPEF,
-# SDC) and of the top (GDS, netlist, SPEF, SDC)
-views: lane-gds lane-final-views top-gds
+# Hand-off views of the lane and of the top: GDS, LEF, Liberty at each corner,
+# netlist, SPEF and the SDC of each mode
+views: lane-gds lane-final-views top-gds top-final-views
 
 # Full sign-off of every level, then the project's own checks
 # Each level's run goes to build/signoff/NAME, where the top's level check

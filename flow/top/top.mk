@@ -165,6 +165,27 @@ $(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.def $(LANE_BUILD)/6_final.gds
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/8_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/8_gds.log; exit 1; }
 	mv $(@:.gds=_tmp.gds) $@
 
+# Hand-off views of the routed top (Liberty at each corner, abstract, SDC of
+# each mode), each corner in a session of its own
+TOP_FINAL_VIEW_DIR = $(TOP_BUILD)/final_views
+TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEW_DIR)/,dce_top.lef dce_top_slow.lib dce_top_typ.lib dce_top_fast.lib \
+                       dce_top_func.sdc dce_top_shift.sdc)
+$(eval $(call top_stamp,final_views,flow/top/views.tcl $(TOP_SDC) $(TOP_ROUTE_FILES),$(TOP_THREADS),$(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.spef))
+
+top_final_view = env $(TOP_ROUTE_ENV) TOP_THREADS=$(TOP_THREADS) TOP_VIEW_INPUT=$(abspath $(TOP_BUILD))/8_final.odb \
+  TOP_VIEW_SPEF=$(abspath $(TOP_BUILD))/8_final.spef TOP_VIEWS=$(abspath $(TOP_FINAL_VIEW_DIR)) TOP_VIEW_CORNER=$(1) \
+  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top/views.tcl \
+  > $(TOP_BUILD)/logs/final_views_$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/final_views_$(1).log; exit 1; }
+
+$(TOP_FINAL_VIEW_FILES) &: $(TOP_BUILD)/stamps/final_views.sha256
+	@echo "== top hand-off views"
+	@mkdir -p $(TOP_FINAL_VIEW_DIR) $(TOP_BUILD)/logs
+	@start=$$(date +%s); \
+	$(call top_final_view,slow); \
+	$(call top_final_view,typ); \
+	$(call top_final_view,fast); \
+	echo "final views: $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
+
 # Picture of the routed top
 $(TOP_BUILD)/reports/8_final.png: $(TOP_BUILD)/8_final.boxes flow/top/image.py
 	@mkdir -p $(@D)
@@ -183,7 +204,8 @@ top-scan-sim: $(TOP_SCAN_NETLIST) $(TOP_BUILD)/reports/scan_chains.txt $(LANE_SC
 	  --lane-chains $(LANE_BUILD)/reports/scan_chains.txt --work $(TOP_BUILD)/scan_sim \
 	  --liberty "$(call asap7_libs,TT)" --models "$(wildcard tb/models/*.v)" --threads $(TOP_SCAN_THREADS)
 
-.PHONY: top-scan top-cts top-grt top-route top-eco top-gds top-scan-sim
+.PHONY: top-scan top-cts top-grt top-route top-eco top-gds top-scan-sim top-final-views
+top-final-views: $(TOP_FINAL_VIEW_FILES)
 top-route: $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/reports/8_final.png
 top-gds: $(TOP_BUILD)/8_final.gds
 top-eco: $(TOP_BUILD)/7_4_eco.odb
