@@ -127,7 +127,7 @@ Every signal pin touches its die edge from inside, 0.12 um long, on a routing tr
 
 South pins are 0.144 um apart. Each chain gives its ``scan_in`` pin and then its ``scan_out`` pin. A lane's chains take the strip or channel nearest to the lane's scan input pins, which lie about 20 um east of the lane's west edge.
 
-The ECO revision may only resize and buffer, so its output skid's registers stay where the base revision places them, in the east strip in the rows of the base revision's pins (196 to 320 um). The east half of the north edge is covered by lanes 2 and 3 except over channel 3 and the east strip, and over a lane the top can route only on M6 and M7, so a north pin there needs the vertical M7. The ECO revision's own note gives its pin layer and exact span, which the base flow does not set.
+The ECO revision may only resize and buffer, so its output skid's registers stay where the base revision places them, in the east strip in the rows of the base revision's pins (196 to 320 um). The east half of the north edge is covered by lanes 2 and 3 except over channel 3 and the east strip, and over a lane the top can route only on M6 and M7, so a north pin there needs the vertical M7. The ECO revision's own note (Majalengka-DCE ECO revision) gives its pin layer and span: the ECO's flow places the pins on M7 tracks, and on the earlier routed top they spanned 287.2 to 538.1 um.
 
 Port budgets
 ------------

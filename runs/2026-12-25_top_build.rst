@@ -77,10 +77,27 @@ from 512.9 ps to 543.6 ps and their spread from 46.7 ps to 82.2 ps, and the
 (6_3_shift.odb) and after (7_1_grt.odb) the stage finds no clock buffer, clock
 gate or register added, resized or moved. The repair added 123 buffers (76 of
 them for hold) and resized or swapped in Vt 249 cells, all on data nets, and
-legalisation moved about 1,075 data cells. The rise therefore comes from the estimate of the
-clock wires after the incremental global route, not from a change of the
-trees. Which of them the incremental route lengthened was not found. The
-extracted top decides it.
+legalisation moved about 1,075 data cells. In 7_1_grt.odb 827 of the 1,135
+clock nets have guides longer than a gcell on M2 to M4, although clocks are
+given M5 to M7.
+
+A scratch session read 7_1_grt.odb and routed it again from scratch with the
+stage's layer settings, changing nothing else:
+
+.. code-block:: text
+
+   == clock trees (as stored)
+   slow  core_clk flat: insertion  592.7 ps  skew  84.2 ps
+   fast  core_clk flat: insertion  405.3 ps  skew  85.5 ps
+   == clock trees (routed again from scratch)
+   slow  core_clk flat: insertion  565.4 ps  skew  67.1 ps
+   fast  core_clk flat: insertion  379.3 ps  skew  63.5 ps
+
+The incremental global routes after the repair therefore lengthened the clock
+nets. The stage now routes every net again from scratch after its repair and
+stops on any overflow (commit 8ad34b8). The detailed route of the first build was stopped
+at 90% of its first iteration (20,452 markers, 14 minutes) and the top is
+rebuilt from the global-route stage.
 
 Timing
 ------
