@@ -118,9 +118,31 @@ that port.
 
 Global route: 1,036,709 um of wire, overflow 0 after extra iterations.
 
+Rebuild from the global-route stage (commit 8ad34b8)
+-----------------------------------------------------
+
+The stage took 557 s. Its first global route and repair gave the same figures
+as before. The route from scratch after the repair ended without overflow
+(1,040,998 um of wire against 1,036,709 um before the repair), and the stage
+reported:
+
+.. code-block:: text
+
+   slow  core_clk flat: insertion  565.4 ps  skew  67.1 ps
+   slow  xfer_clk registers: mean  517.4  earliest  514.5  insertion  520.2  skew   5.7 ps
+   fast  core_clk flat: insertion  379.3 ps  skew  63.5 ps
+   == timing at global route, repaired
+   slow  setup WNS     3.0 ps  TNS       0.0 ps  hold WNS    14.7 ps  TNS       0.0 ps
+   fast  setup WNS   167.2 ps  TNS       0.0 ps  hold WNS     1.2 ps  TNS       0.0 ps
+
+The worst setup path is still ``m_axis_tready`` to the output skid (455 ps
+outside). Flat insertion and skew at SS are within the closure aim of 575 ps
+and 80 ps before the detailed route. Hold at FF keeps only 1.2 ps, so the
+repair on the routed database is expected to add hold buffers.
+
 Detailed route
 --------------
 
-The route stage started at 08:40. Its result, and everything after it (repair
+The route stage of the rebuild started at 09:06. Its result, and everything after it (repair
 on the routed database, final views, GDS, sign-off), is recorded below when
 known.

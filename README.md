@@ -12,7 +12,7 @@ The design is **not signed off**.
 
 - The lane on the current RTL gives **SIGNOFF PASS** in a full `signoff run` at commit e21d416 (excerpt in `runs/signoff/dce_lane.txt`, record `runs/2026-12-25_lane_pin_access.rst`): setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted. Its route had ended with one marker at a page buffer's pin edge in every run since the assertions were corrected, because the global route ran a pin's net up M5 over the memory, where its via to M4 landed in the memory's obstruction. V4 and M5 are now blocked one gcell wide inside every memory pin edge, and the route ends without a marker. The lane signed off at ef5ebf1 on the earlier RTL is superseded.
 - The top figures below come from the routed top of commit a5264bd (SIGNOFF OPEN, 24 checks passing; excerpt in `runs/signoff/dce_top.txt`, record `runs/2026-12-24_top_route.rst`). Its misses stand in `signoff/pending`. The gate-level row is gone: with the corrected lane assertions all 24 gate-level runs of that top pass.
-- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate, its registers placed in their pins' rows in the east strip's north half, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. On the earlier lane views, the study top's global route now ends without overflow (from 3,193 after three extra iterations; `runs/2026-12-24_top_global_route.rst`, run S2), with flat `core_clk` insertion 570.8 ps and skew 60.9 ps at SS after the tree's repair and setup -11.7 ps at SS (`m_axis_tready` with 455 ps outside) after the global-route stage's repair. On the signed-off lane, the flow's own top (`make top-gds`, `runs/2026-12-25_top_build.rst`) reached global route without overflow with 4,777 hold buffers after the tree (from 9,413 on the first top), flat insertion 569.1 ps and skew 57.2 ps at SS after the tree's repair, and setup -4.4 ps at SS (`m_axis_tready` with 455 ps outside) and hold +5.2 ps at FF after the global-route stage's repair; its detailed route was running at this landing. The rebuilt top has not been routed to the end or signed off.
+- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate, its registers placed in their pins' rows in the east strip's north half, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. On the earlier lane views, the study top's global route now ends without overflow (from 3,193 after three extra iterations; `runs/2026-12-24_top_global_route.rst`, run S2), with flat `core_clk` insertion 570.8 ps and skew 60.9 ps at SS after the tree's repair and setup -11.7 ps at SS (`m_axis_tready` with 455 ps outside) after the global-route stage's repair. On the signed-off lane, the flow's own top (`make top-gds`, `runs/2026-12-25_top_build.rst`) reached global route without overflow with 4,777 hold buffers after the tree (from 9,413 on the first top), flat insertion 569.1 ps and skew 57.2 ps at SS after the tree's repair. The incremental global routes of the stage's repair had lengthened the clock nets (592.7 ps and 84.2 ps), so the stage now routes every net again from scratch after its repair (commit 8ad34b8): flat insertion 565.4 ps and skew 67.1 ps at SS, setup +3.0 ps at SS (`m_axis_tready` with 455 ps outside) and hold +1.2 ps at FF, no overflow. Its detailed route was running at this landing. The rebuilt top has not been routed to the end or signed off.
 
 | Item | State |
 |---|---|
@@ -22,7 +22,7 @@ The design is **not signed off**.
 | Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
 | Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416 |
 | Top floorplan, grid, placement, scan, clock trees, repair | rebuilt by `make top-gds` on the signed-off lane's views (`runs/2026-12-25_top_build.rst`) |
-| Top global and detailed route, GDS, full `signoff run` | figures below from a5264bd (SIGNOFF OPEN); this revision's top reached global route without overflow on the signed-off lane (setup -4.4 ps SS with the ECO's 455 ps, hold +5.2 ps FF); its detailed route was running at this landing; no top of this revision routed to the end yet |
+| Top global and detailed route, GDS, full `signoff run` | figures below from a5264bd (SIGNOFF OPEN); this revision's top reached global route without overflow on the signed-off lane (setup +3.0 ps SS with the ECO's 455 ps, hold +1.2 ps FF, flat insertion 565.4 ps, skew 67.1 ps); its detailed route was running at this landing; no top of this revision routed to the end yet |
 | Top repair on the routed database | a build stage (`flow/top/eco.tcl`), not yet run on a routed top of this flow |
 | ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`): on the earlier routed top its move stage moved the 518 `m_axis_*` pins to M7 on the north edge in pin order with 0.82% of the top's cells moved and the equivalence proof passing; its detailed route stopped on DRT-1231 (`runs/2026-12-25_top_eco_rev.rst`); not yet run on this revision's top, not signed off |
 
