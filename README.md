@@ -100,7 +100,7 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 | `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases: lane 27,968, top 22,502, total 246,246, SLVT 5.9% |
 | `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the final top |
 | `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF | FAIL (listed in `signoff/pending`): SS setup -17.0 ps, hold -12.9 ps, insertion 602.5 ps over 595 ps, skew 98.5 ps; FF hold -38.6 ps, insertion 406.9 ps, skew 80.5 ps. Its first run stopped on an error of its own and a second on port budgets read before the clocks were propagated; both are fixed |
-| `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the routed lane's netlist |
+| `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the routed lane's netlist (e21d416) |
 | `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the final top and lane netlists: all 40 chains shift, broken chains are detected (chain report traced from the final database by `scripts/trace_scan_chains.tcl`) |
 
 
@@ -119,5 +119,5 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - With the ECO revision's 455 ps outside, `m_axis_tready` drives over 500 multiplexer selects along 124 um of rows. On the study top it met setup after the tree's repair (+16.4 ps at SS, placement parasitics) and missed by 11.7 ps after the global-route stage's repair; the routed and extracted figure is not known yet.
 - Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives, because their neighbours set their capacitance (`runs/2026-12-24_wire_rc.rst`). The flow now buffers wires over 150 um with a 30% slew margin after the tree; whether that clears the extracted slew limit is not yet known.
 - The grid's static drop at 5.12 um M7 pitch is an own estimate (1.77% and 1.73% on the earlier placement) against the 2.0% share; the sign-off IR check has not run on it.
-- The top's detailed route took 2 h 50 min on 7 threads on the earlier top.
+- The top's detailed route took 2 h 50 min on 7 threads on the earlier top. On this revision's top at 12 threads its first iteration took about 27 minutes with about 20,000 markers, so the whole route does not fit beside the rest of a session's work; it is the first step of the next run.
 - Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode.
