@@ -143,6 +143,26 @@ repair on the routed database is expected to add hold buffers.
 Detailed route
 --------------
 
-The route stage of the rebuild started at 09:06. Its result, and everything after it (repair
-on the routed database, final views, GDS, sign-off), is recorded below when
-known.
+The route stage of the rebuild started at 09:06 (12 threads). Markers at the
+end of each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - Ended
+   * - 0
+     - 26,922
+     - about 09:38
+   * - 1
+     - 5,930
+     - about 10:10
+   * - 2
+     - 4,092
+     - about 10:18
+
+Iteration 3 ran at about 2.5 minutes for 40% of the die. The route, the repair
+on the routed database, the final views, the GDS and the sign-off of this top
+had not run at this record's last update, so no routed or extracted figure of
+this revision's top exists yet.

@@ -236,3 +236,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 0
      - 18,412 (die)
      - ``2026-12-25_lane_pin_access.rst``
+   * - 2026-12-25 top on the signed-off lane (make top-gds)
+     - top
+     - detailed route, iteration 3 at the last update
+     - +3.0 (SS, global route, 455 ps on the streams)
+     - 0
+     - +1.2 (FF, global route)
+     - 0
+     - 4,092 markers after iteration 2
+     - 189,613 (die)
+     - ``2026-12-25_top_build.rst``
