@@ -162,7 +162,8 @@ end of each iteration:
      - 4,092
      - about 10:18
 
-Iteration 3 ran at about 2.5 minutes for 40% of the die. The route, the repair
+Iteration 3 ended at 376 markers, iteration 4 at 41, and from about 10:35
+the later iterations held 14 to 15 markers, each in a minute or less. The route, the repair
 on the routed database, the final views, the GDS and the sign-off of this top
 had not run at this record's last update, so no routed or extracted figure of
 this revision's top exists yet.
