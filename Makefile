@@ -14,18 +14,20 @@ include flow/checks.mk
 all: lane-gds lane-final-views top-gds
 
 # Hand-off views of the lane and of the top: GDS, LEF, Liberty at each corner,
-# netlist, SPEF and the SDC of each mode
-views: lane-gds lane-final-views top-gds top-final-views
+# netlist, SPEF and the SDC of each mode, for the base top and its ECO revision
+BASE_VIEWS = lane-gds lane-final-views top-gds top-final-views
+views: $(BASE_VIEWS) top-eco-rev-views
 
 # Full sign-off of every level, then the project's own checks
 # Each level's run goes to build/signoff/NAME, where the top's level check
 # finds the lane's result. Every step runs, and the target fails at the end
 # if any step failed.
-signoff: views
+# The ECO revision is built inside, so that its failure stops neither level.
+signoff: $(BASE_VIEWS)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory top-eco-rev signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory top-eco-rev-views signoff-top-eco || status=1; \
 	for check in checks lane-scan-sim top-scan-sim; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -24,8 +24,15 @@ read_liberty $lane_views/dce_lane_$corner.lib
 # write_timing_model counts a clock port's driver into every arc.
 set driver_line {set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]}
 set view_line {set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]}
+# The ECO revision gives its own functional constraints in TOP_VIEW_FUNC_SDC.
 foreach mode {func shift} {
-  set channel [open $::env(PROJECT_ROOT)/flow/sdc/dce_top_$mode.sdc]
+  set source $::env(PROJECT_ROOT)/flow/sdc/dce_top_$mode.sdc
+  set variable TOP_VIEW_[string toupper $mode]_SDC
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set source $::env($variable)
+  }
+  puts "views: $mode constraints from $source"
+  set channel [open $source]
   set constraints [read $channel]
   close $channel
   if {[string first $driver_line $constraints] < 0} {

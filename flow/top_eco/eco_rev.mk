@@ -105,3 +105,29 @@ top-eco-rev-equiv: $(TOP_ECO_BUILD)/reports/equiv.txt
 
 signoff-top-eco:
 	signoff run signoff/dce_top_eco.toml -j $(NUM_CORES)
+
+# Hand-off views of the revision (Liberty at each corner, abstract, SDC of
+# each mode), each corner in a session of its own, by the base's views script
+# with the revision's functional constraints
+TOP_ECO_VIEW_DIR = $(TOP_ECO_BUILD)/final_views
+TOP_ECO_VIEW_FILES = $(addprefix $(TOP_ECO_VIEW_DIR)/,dce_top.lef dce_top_slow.lib dce_top_typ.lib dce_top_fast.lib \
+                     dce_top_func.sdc dce_top_shift.sdc)
+$(eval $(call top_eco_stamp,final_views,flow/top/views.tcl flow/sdc/dce_top_shift.sdc $(TOP_ECO_SDC) $(TOP_ECO_LANE_VIEWS)/dce_lane_typ.lib,$(TOP_ECO_BUILD)/8_final.odb $(TOP_ECO_BUILD)/8_final.spef,$(TOP_ECO_THREADS)))
+
+top_eco_view = env $(TOP_ECO_ENV) TOP_THREADS=$(TOP_ECO_THREADS) TOP_VIEW_INPUT=$(abspath $(TOP_ECO_BUILD))/8_final.odb \
+  TOP_VIEW_SPEF=$(abspath $(TOP_ECO_BUILD))/8_final.spef TOP_VIEWS=$(abspath $(TOP_ECO_VIEW_DIR)) TOP_VIEW_CORNER=$(1) \
+  TOP_VIEW_FUNC_SDC=$(abspath $(TOP_ECO_SDC)) \
+  openroad -no_init -no_splash -exit -threads $(TOP_ECO_THREADS) flow/top/views.tcl \
+  > $(TOP_ECO_BUILD)/logs/final_views_$(1).log 2>&1 || { tail -20 $(TOP_ECO_BUILD)/logs/final_views_$(1).log; exit 1; }
+
+$(TOP_ECO_VIEW_FILES) &: $(TOP_ECO_BUILD)/stamps/final_views.sha256
+	@echo "== top eco hand-off views"
+	@mkdir -p $(TOP_ECO_VIEW_DIR) $(TOP_ECO_BUILD)/logs
+	@start=$$(date +%s); \
+	$(call top_eco_view,slow); \
+	$(call top_eco_view,typ); \
+	$(call top_eco_view,fast); \
+	echo "final views: $$(( $$(date +%s) - start )) s" | tee -a $(TOP_ECO_BUILD)/logs/times.txt
+
+.PHONY: top-eco-rev-views
+top-eco-rev-views: top-eco-rev $(TOP_ECO_VIEW_FILES)
