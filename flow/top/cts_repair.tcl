@@ -21,7 +21,13 @@ report_corners "before repair"
 # repair. Once extracted, nets of 100 to 180 um in the channels came out 1.3
 # times slower than estimated, because their neighbours add capacitance that
 # no layer value holds, so long wires are buffered here, before any route.
+# scan_en and test_mode are freed meanwhile, as in placement: under case
+# analysis the timer gives their nets no slew, and the routed top of commit
+# 8ad34b8 had 562 scan enable and clock gate test enable pins over the slew
+# limit at sign-off (worst 1,368 ps at the output skid's clock gates).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup, then hold, at both corners
 # The lane views hold the lane's own tree at each corner, so lane pins need no

@@ -50,13 +50,27 @@ report_clock_tree "global route"
 report_corners "at global route, before repair"
 
 # Repair slew and capacitance, then setup, rerouting what moved
-repair_design
+# Hold: the route took 6.9 ps of hold at FF on the top of commit 8ad34b8
+# (+1.2 ps here, -5.7 ps extracted), so the hold margin is 10 ps. Setup: on
+# that top extraction took a median 19.3 ps from this estimate over the 3,847
+# endpoints within 150 ps of failing (90th percentile 56.1 ps); a setup
+# margin of 40 ps (with this slew repair) left the repair at -20.4 ps and the rerouted
+# top at -18.4 ps (+3.0 ps with 10 ps), since the failing paths (the output
+# skid's select tree, the lanes' out_valid to the collector) have nothing
+# left for sizing and buffering, so the margin stays at 10 ps. Slew: long
+# nets came out about 1.3 times slower than estimated, so the repair keeps a
+# 30% margin, and scan_en and test_mode are freed for it, since under case
+# analysis their nets have no slew (562 pins over the limit at sign-off on
+# that top).
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
-repair_timing -hold -setup_margin 10 -hold_margin 5 -max_buffer_percent 60 -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 10 -max_buffer_percent 60 -skip_pin_swap -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
