@@ -48,7 +48,10 @@ global_route -start_incremental
 # driver, as in the lane's repair. A design limit 10% under Liberty's lists
 # them; nets from tie cells, which Liberty leaves without a limit, stay as
 # they are. The design limit is then lifted far above every slew.
+# scan_en and test_mode are freed for the slew check, since under case
+# analysis their nets have no slew while sign-off reads it.
 puts "== slew and capacitance before the repair"
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -violators
 set_max_transition 288 [current_design]
 utl::teeStringBegin
@@ -87,6 +90,7 @@ dict for {name entry} $slow_nets {
     -buffer_name eco_slew_buffer -net_name eco_slew_net
   puts [format "net %s (%.1f ps): BUFx4f at its driver %s" $name $slew [$driver getName]]
 }
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Merge an OR gate and the inverter behind it into one NOR gate where they
 # feed a clock gate's enable that misses setup
@@ -217,60 +221,29 @@ foreach flavour {L R} {
 filler_placement -prefix FILLER_ $fillers
 check_legal
 
-# Move a cell two sites aside, into room freed from fill, and route its nets
-# globally again
-proc move_aside {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no cell $name to move"
-  }
-  remove_fillers
-  set site [[[lindex [$block getRows] 0] getSite] getWidth]
-  lassign [$inst getLocation] x y
-  set kept {}
-  foreach other [$block getInsts] {
-    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
-      $other setPlacementStatus LOCKED
-      lappend kept $other
-    }
-  }
-  global_route -start_incremental
-  $inst setLocation [expr {$x + 2 * $site}] $y
-  detailed_placement
-  foreach other $kept {
-    $other setPlacementStatus PLACED
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  filler_placement -prefix FILLER_ $::fillers
-  puts "moved $name from ([expr {$x / 1000.0}] [expr {$y / 1000.0}]) to ([join [lmap value [$inst getLocation] {expr {$value / 1000.0}}]])"
-}
-
 # Route the changed nets, then repair antennas if the rules find any
-# Where the router finds no access point on a pin (DRT-1231), the pin's cell
-# moves aside and the route is repeated: a register beside new hold buffers
-# stopped the repair's first route so.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt > 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
-    error $message
-  }
-  move_aside $name
-}
-set violations [check_antennas]
-if {$violations} {
-  repair_antennas
-  detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1
+# With nothing changed, the routed wires stand and no route runs: on this top
+# every detailed route reworks the whole die (about 100 minutes on 12
+# threads). A pin without access point (DRT-1231) stops the stage. On the top
+# of commit 8ad34b8 the route stopped so at a register beside new hold
+# buffers after about 40 minutes; moving that register aside and routing
+# again in the same session started from the broken route's wires and ended
+# with 947 markers that no later iteration reduced, so that retry is gone.
+if {$changed == 0 && [dict size $touched] == 0} {
+  puts "nothing changed: the routed wires stand"
   set violations [check_antennas]
+} else {
+  set failed [catch {detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1} message]
+  if {$failed} {
+    save_stage 7_4_eco_open.odb
+    error "the repair's detailed route stopped: $message"
+  }
+  set violations [check_antennas]
+  if {$violations} {
+    repair_antennas
+    detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1
+    set violations [check_antennas]
+  }
 }
 puts "antenna violations: $violations"
 if {![design_is_routed]} {
@@ -281,7 +254,17 @@ if {![design_is_routed]} {
 # Save, then time the saved database
 check_supplies
 save_stage 7_4_eco.odb
-set markers [detailed_route_num_drvs]
+if {$changed == 0 && [dict size $touched] == 0} {
+  # The route stage's count stands for the unchanged wires
+  set channel [open $reports/7_3_route_markers.txt]
+  set text [read $channel]
+  close $channel
+  if {![regexp {router markers: (\d+)} $text -> markers]} {
+    error "eco: no marker count in $reports/7_3_route_markers.txt"
+  }
+} else {
+  set markers [detailed_route_num_drvs]
+}
 set out [open $reports/7_4_eco_markers.txt w]
 puts $out "router markers: $markers"
 puts $out "antenna violations: $violations"
