@@ -204,10 +204,13 @@ foreach net [$block getNets] {
 }
 puts "cells new or resized by the repair: [llength $changed]"
 
-# Clear fill beside the changed cells
+# Clear fill around the changed cells
 # The base is filled wall to wall, so a resized or new cell finds room only
-# where fill is taken out: three times its width in its row, starting one
-# width to the west.
+# where fill is taken out. Three times its width in its own row served the
+# base whose output skid stood in the middle of the east strip; with the
+# skid's registers in their pins' rows the legaliser found no room for the
+# larger port drivers there (DPL-0036), so fill is cleared for 3 um or twice
+# the cell's width on each side, in its row and the four rows above and below.
 set fill_rows [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
@@ -215,24 +218,29 @@ foreach inst [$block getInsts] {
     dict lappend fill_rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
   }
 }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set cleared 0
 foreach inst $changed {
   set box [$inst getBBox]
   set width [expr {[$box xMax] - [$box xMin]}]
-  set x1 [expr {[$box xMin] - $width}]
-  set x2 [expr {[$box xMax] + $width}]
-  if {![dict exists $fill_rows [$box yMin]]} continue
-  set kept {}
-  foreach fill [dict get $fill_rows [$box yMin]] {
-    lassign $fill fill_inst fill_x1 fill_x2
-    if {$fill_x2 > $x1 && $fill_x1 < $x2} {
-      odb::dbInst_destroy $fill_inst
-      incr cleared
-    } else {
-      lappend kept $fill
+  set margin [expr {max(2 * $width, [ord::microns_to_dbu 3.0])}]
+  set x1 [expr {[$box xMin] - $margin}]
+  set x2 [expr {[$box xMax] + $margin}]
+  for {set row -4} {$row <= 4} {incr row} {
+    set y [expr {[$box yMin] + $row * $row_height}]
+    if {![dict exists $fill_rows $y]} continue
+    set kept {}
+    foreach fill [dict get $fill_rows $y] {
+      lassign $fill fill_inst fill_x1 fill_x2
+      if {$fill_x2 > $x1 && $fill_x1 < $x2} {
+        odb::dbInst_destroy $fill_inst
+        incr cleared
+      } else {
+        lappend kept $fill
+      }
     }
+    dict set fill_rows $y $kept
   }
-  dict set fill_rows [$box yMin] $kept
 }
 puts "fill cells cleared: $cleared"
 
