@@ -66,7 +66,7 @@ flat-timing:
 	    FLAT_OUTPUT=$(CHECK_BUILD)/flat_timing_$$corner.txt \
 	    sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECK_BUILD)/flat_timing_$$corner.log 2>&1; \
 	  code=$$?; \
-	  grep -E "^(corner|setup|core_clk|flat_timing)" $(CHECK_BUILD)/flat_timing_$$corner.log; \
+	  grep -E "^(corner|setup|core_clk|lane internal|flat_timing)" $(CHECK_BUILD)/flat_timing_$$corner.log; \
 	  if [ $$code != 0 ] || ! tail -1 $(CHECK_BUILD)/flat_timing_$$corner.log | grep -q "^flat_timing: PASS$$"; then \
 	    grep -q "^flat_timing: FAIL" $(CHECK_BUILD)/flat_timing_$$corner.log || echo "flat_timing: FAIL sta stopped with status $$code at $$corner"; \
 	    status=1; \

@@ -89,11 +89,29 @@ if {$skew > $max_skew} {
   lappend failures [format "skew %.1f ps over %s ps" $skew $max_skew]
 }
 
+# Worst hold inside one lane, launch and capture both in the same lane
+# A block's internal hold has read 4 to 6 ps worse in flat timing than in the
+# block alone, so the lane's own figure is checked here.
+set lane_hold ""
+set lane_hold_path ""
+foreach path [find_timing_paths -path_delay min -slack_max 20 -group_path_count 200000 -endpoint_path_count 1] {
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  if {[regexp {^(u_lane\d+)/} $from -> from_lane] && [regexp {^(u_lane\d+)/} $to -> to_lane] && $from_lane eq $to_lane} {
+    set slack [get_property $path slack]
+    if {$lane_hold eq "" || $slack < $lane_hold} {
+      set lane_hold $slack
+      set lane_hold_path "$from to $to"
+    }
+  }
+}
+
 # Write the summary
 set lines [list \
   [format "corner %s: %d registers (%d in the top, %d in the lanes)" $corner [llength $arrivals] $top_count [expr {[llength $arrivals] - $top_count}]] \
   [format "setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold] \
-  [format "core_clk insertion %.1f ps (latest %s), earliest %.1f ps (%s), skew %.1f ps" $insertion $late_pin $early $early_pin $skew]]
+  [format "core_clk insertion %.1f ps (latest %s), earliest %.1f ps (%s), skew %.1f ps" $insertion $late_pin $early $early_pin $skew] \
+  [expr {$lane_hold eq "" ? "lane internal hold: no path within 20 ps" : [format "lane internal hold WNS %.1f ps (%s)" $lane_hold $lane_hold_path]}]]
 set channel [open $::env(FLAT_OUTPUT) w]
 foreach line $lines {
   puts $line
