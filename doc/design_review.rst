@@ -207,3 +207,18 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - serious
      - The global-route stage places V4 and M5 blockages over a strip one gcell (0.57 um) wide inside every memory's pin edge, for both routers (commit e21d416).
      - Lane route without a marker and SIGNOFF PASS of the lane at commit e21d416 (run record "Lane route: access to the memories' pin edges").
+   * - R40
+     - The routed top of this revision (flow of commit 8ad34b8) missed setup by 51.6 ps at SS on 294 paths from the output skid's ``spill_valid_q`` to every bit of its spill and main registers. The last collector stage selected its outgoing beat by the grants, and every grant holds ``down_space``, the output skid's ``in_space``, so the skid's own state ran through an inverter, a NOR3, an AND2 and a buffer tree to the 516 select inputs of the collector's beat multiplexers, and then over about 95 um to the registers. Extraction took a median 41 ps from the global-route estimate on these paths; sizing on the routed database and a 40 ps setup margin at global route did not win it back, and placing the multiplexers beside the registers sent three long nets a bit up the east strip, where global routing no longer converged.
+     - serious
+     - The collector stage selects its beat by the picks, which do not hold ``down_space``; ``down_valid`` is still the grant. The downstream skid reads the beat only when ``down_valid`` is high, when grant and pick agree, so the stream is unchanged (RTL change after freeze, reason this row).
+     - ``signoff run signoff/dce_top.toml --only lock,design,bench,coverage,mutants`` on the changed RTL: bench 17 of 17, coverage 100%, mutants 30 of 30 (control 20 of 20); CI runs the same. The layout effect is not yet measured: the top has not been routed on this RTL.
+   * - R41
+     - The same routed top had 662 pins over the 320 ps slew limit at sign-off, 562 of them scan enable and clock gate test enable pins (worst 1,368 ps at the output skid's clock gates): every repair after placement read ``scan_en`` and ``test_mode`` under case analysis, where the timer gives their nets no slew, so the nets that the gate copies and the scan stitching extended were never repaired on their routed lengths (the class of R18 and R33).
+     - serious
+     - The tree's repair, the global-route stage and the repair on the routed database free ``scan_en`` and ``test_mode`` for their slew repair and hold them again afterwards; the global-route stage keeps a 30% slew margin.
+     - Open: judged at global route only (585 buffers in 328 nets at the global-route stage of the study top); the next routed top and its sign-off cover it.
+   * - R42
+     - The repair stage on the routed top's database reworked the whole die in its detailed route (about 100 minutes), stopped once on a pin without access point (DRT-1231) beside new hold buffers, and its retry in the same session, after moving that register aside, started from the broken route's wires and ended with 947 markers; sizing did not improve setup (-51.6 to -55.1 ps) and the rerouted clock nets raised skew from 89.9 to 98.0 ps at SS.
+     - moderate
+     - The stage routes nothing when the repair changes nothing, and stops on DRT-1231 with its database saved instead of retrying in the same session. Misses are to be met before the route (R40, R41, hold margin 10 ps at global route).
+     - Run record of the top build (``runs/2026-12-25_top_build.rst``); the next routed top.

@@ -113,11 +113,15 @@ module dce_top_collect_stage #(
     end
   end
 
-  // Pass the granted beat
+  // Pass the picked beat, valid when granted
+  // The beat is selected by the picks alone, without down_space: on the routed top the skid's
+  // space flag reached every bit of the output skid's spill and main registers through the
+  // grants (-51.6 ps at SS, 294 endpoints). The downstream stage reads the beat only when
+  // down_valid is high, when the grant equals the pick.
   assign down_valid = grant;
-  assign down_beat = ({516{north_grant}} & {NORTH_LANE, north_last, north_data})
-                   | ({516{south_grant}} & {SOUTH_LANE, south_last, south_data})
-                   | ({516{up_grant}} & hop_beat);
+  assign down_beat = ({516{north_pick}} & {NORTH_LANE, north_last, north_data})
+                   | ({516{south_pick & ~north_pick}} & {SOUTH_LANE, south_last, south_data})
+                   | ({516{up_pick & ~north_pick & ~south_pick}} & hop_beat);
 
   assign north_take = north_take_q;
   assign south_take = south_take_q;
