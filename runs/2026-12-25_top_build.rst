@@ -162,8 +162,219 @@ end of each iteration:
      - 4,092
      - about 10:18
 
-Iteration 3 ended at 376 markers, iteration 4 at 41, and from about 10:35
-the later iterations held 14 to 15 markers, each in a minute or less. The route, the repair
-on the routed database, the final views, the GDS and the sign-off of this top
-had not run at this record's last update, so no routed or extracted figure of
-this revision's top exists yet.
+The rerun of the same stage (session of 2026-12-25 afternoon, started 10:55,
+same database and 12 threads) repeated these counts exactly, and went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Kind
+     - Markers
+   * - 3
+     - optimization
+     - 376
+   * - 4
+     - optimization
+     - 41
+   * - 5 to 7
+     - guides tiles
+     - 15, 14, 14
+   * - 8
+     - stubborn tiles
+     - 0
+
+The route stage took 5,975 s (99.6 minutes), peak memory 20.4 GB. The
+14 markers of iterations 5 to 7 (report after iteration 5) lay at the west
+edge (x 4 to 5 um), where the ingest and pass-through pins meet the M5 strap
+pair 4.6 um from the edge and its via stacks to every row's rails, and beside
+a strap pair in the central channel at (382.6, 179.2) among the collector's
+registers and hold buffers; the stubborn-tiles pass cleared all of them. No
+antenna violation; every supply pin connected.
+
+Repair on the routed database (stage ``eco``)
+---------------------------------------------
+
+The stage extracted the routed top (OpenRCX) and timed it with the flow's
+constraints, which give the streams the ECO revision's 455 ps outside:
+
+.. code-block:: text
+
+   slow  core_clk flat: insertion  597.8 ps  skew  89.9 ps
+   slow  xfer_clk registers: mean  499.9  earliest  493.2  insertion  506.2  skew  13.0 ps
+   fast  core_clk flat: insertion  393.3 ps  skew  75.9 ps
+   == timing routed, before the repair (extracted parasitics)
+   slow  setup WNS   -51.6 ps  TNS   -9193.3 ps  hold WNS    17.3 ps  TNS       0.0 ps
+   fast  setup WNS   146.1 ps  TNS       0.0 ps  hold WNS    -5.7 ps  TNS     -17.6 ps
+
+The route added 32.4 ps to the flat insertion at SS (565.4 ps at global
+route) and 22.8 ps to the skew, and took 54.6 ps of setup at SS (+3.0 ps at
+global route). Hold at FF lost 6.9 ps.
+
+Where the setup went: the endpoints within 150 ps of failing were listed at
+SS from the global-route estimate (``7_1_grt.odb``, ``estimate_parasitics
+-global_routing``) and from the extraction (``7_3_route.odb`` with
+``7_4_eco_before.spef``), both with the flow's constraints
+(``build/scratch/endpoint_slacks.tcl``, not committed). Over the 3,847
+endpoints in both lists, extraction took a median 19.3 ps (10th to 90th
+percentile -2.9 to 56.1 ps). The 544 endpoints that fail once extracted
+had a median of +16.6 ps at global route and lost a median 32.3 ps (90th
+percentile 66.2 ps, worst 114.4 ps). By start point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start point
+     - Failing endpoints
+     - Median loss (ps)
+   * - ``u_output.u_skid.spill_valid_q``
+     - 294
+     - 41.2
+   * - ``m_axis_tready`` (455 ps outside)
+     - 213
+     - 23.5
+   * - ``u_lane*/out_valid``
+     - 32
+     - 31.5 to 46.6
+   * - ``s_axis_tdata[*]`` (455 ps outside)
+     - 4
+     - 15.4
+   * - ``u_ingest.main_q[*]``
+     - 1
+     - 35.8
+
+The worst path, ``spill_valid_q`` to ``spill_q[65]``, arrives 81.5 ps later
+once extracted (1,388.3 against 1,306.8 ps; clocks within 1 ps). 50 ps of it
+is one net: the spill register's multiplexer (``_21317_``, AO222x2) stands at
+(449.9, 185.5) um, at the east end of the central channel with the 76 other
+multiplexers on its select net, while its register stands at its pin's row in
+the east strip, at (544.6, 211.7) um; the BUFx2 in front of the register
+reads 130.7 ps at global route and 181.1 ps extracted. The placement puts the
+output skid's registers at their pins, and leaves its multiplexers to the
+placer, which keeps them near the collector's bus.
+
+The repair then sized 207 cells for setup (from -46.6 to -35.3 ps in its
+own estimate, changed nets without wires), added 22 hold buffers and 231 slew
+buffers (``scan_en`` and ``test_mode`` still under case analysis), and
+changed 428 cells and 864 nets. Its detailed route reworked the whole die
+(426,317 guides; 12,192 markers after iteration 0, 1,184 after iteration 1)
+and stopped at the start of iteration 2, about 40 minutes in, on a pin
+without access point (DRT-1231, ``u_collect4.u_hop.spill_q[320]/SI``). The
+stage moved that register two sites aside and routed again in the same
+session: 31,001 markers after iteration 0, then 7,896, 5,868, 1,428, 977 and
+948 from iteration 5 on, each later iteration taking 5 s; it ended with 947
+markers (541 metal spacing, 178 shorts, 123 end-of-line keep-out, 71 cut
+spacing), spread over the east strip and the central channel. After the
+repair, extracted:
+
+.. code-block:: text
+
+   slow  core_clk flat: insertion  597.5 ps  skew  98.0 ps
+   fast  core_clk flat: insertion  393.8 ps  skew  83.6 ps
+   == timing routed, after the repair (extracted parasitics)
+   slow  setup WNS   -55.1 ps  TNS   -7404.2 ps  hold WNS    19.4 ps  TNS       0.0 ps
+   fast  setup WNS   140.9 ps  TNS       0.0 ps  hold WNS     1.4 ps  TNS       0.0 ps
+
+The stage took 8,800 s. It fixed hold, left setup no better and raised skew
+by 8 ps through the rerouted clock nets, and its markers make the database
+unfit for sign-off. ``make top-gds`` then wrote the final database and GDS
+from it; that database was not signed off. The stage now routes nothing when
+the repair changes nothing and stops on DRT-1231 instead of retrying (R42).
+
+Sign-off of the routed top before its repair (``build/top_pre``)
+-----------------------------------------------------------------
+
+Since the repair stage's route takes as long as the first route, the routed
+database ``7_3_route.odb`` was copied as ``7_4_eco.odb`` into a folder of its
+own, taken through the final stage (2 minutes) and the GDS, and given a full
+``signoff run`` (its own configuration file under the build folder, paths to
+that folder; ``-j 3``, ``--out build/signoff/dce_top_pre``; not recorded).
+It shows every check of this revision's routed top except what the repair
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, structure, grid, design, macros, equiv,
+       crossings, parasitics, corners, power, lvs, routing, coverage, bench,
+       rtl, exceptions, constrained, sdc, gatesim (24 of 24), mutants
+     - pass
+   * - ir
+     - static drop 1.57% (VDD) and 1.70% (VSS) at SS, within the 2.0% share
+       (3.14% and 2.86% on the top of a5264bd); it failed only because
+       ``signoff/pending`` still held the row for the old miss
+   * - electrical
+     - 662 pins over the 320 ps slew limit at SS, worst 1,368 ps at the
+       output skid's clock gate test enables; 562 of them are scan enable and
+       test enable pins (``SE``)
+   * - clocks
+     - clock slew 61.5 ps at TT against 60 ps at one pin,
+       ``u_output.u_skid.spill_valid_q``
+   * - slack
+     - setup -51.6 ps at SS (409 endpoints with the specification's 364 ps
+       on the streams; ``spill_valid_q`` to ``spill_q[65]``); hold -6.6 ps at
+       FF (10 endpoints, ``u_issue.row_data`` scan inputs)
+
+Cause of the slew misses: every repair after the placement reads the design
+with ``scan_en`` and ``test_mode`` under case analysis, where the timer gives
+their nets no slew, so the scan enable and clock gate test enable nets that
+the tree's gate copies and the scan stitching extended were never repaired
+on their routed lengths (the class of R18 and R33). The latest core_clk
+registers, 584 to 598 ps at SS, all hang on one gated branch,
+``u_issue.u_row_gate.u_icg_copy_4`` (101 registers over 580 ps).
+
+Next-run study (``build/top_next``)
+-----------------------------------
+
+Fixes for the next top run, judged at global route in a folder of their own
+while the repair stage's route ran (12 threads as pinned, on three cores):
+
+1. Move each skid register's input multiplexer, with the buffers the
+   timing-driven placement had put behind it, beside its register after
+   global placement (all 1,032 moved). Failed: the spill multiplexer is an
+   AO222 that merges the last collector hop's two data sources and the lane's
+   own ``north_data`` bit, so each bit then sent three long nets up the east
+   strip in place of one; the tree's repair found 803 long wires (207
+   before) and inserted 2,633 buffers (1,512), and the global route had not
+   removed its overflow after 13 extra iterations (one before), when it was
+   stopped. The change was taken out.
+2. Free ``scan_en`` and ``test_mode`` in the slew repairs of the tree's
+   repair, the global-route stage and the routed-database stage, and repair
+   slew at global route with 30% margin.
+3. Global-route stage margins from the measured loss: setup 40 ps (was 10),
+   hold 10 ps (was 5; FF hold lost 6.9 ps in the route).
+
+Items 2 and 3 ran together from the tree's repair (the placement, scan and
+tree of ``build/top`` copied, since their inputs were unchanged; stage 2,053 s
+on three cores). The tree's repair found 992 slew violations and 803 long
+wires with the enables freed (636 and 207 before) and inserted 2,633 buffers
+(1,512); the global-route stage's slew repair found 342 violations and
+inserted 585 buffers in 328 nets (6 and 12 before). The setup repair with a
+40 ps margin ended at -20.4 ps in its own estimate, and after the route from
+scratch:
+
+.. code-block:: text
+
+   slow  core_clk flat: insertion  557.0 ps  skew  63.7 ps
+   fast  core_clk flat: insertion  372.7 ps  skew  66.0 ps
+   == timing at global route, repaired
+   slow  setup WNS   -18.4 ps  TNS     -80.0 ps  hold WNS    17.4 ps  TNS       0.0 ps
+   fast  setup WNS   184.9 ps  TNS       0.0 ps  hold WNS     6.8 ps  TNS       0.0 ps
+
+Worst setup: ``u_lane6`` to ``u_collect4.u_hop.out_data[305]``. The larger
+margin made setup worse than the stage of commit 8ad34b8 (+3.0 ps), so the
+setup margin went back to 10 ps; hold at FF kept 6.8 ps with the 10 ps hold
+margin (1.2 ps before), and that margin stays, with the freed enables.
+
+Cause of the skid's setup misses, from the RTL: the last collector stage
+selects its beat by AND-OR of its grants, and every grant holds
+``down_space``, the output skid's ``in_space = ~spill_valid_q``. So the
+skid's own state runs through the collector's arbitration into the 516
+selects of the beat multiplexers (the AO222 cells) and on to every skid
+register. The beat is now selected by the picks, which do not hold
+``down_space`` (R40); ``down_valid`` is still the grant. The lanes'
+``out_valid`` paths to the collector keep their depth: the lane view gives
+``out_valid`` 395 ps after the lane's clock pin at SS, about 190 ps of it the
+lane's own tree.

@@ -122,3 +122,34 @@ base's ``8_final.v`` (273,216 matched points, all proved), and failed on a copy
 of the base netlist whose ``m_axis_tdata[5]`` buffer was an inverter (2 points
 unproved: that buffer's output and the port). Each run took about 17 minutes on
 one core.
+
+Move stage on this revision's routed top (2026-12-25, afternoon)
+-----------------------------------------------------------------
+
+Base: the routed top of the flow of commit 8ad34b8, taken through the final
+stage without its repair (``build/top_pre``, see the top build record), with
+``TOP_ECO_BASE=build/top_pre TOP_ECO_BUILD=build/top_eco_rev_pre``; six
+cores, 12 threads as pinned.
+
+The first run stopped in the legalisation of the changed cells (DPL-0036):
+with the output skid's registers now in their pins' rows in the north half of
+the east strip, fill cleared three cell widths along the row left the 341
+sized-up port drivers no room. The stage now clears fill for 3 um or twice the
+cell's width on each side, in the cell's row and four rows above and below
+(2,256 fill cells), and refills afterwards. The second run ended in 103 s:
+
+.. code-block:: text
+
+   M7 tracks in the east half: 2892 free beside 214 straps; every 5 free track from 289.616 um
+   pins moved: 518
+   cells added: 0
+   cells resized: 341
+   cells moved: 325 (0.80% of the base's top cells, limit 5%)
+   == timing pins moved, repaired (placement parasitics)
+   slow  setup WNS    10.6 ps  TNS       0.0 ps  hold WNS    31.6 ps  TNS       0.0 ps
+   fast  setup WNS   192.8 ps  TNS       0.0 ps  hold WNS    -1.6 ps  TNS      -1.6 ps
+
+These figures use placement parasitics on the moved nets and the base's
+extraction elsewhere; the base itself misses setup (-51.6 ps at SS, R40). The
+route, final stage, equivalence proof and sign-off of the revision were not
+run on this base: a detailed route of this top takes about 100 minutes.

@@ -236,13 +236,63 @@ Every run that decided something has a record in this folder. The table lists th
      - 0
      - 18,412 (die)
      - ``2026-12-25_lane_pin_access.rst``
-   * - 2026-12-25 top on the signed-off lane (make top-gds)
+   * - 2026-12-25 top on the signed-off lane (make top-gds, flow of 8ad34b8)
      - top
-     - detailed route, iteration 3 at the last update
+     - detailed route (99.6 min, 12 threads)
      - +3.0 (SS, global route, 455 ps on the streams)
      - 0
      - +1.2 (FF, global route)
      - 0
-     - 4,092 markers after iteration 2
+     - 0 markers
      - 189,613 (die)
      - ``2026-12-25_top_build.rst``
+   * - 2026-12-25 that top, full sign-off before the repair stage
+     - top
+     - sign-off (SIGNOFF FAIL: slack, electrical, clocks; stale ir row; record)
+     - -51.6 (SS)
+     - -7,055 (SS)
+     - -6.6 (FF)
+     - 0
+     - 0 markers; drc pass
+     - 189,613 (die)
+     - ``2026-12-25_top_build.rst``
+   * - 2026-12-25 that top, repair stage on the routed database
+     - top
+     - repair and detailed route (2 h 27 min, DRT-1231 once)
+     - -55.1 (SS)
+     - -7,404 (SS)
+     - +1.4 (FF)
+     - 0
+     - 947 markers
+     - 189,613 (die)
+     - ``2026-12-25_top_build.rst``
+   * - 2026-12-25 study: skid multiplexers beside their registers
+     - top
+     - global route (stopped, overflow after 13 extra iterations)
+     - 
+     - 
+     - 
+     - not removed
+     - 
+     - 189,613 (die)
+     - ``2026-12-25_top_build.rst``
+   * - 2026-12-25 study: enables freed in slew repairs, margins 40/10 ps at global route
+     - top
+     - global route
+     - -18.4 (SS)
+     - -80.0 (SS)
+     - +6.8 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-25_top_build.rst``
+   * - 2026-12-25 ECO revision move stage on that top
+     - top (ECO)
+     - move (0.80% of cells moved)
+     - +10.6 (SS, placement parasitics on moved nets)
+     - 0
+     - -1.6 (FF)
+     - 
+     - 
+     - 189,613 (die)
+     - ``2026-12-25_top_eco_rev.rst``

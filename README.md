@@ -2,7 +2,9 @@
 
 Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-series database appliance, in ASAP7 at 1.1 GHz. Rows of eight 64-bit fields arrive on a 512-bit AXI4-Stream. Each field goes to its own lane, which collects a page of up to 512 values, builds a 4-way, 128-set hash dictionary with counts, keeps the most referenced entries in count order and tracks zigzag deltas. Three exact estimators size the page in delta, dictionary and frequency form, and the cheapest enabled form leaves through the lane's bit packer. The top merges the eight lane streams onto one 512-bit output stream and carries a 529-bit pass-through bus across the block. The lane (`dce_lane`, eleven SRAMs) is hardened once and placed eight times under the top (`dce_top`).
 
-<img src="runs/dce_lane_routed.png" width="220" alt="Routed lane">
+<img src="runs/dce_top_routed.png" width="440" alt="Routed top: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
+
+The top picture is the routed top of the 8ad34b8 flow (`flow/top/image.py` on its final database), the lane picture the signed-off lane of e21d416.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
@@ -10,21 +12,23 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The lane on the current RTL gives **SIGNOFF PASS** in a full `signoff run` at commit e21d416 (excerpt in `runs/signoff/dce_lane.txt`, record `runs/2026-12-25_lane_pin_access.rst`): setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted. Its route had ended with one marker at a page buffer's pin edge in every run since the assertions were corrected, because the global route ran a pin's net up M5 over the memory, where its via to M4 landed in the memory's obstruction. V4 and M5 are now blocked one gcell wide inside every memory pin edge, and the route ends without a marker. The lane signed off at ef5ebf1 on the earlier RTL is superseded.
-- The top figures below come from the routed top of commit a5264bd (SIGNOFF OPEN, 24 checks passing; excerpt in `runs/signoff/dce_top.txt`, record `runs/2026-12-24_top_route.rst`). Its misses stand in `signoff/pending`. The gate-level row is gone: with the corrected lane assertions all 24 gate-level runs of that top pass.
-- This revision (commit b0d3f3b and later) changes the top's flow at the causes of those misses: a planned clock tree along the central channel, an equal-arm pass-through tree, the output skid without a port-driven clock gate, its registers placed in their pins' rows in the east strip's north half, a denser M7 grid, slew and long-wire repair after the tree, hold repaired in shift mode by a stage of its own, the ECO revision's 455 ps port budgets in the flow's constraints, the repair on the routed database as a build stage. On the earlier lane views, the study top's global route now ends without overflow (from 3,193 after three extra iterations; `runs/2026-12-24_top_global_route.rst`, run S2), with flat `core_clk` insertion 570.8 ps and skew 60.9 ps at SS after the tree's repair and setup -11.7 ps at SS (`m_axis_tready` with 455 ps outside) after the global-route stage's repair. On the signed-off lane, the flow's own top (`make top-gds`, `runs/2026-12-25_top_build.rst`) reached global route without overflow with 4,777 hold buffers after the tree (from 9,413 on the first top), flat insertion 569.1 ps and skew 57.2 ps at SS after the tree's repair. The incremental global routes of the stage's repair had lengthened the clock nets (592.7 ps and 84.2 ps), so the stage now routes every net again from scratch after its repair (commit 8ad34b8): flat insertion 565.4 ps and skew 67.1 ps at SS, setup +3.0 ps at SS (`m_axis_tready` with 455 ps outside) and hold +1.2 ps at FF, no overflow. Its detailed route was running at this landing. The rebuilt top has not been routed to the end or signed off.
+- The lane on the current RTL gives **SIGNOFF PASS** in a full `signoff run` at commit e21d416 (excerpt in `runs/signoff/dce_lane.txt`, record `runs/2026-12-25_lane_pin_access.rst`): setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted.
+- The top of this revision was built by `make top-gds` with the flow of commit 8ad34b8 on the signed-off lane (`runs/2026-12-25_top_build.rst`). Its detailed route ended with **0 markers** (99.6 minutes on 12 threads). A full `signoff run` of that routed database, taken through the final stage before the repair stage (excerpt in `runs/signoff/dce_top.txt`), gives **SIGNOFF FAIL**: it passes 24 checks, among them drc, lvs, routing, gate-level simulation (24 of 24 runs), power and IR drop (1.57% VDD, 1.70% VSS against 2.0%; 3.14% on the top of a5264bd); it misses setup by 51.6 ps at SS on the output skid's select paths and the lanes' `out_valid` to the collector, hold by 6.6 ps at FF on 10 scan inputs, the slew limit at 662 pins (scan enable and clock gate test enable nets, which every repair read under case analysis) and the clock slew limit by 1.5 ps at one pin. The ir check also failed on a stale `signoff/pending` row for the old IR miss; the row is gone.
+- The repair stage on that routed database (`flow/top/eco.tcl`) ran 2 h 27 min: its route stopped once on a pin without access (DRT-1231), its retry in the same session left 947 router markers, and sizing did not win setup back (-55.1 ps). The stage now routes nothing when it changes nothing and stops on DRT-1231 instead of retrying. `build/top` holds that repaired database; it has not been signed off.
+- Changes for the next top run, not yet routed: scan enable and test enable nets freed in every slew repair, hold margin 10 ps at global route. Two other fixes were judged at placement and global route and dropped: placing the skid's multiplexers beside their registers (three long nets a bit in place of one; global route no longer converged) and a 40 ps setup margin at global route (-18.4 ps there against +3.0 ps). The setup misses need an RTL change at the skid (select signals straight from registers) and a look at the lanes' 395 ps `out_valid` clock-to-output.
+- ECO revision: its move stage now runs on this revision's routed top (0.80% of the top's cells moved, 518 pins on north-edge M7 in order), after the fill around changed cells was widened; not routed or signed off on this revision.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes for both revisions, design review table (R1 to R39) | done |
+| Specification, interface, integration notes for both revisions, design review table (R1 to R42) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
-| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16) |
+| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16), collector beat selection (R40, not yet built into a layout) |
 | Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
 | Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416 |
-| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt by `make top-gds` on the signed-off lane's views (`runs/2026-12-25_top_build.rst`) |
-| Top global and detailed route, GDS, full `signoff run` | figures below from a5264bd (SIGNOFF OPEN); this revision's top reached global route without overflow on the signed-off lane (setup +3.0 ps SS with the ECO's 455 ps, hold +1.2 ps FF, flat insertion 565.4 ps, skew 67.1 ps); its detailed route was running at this landing; no top of this revision routed to the end yet |
-| Top repair on the routed database | a build stage (`flow/top/eco.tcl`), not yet run on a routed top of this flow |
-| ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`): on the earlier routed top its move stage moved the 518 `m_axis_*` pins to M7 on the north edge in pin order with 0.82% of the top's cells moved and the equivalence proof passing; its detailed route stopped on DRT-1231 (`runs/2026-12-25_top_eco_rev.rst`); not yet run on this revision's top, not signed off |
+| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt by `make top-gds` (flow of 8ad34b8) on the signed-off lane's views (`runs/2026-12-25_top_build.rst`) |
+| Top global and detailed route, GDS, full `signoff run` | routed with 0 markers; full `signoff run` of the routed database before the repair stage: SIGNOFF FAIL (setup, hold, slew, clock slew; stale IR row), 24 checks passing (`runs/signoff/dce_top.txt`) |
+| Top repair on the routed database | ran once (2 h 27 min): 947 router markers after a retry on DRT-1231, setup not improved; now stops on DRT-1231 and routes nothing when nothing changed |
+| ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`), hand-off views added to `make views`; its move stage runs on this revision's routed top (0.80% of the top's cells moved, `runs/2026-12-25_top_eco_rev.rst`); not routed or signed off on this revision |
 
 ## RTL freeze
 
@@ -50,14 +54,14 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | Lane static IR drop | at most 1.0% | 0.93% (5.85 mV), an estimate since the memories' power is Liberty's | same | e21d416 |
 | Lane power at SS | | 86.2 mW, an estimate | same | e21d416 |
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | runs/dce_top_place.rst | 8f33ab1 |
-| Top cells | about 16,000 | 23,632 after synthesis (within the ceiling of 32,000) | same | 8f33ab1 |
+| Top cells | about 16,000 | 24,775 after synthesis (sign-off's count; ceiling 32,000) | full `signoff run` of the routed top before its repair stage (`runs/signoff/dce_top.txt`) | 8ad34b8 (flow) |
 | SLVT share | at most 35% | lane 6.8%, top 0.0% (routed) | `make cell-report` on the final databases | a5264bd |
 | Placed cells in total | about 224,000 | 246,246 (8 x 27,968 + 22,502, no buffers, ties or taps); top 22,502 against 16,000 | same | a5264bd |
-| Top setup and hold, extracted, 5% OCV | met | missed: setup -45.0 ps (SS, m_axis_tready to the output skid's clock gates), hold -23.8 ps (FF, xfer_in to the first pass-through stage), shift hold -53.1 ps at scan_out[39] | `signoff run signoff/dce_top.toml` | a5264bd |
-| Top slew, extracted | 320 ps | missed: 233 pins over at SS, worst 996 ps | same | a5264bd |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | routed and extracted: 602.5 ps and 98.5 ps at SS, 406.9 ps and 80.5 ps at FF; insertion missed by 7.5 ps | `make flat-timing` | a5264bd |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.66%; top 3.14% (VDD) and 2.86% (VSS): missed | `signoff run` (ir) | ef5ebf1 (lane), a5264bd (top) |
-| Top power at SS | | 709.3 mW with the eight lanes, an estimate | `signoff run signoff/dce_top.toml` | a5264bd |
+| Top setup and hold, extracted, 5% OCV | met | missed: setup -51.6 ps (SS, 409 endpoints, the output skid's select paths and the lanes' `out_valid` to the collector), hold -6.6 ps (FF, 10 scan inputs of `u_issue.row_data`, both modes) | full `signoff run` of the routed top before its repair stage (`runs/signoff/dce_top.txt`) | 8ad34b8 (flow) |
+| Top slew, extracted | 320 ps | missed: 662 pins over at SS, 562 of them scan enable and test enable pins, worst 1,368 ps; clock slew 61.5 ps at TT against 60 ps at one pin | same | 8ad34b8 (flow) |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | routed and extracted: 597.8 ps and 89.9 ps at SS, 395.9 ps and 65.4 ps at FF; insertion missed by 2.8 ps (one gated branch, `u_issue.u_row_gate.u_icg_copy_4`) | `make flat-timing` on the same database | 8ad34b8 (flow) |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.57% (VDD) and 1.70% (VSS) | `signoff run` (ir) | e21d416 (lane), 8ad34b8 (flow, top) |
+| Top power at SS | | 710 mW with the eight lanes, an estimate | full `signoff run` of the routed top before its repair stage (`runs/signoff/dce_top.txt`) | 8ad34b8 (flow) |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
@@ -99,7 +103,7 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 | `make four-state-sim` | Icarus four-state simulation of top (RTL, lane from its synthesized netlist) and lane: no control output unknown after a one-cycle `core_rst_n` | PASS (this landing) |
 | `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases: lane 27,968, top 22,502, total 246,246, SLVT 5.9% |
 | `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the final top |
-| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF | FAIL (listed in `signoff/pending`): SS setup -17.0 ps, hold -12.9 ps, insertion 602.5 ps over 595 ps, skew 98.5 ps; FF hold -38.6 ps, insertion 406.9 ps, skew 80.5 ps. Its first run stopped on an error of its own and a second on port budgets read before the clocks were propagated; both are fixed |
+| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF; prints the worst hold inside one lane | FAIL (listed in `signoff/pending`) on the routed top of the 8ad34b8 flow before its repair stage: SS setup -51.6 ps, insertion 597.8 ps over 595 ps, skew 89.9 ps; FF hold -6.9 ps (a top path), insertion 395.9 ps, skew 65.4 ps; worst hold inside a lane +5.7 ps at FF (u_lane0, packer), so the lane's +3.9 ps alone holds in the top |
 | `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the routed lane's netlist (e21d416) |
 | `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the final top and lane netlists: all 40 chains shift, broken chains are detected (chain report traced from the final database by `scripts/trace_scan_chains.tcl`) |
 
@@ -113,11 +117,11 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
 - The lane's repair on the routed database stopped on a scan register's scan enable pin (DRT-1231) in every run that added cells, and its route then reworked the whole lane. The flow now leaves it nothing to do (slew repaired before the route), so that path is not exercised; it is untested whether it would end clean (`runs/2026-12-24_lane_rebuild.rst`).
-- The lane's hold at FF is +3.9 ps inside the lane, less than the 4 to 6 ps by which flat timing has read a block's internal hold worse than the block alone; `make flat-timing` on the final top decides it.
+- The lane's hold at FF is +3.9 ps alone. Flat timing of the routed top (8ad34b8 flow) reads its worst hold inside a lane at +5.7 ps at FF, so it holds in the top; the margin is thin.
 - The planned top tree still leaves about 8,600 hold buffers after the tree (margin 15 ps): 1,020 ingest inputs, whose minimum budget counts from the mean arrival, and paths between a clock gate's branch and the free branch of one region, which part at the region buffer. A shared region delay ahead of the branches is applied only where every branch needs it.
 - The output skid's registers stand in their pins' rows, so the output pins keep five M4 tracks between them (196 to 320 um); at three tracks the global route overflowed beside the rows holding four registers. The global-route estimate puts the skid's clock about 42 ps earlier than the placement estimate that balanced it, and `m_axis_tready` missed by 11.7 ps at SS after the global-route stage's repair on the study top.
-- With the ECO revision's 455 ps outside, `m_axis_tready` drives over 500 multiplexer selects along 124 um of rows. On the study top it met setup after the tree's repair (+16.4 ps at SS, placement parasitics) and missed by 11.7 ps after the global-route stage's repair; the routed and extracted figure is not known yet.
-- Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives, because their neighbours set their capacitance (`runs/2026-12-24_wire_rc.rst`). The flow now buffers wires over 150 um with a 30% slew margin after the tree; whether that clears the extracted slew limit is not yet known.
-- The grid's static drop at 5.12 um M7 pitch is an own estimate (1.77% and 1.73% on the earlier placement) against the 2.0% share; the sign-off IR check has not run on it.
-- The top's detailed route took 2 h 50 min on 7 threads on the earlier top. On this revision's top at 12 threads its first iteration took about 27 minutes with about 20,000 markers, so the whole route does not fit beside the rest of a session's work; it is the first step of the next run.
+- With the ECO revision's 455 ps outside, `m_axis_tready` paths missed setup at SS on the routed and extracted top of the 8ad34b8 flow (213 endpoints, worst -35.4 ps); the specification's 364 ps leaves them positive. The ECO revision may only resize and buffer, so these paths still need room in the base.
+- Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives (`runs/2026-12-24_wire_rc.rst`). On the routed top of the 8ad34b8 flow, 100 pins other than scan and test enables still broke the slew limit, and extraction took a median 19.3 ps of setup from the global-route estimate on near-critical endpoints (`runs/2026-12-25_top_build.rst`).
+- The top grid's static drop is 1.57% (VDD) and 1.70% (VSS) at SS in sign-off on the routed top of the 8ad34b8 flow, with ideal supplies at the M7 pins; the lane's 0.93% comes on top at the lane's own level.
+- The top's detailed route takes 99.6 minutes on 12 threads (0 markers on the 8ad34b8 flow), and any detailed route on the routed database reworks the whole die for as long, so a top run with one repair after the route does not fit a session. Misses must be met before the route.
 - Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode.
