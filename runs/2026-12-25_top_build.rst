@@ -346,12 +346,18 @@ while the repair stage's route ran (12 threads as pinned, on three cores):
 3. Global-route stage margins from the measured loss: setup 40 ps (was 10),
    hold 10 ps (was 5; FF hold lost 6.9 ps in the route).
 
+In that first study the tree's repair found 992 slew violations and 803 long
+wires (636 and 207 on ``build/top``) and inserted 2,633 buffers (1,512).
+
 Items 2 and 3 ran together from the tree's repair (the placement, scan and
-tree of ``build/top`` copied, since their inputs were unchanged; stage 2,053 s
-on three cores). The tree's repair found 992 slew violations and 803 long
-wires with the enables freed (636 and 207 before) and inserted 2,633 buffers
-(1,512); the global-route stage's slew repair found 342 violations and
-inserted 585 buffers in 328 nets (6 and 12 before). The setup repair with a
+tree of ``build/top`` copied, since their inputs were unchanged; global-route
+stage 2,053 s on three cores). Its tree-repair log was overwritten by the
+next study before its figures were noted; in that next study, which repeats
+the same repair on a new netlist, the tree's repair inserted 1,519 buffers in
+758 nets (1,512 in 757 on ``build/top``), so freeing the enables changes
+little at placement parasitics. The global-route stage's slew repair, with
+the enables freed and a 30% margin, found 342 violations and inserted 585
+buffers in 328 nets (6 and 12 on ``build/top``). The setup repair with a
 40 ps margin ended at -20.4 ps in its own estimate, and after the route from
 scratch:
 
