@@ -384,3 +384,37 @@ register. The beat is now selected by the picks, which do not hold
 ``out_valid`` paths to the collector keep their depth: the lane view gives
 ``out_valid`` 395 ps after the lane's clock pin at SS, about 190 ps of it the
 lane's own tree.
+
+Next-run study on the changed RTL (R40)
+---------------------------------------
+
+The collector's beat selection by picks (commit e9079b4), with the enables
+freed in the slew repairs and the hold margin of 10 ps at global route, all
+stages from synthesis in ``build/top_next`` (12 threads as pinned, on six
+cores; place 145 s, tree's repair 363 s, global-route stage 1,985 s). The
+tree's repair ended at +21.6 ps of setup at SS with placement parasitics
+(+1.1 ps on ``build/top``), after 1,519 buffers in 758 nets and 5,010 hold
+buffers. The global-route stage:
+
+.. code-block:: text
+
+   == timing at global route, before repair
+   slow  setup WNS   -54.6 ps  TNS   -2238.5 ps  hold WNS    22.7 ps  TNS       0.0 ps
+   fast  setup WNS   184.7 ps  TNS       0.0 ps  hold WNS    -5.4 ps  TNS      -5.5 ps
+   (slew repair: 622 violations, 1,112 buffers in 602 nets; setup repair:
+    354 cells resized; hold repair: 318 buffers)
+   slow  core_clk flat: insertion  571.2 ps  skew  74.5 ps
+   fast  core_clk flat: insertion  385.0 ps  skew  75.8 ps
+   == timing at global route, repaired
+   slow  setup WNS    -5.6 ps  TNS     -18.4 ps  hold WNS    25.6 ps  TNS       0.0 ps
+   fast  setup WNS   181.3 ps  TNS       0.0 ps  hold WNS    -6.0 ps  TNS     -48.9 ps
+
+Before repair, setup TNS at SS is a ninth of ``build/top``'s (-2,239 against
+-19,778 ps). After repair the worst setup is ``u_lane3`` to
+``u_output.u_skid.out_data[455]`` (-5.6 ps; the streams at 455 ps), the
+repair's last worst endpoint was the ingest clock gate enable from
+``s_axis_tvalid``, and hold at FF misses by 6.0 ps after the route from
+scratch, although the hold repair had reached its margin. This database was
+not routed: a route takes about 100 minutes and would not end before this
+session's landing. It is the next run's starting point, with the lanes'
+``out_valid`` paths and the ingest gate enable still to be looked at.

@@ -296,3 +296,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-25_top_eco_rev.rst``
+   * - 2026-12-25 study: collector beat by picks (R40), enables freed, hold margin 10 ps
+     - top
+     - global route
+     - -5.6 (SS, 455 ps on the streams)
+     - -18.4 (SS)
+     - -6.0 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-25_top_build.rst``
