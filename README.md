@@ -90,7 +90,7 @@ The project needs the tools of the `chip` machine, used where they are installed
 make ci
 ```
 
-`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took 23 minutes on 3 cores in a clean clone of commit a2848e6.
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took about 24 minutes on 3 cores in a clean clone of commit 8eab3db.
 
 Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutants, from the RTL alone, about 7 minutes on 2 cores), `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed and extracted database, which the final stage reads).
 
@@ -110,6 +110,8 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 
 ## Known weaknesses
 
+- On the collector RTL of e9079b4, the top at global route misses hold at FF by 6.0 ps after its route from scratch although the hold repair had reached its 10 ps margin, and setup by 5.6 ps at SS on a lane's `out_valid` path with the ECO's 455 ps on the streams; the repair's last worst endpoint was the ingest clock gate enable from `s_axis_tvalid`, the same port-to-gate-enable structure that R16 removed at the output. Not routed yet.
+- The latest core_clk registers of the routed top (584 to 598 ps at SS, over the specification's 595 ps insertion) all hang on one gated branch, `u_issue.u_row_gate.u_icg_copy_4`; the route added 32 ps to the flat insertion that the tree's stage had left at 565 ps.
 - Two lane mutants survive the benches, since neither changes an output: the read enable of dictionary way 0 forced on (extra reads in idle cycles, whose data every user ignores because it is qualified by a valid bit), and word 2 of the packer's merge mask `below` forced on (it only reaches bits that are already zero at a page's last push). `make mutant-proofs` proves both. The first is equivalent to the lane, with way 0 as its model and the drain and the other ten memories cut out at their pins, from a start of zeros. The second holds by induction over the drain, with scan enable low as the lane's sign-off configuration holds it and every zigzag code assumed to fit the page's width W: that is the fill side's maximum width, which the benches check through the decoded pages but no proof covers. Each proof fails on a neighbouring mutant (way 0 never read, word 6 of the mask forced on).
 - The four-state simulation runs the lane from its synthesized netlist, because Icarus rejects the output queue's vector that is driven partly by an assign and partly by a register.
 - Cell counts exceed the plan's estimates (lane about 28,000, top about 23,000, about 247,000 in all against 224,000). The specification's Size section gives the corrected sizes and their causes.
