@@ -13,7 +13,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 The design is **not signed off**.
 
 - The lane on the current RTL gives **SIGNOFF PASS** in a full `signoff run` at commit e21d416 (excerpt in `runs/signoff/dce_lane.txt`, record `runs/2026-12-25_lane_pin_access.rst`): setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted.
-- The top of this revision was built by `make top-gds` with the flow of commit 8ad34b8 on the signed-off lane (`runs/2026-12-25_top_build.rst`). Its detailed route ended with **0 markers** (99.6 minutes on 12 threads). A full `signoff run` of that routed database, taken through the final stage before the repair stage (excerpt in `runs/signoff/dce_top.txt`), gives **SIGNOFF FAIL**: it passes 24 checks, among them drc, lvs, routing, gate-level simulation (24 of 24 runs), power and IR drop (1.57% VDD, 1.70% VSS against 2.0%; 3.14% on the top of a5264bd); it misses setup by 51.6 ps at SS on the output skid's select paths and the lanes' `out_valid` to the collector, hold by 6.6 ps at FF on 10 scan inputs, the slew limit at 662 pins (scan enable and clock gate test enable nets, which every repair read under case analysis) and the clock slew limit by 1.5 ps at one pin. The ir check also failed on a stale `signoff/pending` row for the old IR miss; the row is gone.
+- The top of this revision was built by `make top-gds` with the flow of commit 8ad34b8 on the signed-off lane (`runs/2026-12-25_top_build.rst`). Its detailed route ended with **0 markers** (99.6 minutes on 12 threads). A full `signoff run` of that routed database, taken through the final stage before the repair stage (excerpt in `runs/signoff/dce_top.txt`), gives **SIGNOFF FAIL**: it passes 25 checks, among them drc, lvs, routing, gate-level simulation (24 of 24 runs), power and IR drop (1.57% VDD, 1.70% VSS against 2.0%; 3.14% on the top of a5264bd); it misses setup by 51.6 ps at SS on the output skid's select paths and the lanes' `out_valid` to the collector, hold by 6.6 ps at FF on 10 scan inputs, the slew limit at 662 pins (scan enable and clock gate test enable nets, which every repair read under case analysis) and the clock slew limit by 1.5 ps at one pin. The ir check also failed on a stale `signoff/pending` row for the old IR miss (the row is gone), and the record check on figures that differ from those of a5264bd in `runs/signoff.csv`, since the run was not recorded.
 - The repair stage on that routed database (`flow/top/eco.tcl`) ran 2 h 27 min: its route stopped once on a pin without access (DRT-1231), its retry in the same session left 947 router markers, and sizing did not win setup back (-55.1 ps). The stage now routes nothing when it changes nothing and stops on DRT-1231 instead of retrying. `build/top` holds that repaired database; it has not been signed off.
 - Changes for the next top run, not yet routed: the collector selects its outgoing beat by its picks instead of its grants, which held the output skid's space flag (RTL change R40; top bench, coverage and mutants pass; at global route before repair the top's TNS at SS fell from -19,778 to -2,239 ps; after the stage's repair -5.6 ps setup at SS with the ECO's 455 ps on the streams and -6.0 ps hold at FF, not routed); scan enable and test enable nets freed in every slew repair (R41); hold margin 10 ps at global route; the repair stage on the routed database routes nothing when nothing changed and stops on DRT-1231 (R42). Two other fixes were judged at placement and global route and dropped: placing the skid's multiplexers beside their registers (three long nets a bit in place of one; global route no longer converged) and a 40 ps setup margin at global route (-18.4 ps there against +3.0 ps).
 - ECO revision: its move stage now runs on this revision's routed top (0.80% of the top's cells moved, 518 pins on north-edge M7 in order), after the fill around changed cells was widened; not routed or signed off on this revision.
@@ -26,7 +26,7 @@ The design is **not signed off**.
 | Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
 | Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416 |
 | Top floorplan, grid, placement, scan, clock trees, repair | rebuilt by `make top-gds` (flow of 8ad34b8) on the signed-off lane's views (`runs/2026-12-25_top_build.rst`) |
-| Top global and detailed route, GDS, full `signoff run` | routed with 0 markers; full `signoff run` of the routed database before the repair stage: SIGNOFF FAIL (setup, hold, slew, clock slew; stale IR row), 24 checks passing (`runs/signoff/dce_top.txt`) |
+| Top global and detailed route, GDS, full `signoff run` | routed with 0 markers; full `signoff run` of the routed database before the repair stage: SIGNOFF FAIL (setup, hold, slew, clock slew; stale IR row; record, since the run was not recorded), 25 checks passing (`runs/signoff/dce_top.txt`) |
 | Top repair on the routed database | ran once (2 h 27 min): 947 router markers after a retry on DRT-1231, setup not improved; now stops on DRT-1231 and routes nothing when nothing changed |
 | ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`), hand-off views added to `make views`; its move stage runs on this revision's routed top (0.80% of the top's cells moved, `runs/2026-12-25_top_eco_rev.rst`); not routed or signed off on this revision |
 
