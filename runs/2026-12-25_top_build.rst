@@ -299,8 +299,13 @@ changes:
      - Result
    * - lock, size, placement, structure, grid, design, macros, equiv,
        crossings, parasitics, corners, power, lvs, routing, coverage, bench,
-       rtl, exceptions, constrained, sdc, gatesim (24 of 24), mutants
-     - pass
+       rtl, exceptions, constrained, sdc, gatesim (24 of 24), mutants, drc
+       (392 of 1,960 windows, 5,953 s at -j 3), levels, goals
+     - pass (25 checks)
+   * - record
+     - fail: the run was not recorded, so its figures (hold -6.6 ps,
+       24,775 cells after synthesis, 967,310 um of wire) differ from those of
+       a5264bd in ``runs/signoff.csv``
    * - ir
      - static drop 1.57% (VDD) and 1.70% (VSS) at SS, within the 2.0% share
        (3.14% and 2.86% on the top of a5264bd); it failed only because
