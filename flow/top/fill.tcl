@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
-open_stage 7_1_grt.odb
+open_stage 7_1_grt_repair.odb
 
 # Fill every free site with decaps and fillers of both Vt flavours
 # Fill goes in ahead of detailed routing, because the decaps carry M1 shapes

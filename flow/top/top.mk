@@ -135,7 +135,10 @@ $(eval $(call top_route_stage,scan,5_scan.odb))
 $(eval $(call top_route_stage,cts,6_1_cts.odb))
 $(eval $(call top_route_stage,cts_repair,6_2_repaired.odb))
 $(eval $(call top_route_stage,shift_repair,6_3_shift.odb))
-$(eval $(call top_stamp,fill,flow/top/fill.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_1_grt.odb))
+# Repair on the global routes made from scratch (7_1_grt_repair.odb), which
+# the fill stage reads
+$(eval $(call top_stamp,grt_repair,flow/top/grt_repair.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/7_1_grt.odb))
+$(eval $(call top_stamp,fill,flow/top/fill.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_1_grt_repair.odb))
 $(eval $(call top_stamp,route,flow/top/route.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_2_fill.odb))
 # Repair of setup and hold on the routed and extracted top (7_4_eco.odb),
 # which the final stage reads
@@ -143,6 +146,7 @@ $(eval $(call top_stamp,eco,flow/top/eco.tcl flow/top/extract.tcl $(TOP_ROUTE_TC
 $(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_4_eco.odb))
 
 $(eval $(call top_route_stage,global_route,7_1_grt.odb))
+$(eval $(call top_route_stage,grt_repair,7_1_grt_repair.odb))
 $(eval $(call top_route_stage,fill,7_2_fill.odb))
 $(eval $(call top_route_stage,route,7_3_route.odb))
 $(eval $(call top_route_stage,eco,7_4_eco.odb))
@@ -204,7 +208,7 @@ top-scan-sim: $(TOP_SCAN_NETLIST) $(TOP_BUILD)/reports/scan_chains.txt $(LANE_SC
 	  --lane-chains $(LANE_BUILD)/reports/scan_chains.txt --work $(TOP_BUILD)/scan_sim \
 	  --liberty "$(call asap7_libs,TT)" --models "$(wildcard tb/models/*.v)" --threads $(TOP_SCAN_THREADS)
 
-.PHONY: top-scan top-cts top-grt top-route top-eco top-gds top-scan-sim top-final-views
+.PHONY: top-scan top-cts top-grt top-grt-repair top-route top-eco top-gds top-scan-sim top-final-views
 top-final-views: $(TOP_FINAL_VIEW_FILES)
 top-route: $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/reports/8_final.png
 top-gds: $(TOP_BUILD)/8_final.gds
@@ -212,3 +216,4 @@ top-eco: $(TOP_BUILD)/7_4_eco.odb
 top-scan: $(TOP_BUILD)/5_scan.odb
 top-cts: $(TOP_BUILD)/6_2_repaired.odb
 top-grt: $(TOP_BUILD)/7_1_grt.odb
+top-grt-repair: $(TOP_BUILD)/7_1_grt_repair.odb

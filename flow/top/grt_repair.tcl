@@ -1,0 +1,87 @@
+# Top repair on the global routes made from scratch
+
+# The global-route stage repairs on incremental routes and then routes every
+# net again from scratch, which shortens the clock nets. On the top of commit
+# e9079b4 that second route moved hold at FF from +10.0 ps (the end of the
+# hold repair) to -6.0 ps, on the splitter to u_issue.row_data scan-input
+# paths, whose capture branch (behind u_issue.u_row_gate) lies about 70 ps
+# behind the launch; setup at SS read -5.6 ps (u_lane3 to an output skid
+# register). This stage times the routes that the detailed route will follow,
+# repairs slew, setup and hold on them, legalizes, and routes every net again
+# from scratch, so that the guides and the timing read here agree.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+open_stage 7_1_grt.odb
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+set_wire_rc -clock -layer M5
+if {![grt::have_routes]} {
+  error "no global routes: run the global route stage first"
+}
+
+# Routing layers and capacities as in the global-route stage
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M6 0.0
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_corners "on the routes from scratch, before repair"
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+
+# Slew and capacitance with scan_en and test_mode free, as in the global-route
+# stage; then setup with the same 10 ps margin; then hold with 15 ps, since
+# the detailed route and extraction took 6.9 ps of hold at FF on the top of
+# commit 8ad34b8. The hold buffers go on paths that have setup slack left
+# (the repair keeps the 10 ps setup margin).
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 15 -max_buffer_percent 10 -skip_pin_swap -verbose
+# A hold buffer can land on a net that also feeds a setup-critical path: in
+# the first run of this stage hold22782 went between u_ingest.main_q[173] and
+# its 34 ps long path to u_config's clock gate enable, which ended at -17.4 ps
+# after the route. Setup is repaired again, keeping every hold buffer.
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal -verbose
+detailed_placement
+optimize_mirroring
+check_legal
+
+# Route every net again from scratch, and stop on any overflow
+set report $reports/7_1_congestion_grt_repair.rpt
+utl::teeStringBegin
+global_route -congestion_report_file $report -allow_congestion -verbose
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+  error "global route: no overflow figure in the log"
+}
+puts "global route: overflow $overflow"
+if {$overflow ne "0"} {
+  save_stage 7_1_grt_repair_failed.odb
+  error "global route: overflow $overflow, see $report"
+}
+
+estimate_parasitics -global_routing
+report_corners "on the routes from scratch, after repair and route"
+
+# What the second route moved, repaired on its routes: only the changed nets
+# are routed again, so the clock nets keep their routes
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 15 -max_buffer_percent 10 -skip_pin_swap -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_legal
+
+estimate_parasitics -global_routing
+report_clock_tree "global route, after the repair on the routes from scratch"
+report_corners "after the repair on the routes from scratch"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+check_supplies
+save_stage 7_1_grt_repair.odb
