@@ -34,20 +34,27 @@ report_corners "on the routes from scratch, before repair"
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 
 # Slew and capacitance with scan_en and test_mode free, as in the global-route
-# stage; then setup with the same 10 ps margin; then hold with 15 ps, since
-# the detailed route and extraction took 6.9 ps of hold at FF on the top of
-# commit 8ad34b8. The hold buffers go on paths that have setup slack left
-# (the repair keeps the 10 ps setup margin).
+# stage; then setup with a 35 ps margin; then hold with 15 ps, since the
+# detailed route and extraction took 6.9 ps of hold at FF on the top of commit
+# 8ad34b8. The hold buffers go on paths that have setup slack left (the hold
+# repair keeps a 10 ps setup margin).
+# Setup margin: on the top of commit 8ad34b8 extraction took a median 19.3 ps
+# (90th percentile 56.1 ps) from this estimate over the endpoints within
+# 150 ps of failing. A 40 ps margin at global route failed there, as the
+# collector's select tree (review R40) had nothing left to size. On the top of
+# commit e9079b4, at the end of this stage's first version (+11.6 ps with
+# 10 ps margins), a repair with a 35 ps margin reached +32.0 ps with 107 cells
+# resized and 8 buffers, so this stage repairs setup to 35 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 35 -skip_pin_swap -verbose
 repair_timing -hold -setup_margin 10 -hold_margin 15 -max_buffer_percent 10 -skip_pin_swap -verbose
 # A hold buffer can land on a net that also feeds a setup-critical path: in
 # the first run of this stage hold22782 went between u_ingest.main_q[173] and
 # its 34 ps long path to u_config's clock gate enable, which ended at -17.4 ps
 # after the route. Setup is repaired again, keeping every hold buffer.
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 35 -skip_pin_swap -skip_buffer_removal -verbose
 detailed_placement
 optimize_mirroring
 check_legal
@@ -71,7 +78,7 @@ report_corners "on the routes from scratch, after repair and route"
 
 # What the second route moved, repaired on its routes: only the changed nets
 # are routed again, so the clock nets keep their routes
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 35 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin 10 -hold_margin 15 -max_buffer_percent 10 -skip_pin_swap -verbose
 global_route -start_incremental
 detailed_placement
