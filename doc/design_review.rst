@@ -222,3 +222,13 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - moderate
      - The stage routes nothing when the repair changes nothing, and stops on DRT-1231 with its database saved instead of retrying in the same session. Misses are to be met before the route (R40, R41, hold margin 10 ps at global route).
      - Run record of the top build (``runs/2026-12-25_top_build.rst``); the next routed top.
+   * - R43
+     - The global-route stage repairs on incremental routes and then routes every net again from scratch, which shortens the clock nets (run record "Top build on the signed-off lane"). On the top of commit e9079b4 that last route moved hold at FF from the repair's +10.0 ps to -6.0 ps (splitter to ``u_issue.row_data`` scan inputs, whose capture branch lies about 70 ps behind the launch) and setup at SS to -5.6 ps, so the routes that the detailed router follows were never repaired.
+     - moderate
+     - A stage after the global route (``grt_repair``) repairs slew, setup (35 ps margin) and hold (15 ps margin) on the routes from scratch, routes from scratch again with an overflow check, and repairs once more on incremental routes, which keep the clock nets' routes.
+     - Run record "Top of the pick-selected collector: repair on the routes from scratch": setup +26.4 ps at SS and hold +13.4 ps at FF at the end of the stage; after the detailed route and extraction hold +5.4 ps at FF, and setup -55.8 ps at SS (see R44).
+   * - R44
+     - The routed top of the flow of commit 5da2041 misses setup by 55.8 ps at SS, 76 of its 78 failing endpoints on paths from the lanes' ``out_valid`` through the last collector stage's pick logic, two select nets of 36 and 87 loads and the beat multiplexers in the channel to the output skid's registers about 100 um north of it. The lane shows ``out_valid`` 389 ps after its clock pin, so the top had about 490 ps for three long wires in series; global route estimated the worst path at +46.2 ps, and extraction doubled its wire delays. Sizing on the routed database did not reach it.
+     - serious
+     - A two-entry hop of 516 bits (``u_output.u_hop``, the collector stages' own buffer) between the last collector stage and the output skid, placed freely, so the lanes' ``out_valid`` meets a register in the channel and the skid is fed register to register. The beat leaves one cycle later; the stream rules and rates are unchanged (RTL change after freeze, reason this row).
+     - ``signoff run signoff/dce_top.toml --only lock,design,bench,coverage,mutants``: bench 17 of 17, coverage 100%, mutants 100% (control 100%), page interval 517 cycles. Layout: judged at global route on a study build (run record "Top of the pick-selected collector: repair on the routes from scratch"); not yet routed.

@@ -267,7 +267,7 @@ On the output side, ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast`` and ``
 Output arbitration
 ~~~~~~~~~~~~~~~~~~
 
-The collector has one stage a lane column, and each stage passes at most one beat a cycle, only while the next stage's buffer (or the output skid) has room. A source is ready when it shows a beat: a lane with ``out_valid`` high, except in the two cycles after it was granted, when it still shows the taken beat, or the upstream column's buffer holding a beat. A lane therefore gives at most one beat every three cycles. Column 1 takes from lane 0 (north) and lane 4 (south), and it alternates between them while both are ready. Column c from 2 to 4 takes from the column upstream, from its north lane c - 1 and from its south lane c + 3, with credits of 2(c - 1), 1 and 1 a round:
+The collector has one stage a lane column, and each stage passes at most one beat a cycle, only while the next stage's buffer (or the output hop) has room. A source is ready when it shows a beat: a lane with ``out_valid`` high, except in the two cycles after it was granted, when it still shows the taken beat, or the upstream column's buffer holding a beat. A lane therefore gives at most one beat every three cycles. Column 1 takes from lane 0 (north) and lane 4 (south), and it alternates between them while both are ready. Column c from 2 to 4 takes from the column upstream, from its north lane c - 1 and from its south lane c + 3, with credits of 2(c - 1), 1 and 1 a round:
 
 - A ready source may be granted while it holds credit. Of those, the north lane goes first, then the south lane, then upstream, and each grant spends one credit of its source.
 - A round ends when no ready source holds credit. The next grant goes by the same order among every ready source, and it restores every credit before spending one.
@@ -309,7 +309,7 @@ Outcomes where requests meet
    * - Beats of several lanes ready at once
      - As in Output arbitration above
    * - ``m_axis_tready`` low
-     - The output skid, then each collector stage's two-entry buffer, then every lane's four-beat output queue fills, and each lane's drain stops. A lane whose drain is busy lowers ``in_room`` when 16 or fewer values of its current page remain, and ingest stops. No beat or row is lost.
+     - The output skid, then the output hop, then each collector stage's two-entry buffer, then every lane's four-beat output queue fills, and each lane's drain stops. A lane whose drain is busy lowers ``in_room`` when 16 or fewer values of its current page remain, and ingest stops. No beat or row is lost.
    * - ``core_rst_n`` during traffic
      - Pages in progress and beats not yet delivered are lost, page numbering restarts at 0 and every form mask returns to 0b111
 

@@ -215,7 +215,7 @@ After it issues a row with ``s_axis_tlast``, the top issues no further row for 1
 Output collection
 -----------------
 
-The page collector is a pipelined merge along the central channel, one stage a column, each stage taking from the stage upstream (to the west), its north lane and its south lane. Each stage is registered. A weighted round robin gives upstream, north and south lane the weights 2(c - 1), 1 and 1 at column c, so each of the eight lanes gets one beat in eight when all are busy. The last stage feeds the output skid buffer in the north-east corner, whose registers drive ``m_axis_*``. Beats of one lane keep their order, and ``m_axis_tid`` carries the lane number on every beat.
+The page collector is a pipelined merge along the central channel, one stage a column, each stage taking from the stage upstream (to the west), its north lane and its south lane. Each stage is registered. A weighted round robin gives upstream, north and south lane the weights 2(c - 1), 1 and 1 at column c, so each of the eight lanes gets one beat in eight when all are busy. The last stage feeds a two-entry hop of 516 bits in the channel (review case R44), and the hop the output skid buffer in the north-east corner, whose registers drive ``m_axis_*``. Beats of one lane keep their order, and ``m_axis_tid`` carries the lane number on every beat.
 
 A lane shows a beat on ``out_data`` with ``out_valid`` high until it sees ``out_take``. If ``out_take`` is high in cycle t, the beat stays through cycle t + 1, and from cycle t + 2 the lane shows its next beat or holds ``out_valid`` low. The top raises ``out_take`` for one cycle for each beat it takes and never in the two cycles after, so a lane gives at most one beat every three cycles.
 
@@ -487,6 +487,9 @@ The top's excess is in registers that the data flow needs, each 516 or 512 bits 
    * - Ingest and output skid buffers
      - 2,068
      - full-rate AXI4-Stream handshakes on 516-bit beats at both ends
+   * - Output hop
+     - 1,034
+     - a two-entry buffer of 516 bits between the last collector stage and the output skid, so that the lanes' ``out_valid`` meets a register in the channel (review case R44)
    * - Pass-through stages
      - 1,058
      - the two register stages that the requirements give the 529-bit bus
@@ -494,4 +497,4 @@ The top's excess is in registers that the data flow needs, each 516 or 512 bits 
      - 675
      - the row buffer behind the page-boundary hold, masks and sequence bases
 
-With the reset pipeline and the first collector column, the RTL holds 8,625 register bits, and the placed top has 8,619 flip-flops (run record "Top placement on the placed lane's views"). The other 13,883 logic cells of the final top were not broken down by unit. Most of the top's combinational logic in the RTL is per bit of these registers: the skid buffers' load selects, the collector's beat selects on 516 bits at every column, and the configuration checks on the 512-bit beat. The plan does not record which units its 16,000 cells counted, so the excess cannot be assigned to one of them. The top on the current RTL, whose output skid holds its main register by a multiplexer on each of its 516 bits instead of a clock gate (review case R16), has not yet been counted by the cell report.
+With the reset pipeline and the first collector column, the RTL held 8,625 register bits before the output hop, and that placed top had 8,619 flip-flops (run record "Top placement on the placed lane's views"); the hop adds 1,034. The other 13,883 logic cells of the final top were not broken down by unit. Most of the top's combinational logic in the RTL is per bit of these registers: the skid buffers' load selects, the collector's beat selects on 516 bits at every column, and the configuration checks on the 512-bit beat. The plan does not record which units its 16,000 cells counted, so the excess cannot be assigned to one of them. The top on the current RTL, whose output skid holds its main register by a multiplexer on each of its 516 bits instead of a clock gate (review case R16), has not yet been counted by the cell report.

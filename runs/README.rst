@@ -306,3 +306,43 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-25_top_build.rst``
+   * - 2026-12-25 repair on the routes from scratch, versions 1 and 2 (setup margin 10 ps)
+     - top
+     - global route (version 2 routed 20 minutes, then stopped)
+     - +11.6 (SS)
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-25_top_pick_select.rst``
+   * - 2026-12-25 repair on the routes from scratch, version 3 (setup margin 35 ps)
+     - top
+     - global route
+     - +26.4 (SS)
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-25_top_pick_select.rst``
+   * - 2026-12-25 top of commit 5da2041's flow, routed, signed off before its repair stage
+     - top
+     - detailed route, final, ``signoff run`` (not recorded): SIGNOFF FAIL, 26 pass
+     - -55.8 (SS)
+     - -1,531 (SS)
+     - +7.0 (FF)
+     - 
+     - 0 markers; drc 0
+     - 189,613 (die)
+     - ``2026-12-25_top_pick_select.rst``
+   * - 2026-12-25 repair stage on that routed top
+     - top
+     - repair on the routed database (stopped on DRT-1231 in its route)
+     - -55.8 (SS, before repair)
+     - -1,534 (SS)
+     - +5.4 (FF)
+     - 
+     - 
+     - 189,613 (die)
+     - ``2026-12-25_top_pick_select.rst``

@@ -1,4 +1,4 @@
-// Output skid buffer
+// Output hop and skid buffer
 
 module dce_top_output (
   input  logic         clk,
@@ -17,12 +17,39 @@ module dce_top_output (
 );
 
   logic         rst_q;
+  logic         hop_valid;
+  logic [515:0] hop_beat;
+  logic         skid_space;
   logic [515:0] out_beat;
 
   // Register reset
   always_ff @(posedge clk) begin
     rst_q <= core_rst_n;
   end
+
+  // Register the last collector stage's beat in the channel
+  // The skid's registers stand at their pins, about 100 um north of the
+  // channel. Fed straight from the last stage, the lanes' out_valid (389 ps
+  // after the lane's clock pin) ran through the pick logic, two select nets
+  // of 36 and 87 loads, the beat multiplexers and that wire in one cycle, and
+  // the routed top missed setup there by 55.8 ps at SS (76 of its 78 failing
+  // endpoints). This hop, like the collector stages' own, cuts the path at
+  // the last stage; the beat leaves one cycle later, and no rate changes.
+  // The hop passes a beat whenever the skid has space, as a collector stage
+  // passes its upstream beat only with down_space.
+  dce_top_skid #(
+    .WIDTH (516)
+  ) u_hop (
+    .clk       (clk),
+    .reset_n   (rst_q),
+    .scan_en   (scan_en),
+    .in_valid  (up_valid),
+    .in_data   (up_beat),
+    .in_space  (up_space),
+    .out_valid (hop_valid),
+    .out_data  (hop_beat),
+    .out_ready (skid_space)
+  );
 
   // Drive the stream from the skid registers
   dce_top_skid #(
@@ -32,9 +59,9 @@ module dce_top_output (
     .clk       (clk),
     .reset_n   (rst_q),
     .scan_en   (scan_en),
-    .in_valid  (up_valid),
-    .in_data   (up_beat),
-    .in_space  (up_space),
+    .in_valid  (hop_valid & skid_space),
+    .in_data   (hop_beat),
+    .in_space  (skid_space),
     .out_valid (m_axis_tvalid),
     .out_data  (out_beat),
     .out_ready (m_axis_tready)
