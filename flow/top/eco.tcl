@@ -224,19 +224,75 @@ check_legal
 # Route the changed nets, then repair antennas if the rules find any
 # With nothing changed, the routed wires stand and no route runs: on this top
 # every detailed route reworks the whole die (about 100 minutes on 12
-# threads). A pin without access point (DRT-1231) stops the stage. On the top
-# of commit 8ad34b8 the route stopped so at a register beside new hold
-# buffers after about 40 minutes; moving that register aside and routing
-# again in the same session started from the broken route's wires and ended
-# with 947 markers that no later iteration reduced, so that retry is gone.
+# threads). A pin without access point (DRT-1231) stopped this route twice:
+# on the top of commit 8ad34b8 at a register beside new hold buffers after
+# about 40 minutes, where moving that register aside and routing again ended
+# with 947 markers; on the top of commit e9079b4 at
+# u_collect3.u_hop.out_data[197]'s scan enable in the third iteration, on a
+# net that the repair had not touched. The route is now run again after
+# unrouting every net of the cells named by DRT-1231 and of the cells within
+# 2 um of them, so that the router finds the pins free, at most twice.
+proc unroute_around {log} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set found 0
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    # The router prints the database's name, escapes and all
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\[ [ \\] ]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin, whose cell $name is not in the design"
+    }
+    incr found
+    set box [$inst getBBox]
+    set margin [expr {2 * $dbu}]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    puts "DRT-1231 at $pin"
+  }
+  if {!$found} {
+    error "eco: the route stopped, and its log names no pin without access point"
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "unrouted [dict size $nets] nets around the pins without access point"
+}
 if {$changed == 0 && [dict size $touched] == 0} {
   puts "nothing changed: the routed wires stand"
   set violations [check_antennas]
 } else {
-  set failed [catch {detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1} message]
-  if {$failed} {
-    save_stage 7_4_eco_open.odb
-    error "the repair's detailed route stopped: $message"
+  set attempt 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/7_4_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    incr attempt
+    if {$attempt > 2 || ![string match *DRT-1231* $log]} {
+      save_stage 7_4_eco_open.odb
+      error "the repair's detailed route stopped: $message"
+    }
+    unroute_around $log
   }
   set violations [check_antennas]
   if {$violations} {
