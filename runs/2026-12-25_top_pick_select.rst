@@ -217,3 +217,32 @@ Clock slew. ``clknet_1_0__leaf_u_config.u_base_gate.u_icg_copy_2_gclk``:
 its BUFx16f leaf buffer stands at (67, 171), about 30 um from its 15 registers
 at x 34 to 40 um, and the wire alone takes 26.8 ps and raises the slew from
 21.9 to 82.4 ps at SS.
+
+Study: the output hop at global route (``build/top_hop``)
+---------------------------------------------------------
+
+The RTL of commit 3dae52c (output hop, review R44) built by ``make
+top-grt-repair TOP_BUILD=build/top_hop`` with the flow of commit 5da2041,
+12 threads; global-route stage 1,846 s, repair on the routes from scratch
+1,125 s.
+
+.. code-block:: text
+
+   tree's repair (placement):   setup +15.4 ps SS, hold +11.1 ps FF; flat 569.2 ps, skew 60.1 ps
+   global route, before repair: setup -54.3 ps SS (TNS -9,288.6), hold -2.0 ps FF
+   global route, repaired:      setup -21.0 ps SS (TNS -1,402.1), hold +4.6 ps FF
+   end of grt_repair:           setup  -9.4 ps SS (TNS   -440.2), hold +14.6 ps FF
+                                flat 564.6 ps, skew 69.0 ps SS; 378.9 ps, 69.7 ps FF
+
+Endpoints within 20 ps of failing at the end, by class (a scratch session on
+``7_1_grt_repair.odb``): ``m_axis_tready`` to the output skid's main registers
+476 (worst -12.1 ps), ``s_axis_tdata`` to the ingest registers 5 (+2.7 ps), the
+lanes' ``out_valid`` to the hop and its clock gate 4 (+11.3 ps). The lanes'
+``out_valid`` to the output skid, 76 of the 78 failing endpoints of the routed
+top, is gone; the class that now binds is the port ``m_axis_tready`` with the
+ECO revision's 455 ps outside (the specification's 364 ps leaves it about
+90 ps). Its worst path carries a hold buffer on the port (``hold22072``,
+23.4 ps) and then the select net to the skid's 516 multiplexers, which global
+placement put between the hop's registers in the channel and the skid's
+registers at the pins. The repair on the routes from scratch ended at -9.4 ps
+against its 35 ps margin.

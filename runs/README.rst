@@ -346,3 +346,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-25_top_pick_select.rst``
+   * - 2026-12-25 study: output hop (R44), flow of 5da2041
+     - top
+     - global route with the repair on the routes from scratch
+     - -9.4 (SS, ``m_axis_tready`` with 455 ps outside)
+     - -440.2 (SS)
+     - +14.6 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-25_top_pick_select.rst``

@@ -4,7 +4,7 @@ Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-se
 
 <img src="runs/dce_top_routed.png" width="440" alt="Routed top: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
 
-The top picture is the routed top of the 8ad34b8 flow (`flow/top/image.py` on its final database), the lane picture the signed-off lane of e21d416.
+The top picture is the routed top of the 5da2041 flow (`flow/top/image.py` on its final database, taken through the final stage before the repair stage), the lane picture the signed-off lane of e21d416.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
@@ -13,21 +13,21 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 The design is **not signed off**.
 
 - The lane on the current RTL gives **SIGNOFF PASS** in a full `signoff run` at commit e21d416 (excerpt in `runs/signoff/dce_lane.txt`, record `runs/2026-12-25_lane_pin_access.rst`): setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted.
-- The top of this revision was built by `make top-gds` with the flow of commit 8ad34b8 on the signed-off lane (`runs/2026-12-25_top_build.rst`). Its detailed route ended with **0 markers** (99.6 minutes on 12 threads). A full `signoff run` of that routed database, taken through the final stage before the repair stage (excerpt in `runs/signoff/dce_top.txt`), gives **SIGNOFF FAIL**: it passes 25 checks, among them drc, lvs, routing, gate-level simulation (24 of 24 runs), power and IR drop (1.57% VDD, 1.70% VSS against 2.0%; 3.14% on the top of a5264bd); it misses setup by 51.6 ps at SS on the output skid's select paths and the lanes' `out_valid` to the collector, hold by 6.6 ps at FF on 10 scan inputs, the slew limit at 662 pins (scan enable and clock gate test enable nets, which every repair read under case analysis) and the clock slew limit by 1.5 ps at one pin. The ir check also failed on a stale `signoff/pending` row for the old IR miss (the row is gone), and the record check on figures that differ from those of a5264bd in `runs/signoff.csv`, since the run was not recorded.
-- The repair stage on that routed database (`flow/top/eco.tcl`) ran 2 h 27 min: its route stopped once on a pin without access (DRT-1231), its retry in the same session left 947 router markers, and sizing did not win setup back (-55.1 ps). The stage now routes nothing when it changes nothing and stops on DRT-1231 instead of retrying. `build/top` holds that repaired database; it has not been signed off.
-- Changes for the next top run, not yet routed: the collector selects its outgoing beat by its picks instead of its grants, which held the output skid's space flag (RTL change R40; top bench, coverage and mutants pass; at global route before repair the top's TNS at SS fell from -19,778 to -2,239 ps; after the stage's repair -5.6 ps setup at SS with the ECO's 455 ps on the streams and -6.0 ps hold at FF, not routed); scan enable and test enable nets freed in every slew repair (R41); hold margin 10 ps at global route; the repair stage on the routed database routes nothing when nothing changed and stops on DRT-1231 (R42). Two other fixes were judged at placement and global route and dropped: placing the skid's multiplexers beside their registers (three long nets a bit in place of one; global route no longer converged) and a 40 ps setup margin at global route (-18.4 ps there against +3.0 ps).
+- The top of this revision on the RTL of e9079b4 was built by `make top-gds` with the flow of commit 5da2041 on the signed-off lane (`runs/2026-12-25_top_pick_select.rst`). A new stage repairs on the global routes made from scratch (setup margin 35 ps, hold 15 ps; R43), and the detailed route ended with **0 markers** (82 minutes on 12 threads). A full `signoff run` of that routed database, taken through the final stage before the repair stage (excerpt in `runs/signoff/dce_top.txt`, not recorded), gives **SIGNOFF FAIL** with 26 checks passing, among them drc, lvs, routing, gate-level simulation (24 of 24), power (710 mW at SS, an estimate) and IR drop (1.57% VDD, 1.70% VSS against 2.0%). Hold now passes (+7.0 ps at FF; -6.6 ps on the earlier top), and `make flat-timing` reads core_clk insertion 583.3 ps and skew 73.6 ps at SS, within 595 ps and 100 ps. Open: setup -55.8 ps at SS (76 of 78 failing endpoints from the lanes' `out_valid` to the output skid, R44), 176 slew pins at SS (135 of them scan enable pins), clock slew 80.7 ps at TT at 31 register clock pins; record failed, since the run was not recorded.
+- The repair stage on that routed database (`flow/top/eco.tcl`) sized 219 cells without reaching setup, and its route stopped on a pin without access point (DRT-1231) in its third iteration, 76 minutes in. The stage now unroutes the nets around such a pin and routes again, at most twice; that retry has been tried on the stopped database only, not in a route. **`make top-gds` therefore does not yet reach the final database on this top**: the signed-off figures above come from the routed database taken through the final stage by hand.
+- Change for the next top run, not yet routed: a two-entry hop between the last collector stage and the output skid (RTL change R44, commit 3dae52c; top bench 17 of 17, coverage 100%, mutants 100%, page interval 517 cycles). At global route on a study build (`runs/2026-12-25_top_pick_select.rst`), the lanes' `out_valid` paths to the skid are gone (the hop's own input paths keep +11.3 ps), and the binding class is now `m_axis_tready` to the skid's 516 main registers with the ECO revision's 455 ps outside: -9.4 ps at SS after the repair on the routes from scratch (the specification's 364 ps leaves about 90 ps), with the skid's multiplexers placed between the hop in the channel and the registers at the pins.
 - ECO revision: its move stage now runs on this revision's routed top (0.80% of the top's cells moved, 518 pins on north-edge M7 in order), after the fill around changed cells was widened; not routed or signed off on this revision.
 
 | Item | State |
 |---|---|
 | Specification, interface, integration notes for both revisions, design review table (R1 to R42) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
-| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16), collector beat selection (R40, not yet built into a layout) |
+| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16), collector beat selection (R40, routed), output hop (R44, not yet routed) |
 | Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
 | Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416 |
-| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt by `make top-gds` (flow of 8ad34b8) on the signed-off lane's views (`runs/2026-12-25_top_build.rst`) |
-| Top global and detailed route, GDS, full `signoff run` | routed with 0 markers; full `signoff run` of the routed database before the repair stage: SIGNOFF FAIL (setup, hold, slew, clock slew; stale IR row; record, since the run was not recorded), 25 checks passing (`runs/signoff/dce_top.txt`) |
-| Top repair on the routed database | ran once (2 h 27 min): 947 router markers after a retry on DRT-1231, setup not improved; now stops on DRT-1231 and routes nothing when nothing changed |
+| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt by `make top-gds` (flow of 5da2041, RTL of e9079b4) on the signed-off lane's views (`runs/2026-12-25_top_pick_select.rst`) |
+| Top global and detailed route, GDS, full `signoff run` | routed with 0 markers; full `signoff run` of the routed database before the repair stage: SIGNOFF FAIL (open: setup, slew, clock slew; failed: record, since the run was not recorded), 26 checks passing (`runs/signoff/dce_top.txt`) |
+| Top repair on the routed database | stopped on DRT-1231 on both routed tops; routes nothing when nothing changed; now retries after unrouting around the pin, untried in a route |
 | ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`), hand-off views added to `make views`; its move stage runs on this revision's routed top (0.80% of the top's cells moved, `runs/2026-12-25_top_eco_rev.rst`); not routed or signed off on this revision |
 
 ## RTL freeze
@@ -54,14 +54,14 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | Lane static IR drop | at most 1.0% | 0.93% (5.85 mV), an estimate since the memories' power is Liberty's | same | e21d416 |
 | Lane power at SS | | 86.2 mW, an estimate | same | e21d416 |
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | runs/dce_top_place.rst | 8f33ab1 |
-| Top cells | about 16,000 | 24,775 after synthesis (sign-off's count; ceiling 32,000) | full `signoff run` of the routed top before its repair stage (`runs/signoff/dce_top.txt`) | 8ad34b8 (flow) |
+| Top cells | about 16,000 | 24,273 after synthesis (sign-off's count; ceiling 32,000), 22,992 logic cells, 8,619 registers | full `signoff run` of the routed top before its repair stage (`runs/signoff/dce_top.txt`) | 5da2041 (flow), e9079b4 (RTL) |
 | SLVT share | at most 35% | lane 6.8%, top 0.0% (routed) | `make cell-report` on the final databases | a5264bd |
 | Placed cells in total | about 224,000 | 246,246 (8 x 27,968 + 22,502, no buffers, ties or taps); top 22,502 against 16,000 | same | a5264bd |
-| Top setup and hold, extracted, 5% OCV | met | missed: setup -51.6 ps (SS, 409 endpoints, the output skid's select paths and the lanes' `out_valid` to the collector), hold -6.6 ps (FF, 10 scan inputs of `u_issue.row_data`, both modes) | full `signoff run` of the routed top before its repair stage (`runs/signoff/dce_top.txt`) | 8ad34b8 (flow) |
-| Top slew, extracted | 320 ps | missed: 662 pins over at SS, 562 of them scan enable and test enable pins, worst 1,368 ps; clock slew 61.5 ps at TT against 60 ps at one pin | same | 8ad34b8 (flow) |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | routed and extracted: 597.8 ps and 89.9 ps at SS, 395.9 ps and 65.4 ps at FF; insertion missed by 2.8 ps (one gated branch, `u_issue.u_row_gate.u_icg_copy_4`) | `make flat-timing` on the same database | 8ad34b8 (flow) |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.57% (VDD) and 1.70% (VSS) | `signoff run` (ir) | e21d416 (lane), 8ad34b8 (flow, top) |
-| Top power at SS | | 710 mW with the eight lanes, an estimate | full `signoff run` of the routed top before its repair stage (`runs/signoff/dce_top.txt`) | 8ad34b8 (flow) |
+| Top setup and hold, extracted, 5% OCV | met | setup missed: -55.8 ps (SS, 77 endpoints, 76 of them from the lanes' `out_valid` to the output skid); hold met: +7.0 ps (FF) | full `signoff run` of the routed top before its repair stage (`runs/signoff/dce_top.txt`) | 5da2041 (flow), e9079b4 (RTL) |
+| Top slew, extracted | 320 ps | missed: 176 pins over at SS, 135 of them scan enable pins, worst 398.7 ps; clock slew 80.7 ps at TT against 60 ps at 31 of 8,619 register clock pins | same | 5da2041 (flow) |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | met, routed and extracted: 583.3 ps and 73.6 ps at SS, 390.2 ps and 65.9 ps at FF (lanes' figures from their views, which rest on the memories' typical-only timing: estimates) | `make flat-timing` on the same database | 5da2041 (flow) |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.57% (VDD) and 1.70% (VSS) | `signoff run` (ir) | e21d416 (lane), 5da2041 (flow, top) |
+| Top power at SS | | 710.2 mW with the eight lanes, an estimate | full `signoff run` of the routed top before its repair stage (`runs/signoff/dce_top.txt`) | 5da2041 (flow) |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
@@ -103,15 +103,15 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 | `make four-state-sim` | Icarus four-state simulation of top (RTL, lane from its synthesized netlist) and lane: no control output unknown after a one-cycle `core_rst_n` | PASS (this landing) |
 | `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases: lane 27,968, top 22,502, total 246,246, SLVT 5.9% |
 | `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the final top |
-| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF; prints the worst hold inside one lane | FAIL (listed in `signoff/pending`) on the routed top of the 8ad34b8 flow before its repair stage: SS setup -51.6 ps, insertion 597.8 ps over 595 ps, skew 89.9 ps; FF hold -6.9 ps (a top path), insertion 395.9 ps, skew 65.4 ps; worst hold inside a lane +5.7 ps at FF (u_lane0, packer), so the lane's +3.9 ps alone holds in the top |
+| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF; prints the worst hold inside one lane | FAIL on setup alone (listed in `signoff/pending`) on the routed top of the 5da2041 flow before its repair stage: SS setup -39.3 ps, insertion 583.3 ps, skew 73.6 ps; FF hold +5.7 ps, insertion 390.2 ps, skew 65.9 ps; worst hold inside a lane +5.7 ps at FF (u_lane1, packer), so the lane's +3.9 ps alone holds in the top |
 | `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the routed lane's netlist (e21d416) |
 | `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the final top and lane netlists: all 40 chains shift, broken chains are detected (chain report traced from the final database by `scripts/trace_scan_chains.tcl`) |
 
 
 ## Known weaknesses
 
-- On the collector RTL of e9079b4, the top at global route misses hold at FF by 6.0 ps after its route from scratch although the hold repair had reached its 10 ps margin, and setup by 5.6 ps at SS on a lane's `out_valid` path with the ECO's 455 ps on the streams; the repair's last worst endpoint was the ingest clock gate enable from `s_axis_tvalid`, the same port-to-gate-enable structure that R16 removed at the output. Not routed yet.
-- The latest core_clk registers of the routed top (584 to 598 ps at SS, over the specification's 595 ps insertion) all hang on one gated branch, `u_issue.u_row_gate.u_icg_copy_4`; the route added 32 ps to the flat insertion that the tree's stage had left at 565 ps.
+- Global route keeps underestimating the top's long high-fanout nets: on the routed top of the 5da2041 flow the worst path read +46.2 ps at global route and -55.8 ps extracted, its wire delays doubled at about the same capacitance, and 135 scan enable pins went over the slew limit after a repair with a 30% margin. The output hop (R44) removes the worst path class; the estimate itself is not corrected.
+- Some core_clk leaf nets have their buffer about 30 um from their registers (`u_config.u_base_gate.u_icg_copy_2`'s leaf at (67, 171) for registers at x 34 to 40 um), and their clock slew reads 80.7 ps at TT against 60 ps once extracted. The tree's stage does not bound a leaf's wire.
 - Two lane mutants survive the benches, since neither changes an output: the read enable of dictionary way 0 forced on (extra reads in idle cycles, whose data every user ignores because it is qualified by a valid bit), and word 2 of the packer's merge mask `below` forced on (it only reaches bits that are already zero at a page's last push). `make mutant-proofs` proves both. The first is equivalent to the lane, with way 0 as its model and the drain and the other ten memories cut out at their pins, from a start of zeros. The second holds by induction over the drain, with scan enable low as the lane's sign-off configuration holds it and every zigzag code assumed to fit the page's width W: that is the fill side's maximum width, which the benches check through the decoded pages but no proof covers. Each proof fails on a neighbouring mutant (way 0 never read, word 6 of the mask forced on).
 - The four-state simulation runs the lane from its synthesized netlist, because Icarus rejects the output queue's vector that is driven partly by an assign and partly by a register.
 - Cell counts exceed the plan's estimates (lane about 28,000, top about 23,000, about 247,000 in all against 224,000). The specification's Size section gives the corrected sizes and their causes.
@@ -125,5 +125,5 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - With the ECO revision's 455 ps outside, `m_axis_tready` paths missed setup at SS on the routed and extracted top of the 8ad34b8 flow (213 endpoints, worst -35.4 ps); the specification's 364 ps leaves them positive. The ECO revision may only resize and buffer, so these paths still need room in the base.
 - Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives (`runs/2026-12-24_wire_rc.rst`). On the routed top of the 8ad34b8 flow, 100 pins other than scan and test enables still broke the slew limit, and extraction took a median 19.3 ps of setup from the global-route estimate on near-critical endpoints (`runs/2026-12-25_top_build.rst`).
 - The top grid's static drop is 1.57% (VDD) and 1.70% (VSS) at SS in sign-off on the routed top of the 8ad34b8 flow, with ideal supplies at the M7 pins; the lane's 0.93% comes on top at the lane's own level.
-- The top's detailed route takes 99.6 minutes on 12 threads (0 markers on the 8ad34b8 flow), and any detailed route on the routed database reworks the whole die for as long, so a top run with one repair after the route does not fit a session. Misses must be met before the route.
+- The top's detailed route takes 82 to 100 minutes on 12 threads (0 markers on both routed tops), and any detailed route on the routed database reworks the whole die for as long; both repair stages on a routed top stopped on DRT-1231. Misses must be met before the route, and the repair stage's retry after DRT-1231 has not yet been seen in a route.
 - Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode.
