@@ -216,7 +216,7 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - The same routed top had 662 pins over the 320 ps slew limit at sign-off, 562 of them scan enable and clock gate test enable pins (worst 1,368 ps at the output skid's clock gates): every repair after placement read ``scan_en`` and ``test_mode`` under case analysis, where the timer gives their nets no slew, so the nets that the gate copies and the scan stitching extended were never repaired on their routed lengths (the class of R18 and R33).
      - serious
      - The tree's repair, the global-route stage and the repair on the routed database free ``scan_en`` and ``test_mode`` for their slew repair and hold them again afterwards; the global-route stage keeps a 30% slew margin.
-     - Open: judged at global route only (585 buffers in 328 nets at the global-route stage of the study top); the next routed top and its sign-off cover it.
+     - Partly: on the routed top of the 5da2041 flow the slew pins at SS fell from 662 to 176 and the scan enable and test enable pins among them from 562 to 135 (sign-off before the repair stage, run record "Top of the pick-selected collector: repair on the routes from scratch"); the extracted scan enable nets still exceed the limit, so the row stays open.
    * - R42
      - The repair stage on the routed top's database reworked the whole die in its detailed route (about 100 minutes), stopped once on a pin without access point (DRT-1231) beside new hold buffers, and its retry in the same session, after moving that register aside, started from the broken route's wires and ended with 947 markers; sizing did not improve setup (-51.6 to -55.1 ps) and the rerouted clock nets raised skew from 89.9 to 98.0 ps at SS.
      - moderate
