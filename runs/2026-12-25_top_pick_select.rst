@@ -246,3 +246,29 @@ ECO revision's 455 ps outside (the specification's 364 ps leaves it about
 placement put between the hop's registers in the channel and the skid's
 registers at the pins. The repair on the routes from scratch ended at -9.4 ps
 against its 35 ps margin.
+
+Study: the skid's multiplexers pulled beside their registers, with the hop (``build/top_hop_mux``)
+-------------------------------------------------------------------------------------------------
+
+Same RTL and flow, with one change to the placement stage (in a separate
+worktree, not committed): after global placement, each skid main register's
+input cone (two levels of single-fanout drivers, 1,548 cells) was moved onto
+its register before repair and legalisation, and the placement padding was
+limited to ``u_output.u_skid``'s cells. With the hop, such a multiplexer has
+one long input a bit (the hop's bit) in place of three on the top before the
+hop, and indeed the tree's repair found 691 slew violations and 88 long wires
+(693 and 88 without the move). Setup after the tree's repair read +20.1 ps
+(+15.4 ps without). At global route, however:
+
+.. code-block:: text
+
+   global route, before repair: setup -58.8 ps SS (TNS -7,745.2), hold -1.0 ps FF
+   global route, repaired:      setup -45.1 ps SS (TNS   -479.3), hold +3.5 ps FF
+
+The worst path now ends at the hop's own registers
+(``u_output.u_hop.out_data[166]``), clocked from the east strip's tree: with
+the skid's multiplexers at the pins, the hop's registers followed them out of
+the channel, and the lanes' ``out_valid`` path to the hop got a 151.5 ps wire
+(``place4535``). The change was dropped and its stage stopped before the
+repair on the routes from scratch. Pulling the multiplexers is only worth it
+with the hop held in the channel beside the last collector stage.

@@ -356,3 +356,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-25_top_pick_select.rst``
+   * - 2026-12-25 study: skid multiplexers beside their registers, with the output hop
+     - top
+     - global route (stopped before the repair on the routes from scratch)
+     - -45.1 (SS, lanes' ``out_valid`` to the hop, which followed the multiplexers out of the channel)
+     - -479.3 (SS)
+     - +3.5 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-25_top_pick_select.rst``
