@@ -15,7 +15,7 @@ The design is **not signed off**.
 - The lane on the current RTL gives **SIGNOFF PASS** in a full `signoff run` at commit e21d416 (excerpt in `runs/signoff/dce_lane.txt`, record `runs/2026-12-25_lane_pin_access.rst`): setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted.
 - The top of this revision on the RTL of e9079b4 was built by `make top-gds` with the flow of commit 5da2041 on the signed-off lane (`runs/2026-12-25_top_pick_select.rst`). A new stage repairs on the global routes made from scratch (setup margin 35 ps, hold 15 ps; R43), and the detailed route ended with **0 markers** (82 minutes on 12 threads). A full `signoff run` of that routed database, taken through the final stage before the repair stage (excerpt in `runs/signoff/dce_top.txt`, not recorded), gives **SIGNOFF FAIL** with 26 checks passing, among them drc, lvs, routing, gate-level simulation (24 of 24), power (710 mW at SS, an estimate) and IR drop (1.57% VDD, 1.70% VSS against 2.0%). Hold now passes (+7.0 ps at FF; -6.6 ps on the earlier top), and `make flat-timing` reads core_clk insertion 583.3 ps and skew 73.6 ps at SS, within 595 ps and 100 ps. Open: setup -55.8 ps at SS (76 of 78 failing endpoints from the lanes' `out_valid` to the output skid, R44), 176 slew pins at SS (135 of them scan enable pins), clock slew 80.7 ps at TT at 31 register clock pins; record failed, since the run was not recorded.
 - The repair stage on that routed database (`flow/top/eco.tcl`) sized 219 cells without reaching setup, and its route stopped on a pin without access point (DRT-1231) in its third iteration, 76 minutes in. The stage now unroutes the nets around such a pin and routes again, at most twice; that retry has been tried on the stopped database only, not in a route. **`make top-gds` therefore does not yet reach the final database on this top**: the sign-off figures above come from the routed database taken through the final stage by hand.
-- Change for the next top run, not yet routed: a two-entry hop between the last collector stage and the output skid (RTL change R44, commit 3dae52c; top bench 17 of 17, coverage 100%, mutants 100%, page interval 517 cycles). At global route on a study build (`runs/2026-12-25_top_pick_select.rst`), the lanes' `out_valid` paths to the skid are gone (the hop's own input paths keep +11.3 ps), and the binding class is now `m_axis_tready` to the skid's 516 main registers with the ECO revision's 455 ps outside: -9.4 ps at SS after the repair on the routes from scratch (the specification's 364 ps leaves about 90 ps), with the skid's multiplexers placed between the hop in the channel and the registers at the pins.
+- Change for the next top run, not yet routed: a two-entry hop between the last collector stage and the output skid (RTL change R44, commit 3dae52c; top bench 17 of 17, coverage 100%, mutants 100%, page interval 517 cycles). At global route on a study build (`runs/2026-12-25_top_pick_select.rst`), the lanes' `out_valid` paths to the skid are gone (the hop's own input paths keep +11.3 ps), and the binding class is now `m_axis_tready` to the skid's 516 main registers with the ECO revision's 455 ps outside: -9.4 ps at SS after the repair on the routes from scratch (the specification's 364 ps leaves about 90 ps), with the skid's multiplexers placed between the hop in the channel and the registers at the pins. Pulling those multiplexers onto their registers was tried on top of the hop and dropped: the hop's registers followed them out of the channel (-45.1 ps at global route against -21.0 ps before the last repair stage), so the next attempt must hold the hop beside the last collector stage.
 - ECO revision: its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, 518 pins on north-edge M7 in order), after the fill around changed cells was widened; not routed or signed off on this revision.
 
 | Item | State |
