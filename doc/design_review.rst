@@ -232,3 +232,18 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - serious
      - A two-entry hop of 516 bits (``u_output.u_hop``, the collector stages' own buffer) between the last collector stage and the output skid, placed freely, so the lanes' ``out_valid`` meets a register in the channel and the skid is fed register to register. The beat leaves one cycle later; the stream rules and rates are unchanged (RTL change after freeze, reason this row).
      - ``signoff run signoff/dce_top.toml --only lock,design,bench,coverage,mutants``: bench 17 of 17, coverage 100%, mutants 100% (control 100%), page interval 517 cycles. Layout: judged at global route on a study build (run record "Top of the pick-selected collector: repair on the routes from scratch"); not yet routed.
+   * - R45
+     - With the output hop in place (R44), the binding class at global route on a study build was ``m_axis_tready`` into the output skid's main registers with the ECO revision's 455 ps outside: -9.4 ps at SS over 476 endpoints. The port selected hold or load on each of the 516 main registers through a buffer tree of over 1,000 multiplexer selects, and the skid's clock leads the budget's reference, which takes from an input path what it gives an output path. Pulling the multiplexers beside their registers lost 45 ps elsewhere (the hop's registers followed them out of the channel).
+     - serious
+     - RTL: the output skid writes its two entry registers in turn from the hop, each behind its own clock gate enabled by the write pointer, and reads them in turn. ``m_axis_tready`` reaches only the read pointer and the two count registers, and the beat leaves through a 2:1 multiplexer selected by the read pointer. Counts, ``in_space`` and ``m_axis_tvalid`` are those of the main and spill registers, so the stream is unchanged cycle for cycle. The interface description no longer says that every output comes straight from a flip-flop (RTL change after freeze, reason this row).
+     - ``signoff run signoff/dce_top.toml --only lock,design,bench,coverage,mutants``: bench 17 of 17, coverage 100%, mutants pass, page interval 517 cycles. Layout: see the run table of the top.
+   * - R46
+     - The routed top of the flow of commit 5da2041 had 31 register clock pins over the 60 ps clock slew limit at TT (worst 80.7 ps). 26 of them sat on two leaves of ``u_config.u_base_gate``'s second copy, whose 26 registers spread over 120 um. The tree builder left each leaf buffer where its branch ends, up to 44 um from its registers.
+     - moderate
+     - After the tree builder, every leaf with a load more than 25 um from its buffer gets the buffer at the middle of its loads' box, or is split in two leaves along the box's longer side where the box is wider than that allows.
+     - Clock slew at TT in the sign-off run of the routed top (run table).
+   * - R47
+     - The same routed top had 135 scan enable pins over the 320 ps slew limit at SS (worst 346 ps). Global-route parasitics read those nets at about half the extracted slew (170 ps against 346 ps on a BUFx24 net of 81 loads over 39 um), so the repair's 30% margin did not reach them.
+     - moderate
+     - Before the repair on the routes from scratch, every net of the ``scan_en`` and ``test_mode`` distribution with more than 24 loads is split by location into groups of at most 24, each behind a BUFx12f at its middle.
+     - Slew at SS, TT and FF in the sign-off run of the routed top (run table).

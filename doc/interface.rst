@@ -6,7 +6,7 @@ This document gives what is seen at the ports of ``dce_top`` and of the hardened
 Top-level ports
 ---------------
 
-All core-domain ports are sampled and driven on the rising edge of ``core_clk``, and the pass-through ports on the rising edge of ``xfer_clk``. Every output comes straight from a register, and no path runs from an input to an output within one cycle. Every functional input is captured at the next rising edge of its clock. Two inputs pass logic on the way: ``s_axis_tvalid`` reaches the enables of the ingest buffer's two clock gates, and ``m_axis_tready`` selects whether each of the output skid's 516 main registers holds or loads. The edge column gives the base revision, and the ECO revision moves every ``m_axis_*`` port to the east half of the north edge.
+All core-domain ports are sampled and driven on the rising edge of ``core_clk``, and the pass-through ports on the rising edge of ``xfer_clk``. Every output comes from a register, and no path runs from an input to an output within one cycle. The one exception to outputs coming straight from a flip-flop is the output stream, whose beat passes a 2:1 multiplexer selected by a register. Every functional input is captured at the next rising edge of its clock. Two inputs pass logic on the way: ``s_axis_tvalid`` reaches the enables of the ingest buffer's two clock gates, and ``m_axis_tready`` reaches the output skid's read pointer and its two entry-count registers. The edge column gives the base revision, and the ECO revision moves every ``m_axis_*`` port to the east half of the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Both streams follow AXI4-Stream: a beat moves at a rising edge at which ``tvalid
 
 On the ingest side, ``s_axis_tready`` comes from a register and never depends on ``s_axis_tvalid`` in the same cycle. It is high while the second entry of the two-entry ingest buffer is empty, so the block still accepts up to two beats after it stops issuing rows, and ``s_axis_tready`` falls at the edge that fills the second entry. Beats leave the buffer in stream order, at most one a cycle.
 
-On the output side, ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tid`` come from the output skid's main register. ``m_axis_tvalid`` never waits for ``m_axis_tready``, and the beat stays unchanged while ``m_axis_tvalid`` is high and ``m_axis_tready`` low. The skid's second entry takes a beat that arrives while the main register holds, so ``m_axis_tready`` reaches no register beyond the output skid.
+On the output side, ``m_axis_tvalid`` comes from the output skid's count register, and ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tid`` come from the older of its two entry registers through a 2:1 multiplexer selected by its read pointer. ``m_axis_tvalid`` never waits for ``m_axis_tready``, and the beat stays unchanged while ``m_axis_tvalid`` is high and ``m_axis_tready`` low. The skid writes its entries in turn from the output hop and reads them in turn, so ``m_axis_tready`` reaches no register beyond the output skid.
 
 Output arbitration
 ~~~~~~~~~~~~~~~~~~

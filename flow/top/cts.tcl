@@ -405,6 +405,94 @@ clock_tree_synthesis -clk_nets $subtree_nets \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -delay_buffer_derate 0
 
+# Bring each leaf buffer to its registers, and split wide leaves
+# The tree builder leaves a leaf buffer where its branch ends, not among its
+# registers. On the routed top of commit 5da2041, u_config.u_base_gate's
+# second copy clocked 26 registers spread over 120 um from two leaves whose
+# buffers stood up to 44 um from their registers, and 31 clock pins read up to
+# 80.7 ps of slew at TT against 60 ps (26 of them on those two leaves). Here
+# every leaf that the tree builder made, with two or more registers or gates
+# and none of the tree's own buffers or a lane among its loads, gets its
+# buffer at the middle of its loads' box when a load lies more than 25 um
+# away; where the box is still too wide for that, its loads are split in two
+# halves along the box's longer side, each with a buffer at its middle driven
+# from the same input net.
+set leaf_reach 25.0
+proc leaf_loads {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "BLOCK" || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [list $iterm [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  }
+  if {$driver eq "" || [llength $loads] < 2 || ![regexp {^clkbuf_(\d|leaf_)} [$driver getName]]} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+proc loads_box {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc centre_driver {driver loads} {
+  lassign [loads_box $loads] x0 y0 x1 y1
+  set half_width [expr {[[$driver getMaster] getWidth] / 2}]
+  $driver setLocation [expr {[ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]] - $half_width}] \
+    [ord::microns_to_dbu [expr {($y0 + $y1) / 2.0}]]
+}
+set leaf_moved 0
+set leaf_split 0
+set leaf_work [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+while {[llength $leaf_work]} {
+  set net [lindex $leaf_work 0]
+  set leaf_work [lrange $leaf_work 1 end]
+  set leaf [leaf_loads $net]
+  if {$leaf eq ""} continue
+  lassign $leaf driver loads
+  lassign [$driver getLocation] dx dy
+  set dx [expr {$dx / double($dbu) + [[$driver getMaster] getWidth] / 2.0 / $dbu}]
+  set dy [expr {$dy / double($dbu)}]
+  set leaf_dist 0.0
+  foreach load $loads {
+    set leaf_dist [expr {max($leaf_dist, abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy))}]
+  }
+  if {$leaf_dist <= $leaf_reach} continue
+  lassign [loads_box $loads] x0 y0 x1 y1
+  if {($x1 - $x0 + $y1 - $y0) / 2.0 <= $leaf_reach} {
+    centre_driver $driver $loads
+    incr leaf_moved
+    puts [format "leaf %s: %d loads, buffer moved from %.1f um to the middle of its loads" [$net getName] [llength $loads] $leaf_dist]
+    continue
+  }
+  set leaf_axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set leaf_sorted [lsort -real -index $leaf_axis $loads]
+  set leaf_half [expr {[llength $leaf_sorted] / 2}]
+  set leaf_kept [lrange $leaf_sorted 0 [expr {$leaf_half - 1}]]
+  set leaf_far [lrange $leaf_sorted $leaf_half end]
+  lassign [loads_box $leaf_far] mx0 my0 mx1 my1
+  set leaf_input [[$driver findITerm A] getNet]
+  set leaf_net [clock_buffer clkbuf_leaf_split_$leaf_split [expr {($mx0 + $mx1) / 2.0}] [expr {($my0 + $my1) / 2.0}] $leaf_input]
+  foreach load $leaf_far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  centre_driver $driver $leaf_kept
+  incr leaf_split
+  puts [format "leaf %s: %d loads over %.1f by %.1f um, split in two leaves" [$net getName] [llength $loads] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  lappend leaf_work $net $leaf_net
+}
+puts "leaf buffers moved to their loads: $leaf_moved; leaves split: $leaf_split"
+
 
 # Mean, earliest and latest late arrival at SS of a list of pins, in ps
 proc arrival_spread {pins} {

@@ -45,6 +45,72 @@ report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 # commit e9079b4, at the end of this stage's first version (+11.6 ps with
 # 10 ps margins), a repair with a 35 ps margin reached +32.0 ps with 107 cells
 # resized and 8 buffers, so this stage repairs setup to 35 ps.
+# Split the scan enable and test mode nets
+# Global-route parasitics read these nets' slew at about half of the extracted
+# figure: on the routed top of commit 5da2041 a BUFx24 drove 81 scan enable
+# pins over 39 um, read 170 ps here and 346 ps at sign-off, and 135 scan
+# enable pins were over the 320 ps limit. Every net of the two ports'
+# distribution with more than 24 loads is split by location into groups of
+# at most 24, each behind a BUFx12f at its middle.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set split_count 0
+proc split_loads {loads} {
+  if {[llength $loads] <= 24} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$middle - 1}]]] [split_loads [lrange $sorted $middle end]]]
+}
+foreach port {scan_en test_mode} {
+  set queue [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= 24} continue
+    foreach group [split_loads $loads] {
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set name split_${port}_$split_count
+      set buffer [odb::dbInst_create $block $split_master $name]
+      $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$split_master getWidth]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set group_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm Y] connect $group_net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr split_count
+    }
+    puts "$port: net [$net getName] with [llength $loads] loads split"
+  }
+}
+global_connect
+puts "scan enable and test mode nets: $split_count buffers added"
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -9,12 +9,12 @@ source $::env(PROJECT_ROOT)/flow/top/wire_rc.tcl
 set_dont_use $::env(TOP_DONT_USE)
 
 # Place the output skid's registers at their pins
-# Each bit's output register (out_data) and spill register stand in the east
-# strip in the row of its m_axis_* pin, the output register nearest the edge,
-# so that the collector's bus climbs the strip and every bit ends at its own
-# height, as the pass-through does. The pins are on the east edge, north half,
-# and move to the east half of the north edge in the ECO revision, so these
-# rows serve both. Left to the placer, the skid's cells gathered where the bus
+# Each bit's two entry registers (entry0_q, entry1_q) stand in the east strip
+# in the row of its m_axis_* pin, the first entry nearest the edge, so that
+# the collector's bus climbs the strip and every bit ends at its own height,
+# as the pass-through does. The pins are on the east edge, north half, and
+# move to the east half of the north edge in the ECO revision, so these rows
+# serve both. Left to the placer, the skid's cells gathered where the bus
 # leaves the central channel (69 to 76 um2 per 100 um2 there) and global
 # routing overflowed in that corner (334 after three extra iterations); a
 # placement region along the pins drew the bus over the east lane column on
@@ -28,11 +28,11 @@ for {set bit 0} {$bit < 512} {incr bit} {
 lappend beat_pins m_axis_tlast {m_axis_tid[0]} {m_axis_tid[1]} {m_axis_tid[2]}
 set skid_registers [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_output\.u_skid\.(out_data|spill_q)\\?\[(\d+)\\?\]\$} [$inst getName] -> kind bit]} {
+  if {[regexp {^u_output\.u_skid\.g_ready_pointers\.(entry0_q|entry1_q)\\?\[(\d+)\\?\]\$} [$inst getName] -> kind bit]} {
     dict set skid_registers $kind $bit $inst
   }
 }
-foreach kind {out_data spill_q} {
+foreach kind {entry0_q entry1_q} {
   if {![dict exists $skid_registers $kind] || [dict size [dict get $skid_registers $kind]] != [llength $beat_pins]} {
     error "output skid: expected [llength $beat_pins] $kind registers"
   }
@@ -89,7 +89,7 @@ proc place_east {inst row} {
   $inst setPlacementStatus FIRM
 }
 set skid_insts {}
-foreach kind {out_data spill_q} {
+foreach kind {entry0_q entry1_q} {
   set bit 0
   foreach pin $beat_pins {
     set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
