@@ -356,7 +356,7 @@ Clock distribution
 
 ``core_clk`` reaches the lanes and the top's registers through one planned tree. A buffer beside the clock multiplexer at the south edge drives a trunk up the channel between lane columns 2 and 3 and along the central channel to the centre of the four lane columns. There the tree splits into a west and an east half, each half splits again at the centre of its two columns, and each column ends in a tap on the middle line of the central channel at the x of the lanes' clock pins. The tap drives the clock pins of the column's north and south lane directly. Repeaters stand about 100 um apart, where a BUFx16f stage with its wire is fastest.
 
-Every top register belongs to the region of the nearest tap: the stretch of central channel of a lane column, the west strip or the east strip. The west strip is fed from the west pair node, and the east strip, which holds the output skid, from the trunk one stage before the centre. A region buffer beside each column tap feeds the region's branches, each through a repeated wire of its own: a group of free registers behind a root buffer at its centre, or one clock gate. Registers more than 40 um north or south of the channel's middle line form groups of their own. Clock gates drive at most 130 registers within 60 um, and a gate with more is copied, each copy placed at the centre of its group.
+Every top register belongs to the region of the nearest tap: the stretch of central channel of a lane column, the west strip or the east strip. The west strip is fed from the west pair node, and the east strip, which holds the output skid, from the trunk one stage before the centre. A region buffer beside each column tap feeds the region's branches, each through a repeated wire of its own: a group of free registers behind a root buffer at its centre, or one clock gate. Registers more than 40 um north or south of the channel's middle line form groups of their own. Clock gates drive at most 130 registers within 60 um, and a gate with more is copied, each copy placed at the centre of its group. Below each branch the tree builder's leaves keep every register within 25 um of its leaf buffer. A leaf buffer that stands farther away is moved to the middle of its registers, and a leaf whose registers spread wider than that is split in two (review case R46), since a 44 um leaf wire broke the 60 ps clock slew limit at TT.
 
 The lane's registers lie, on average, 189 ps after its clock pin at SS (126 ps at FF), by the hand-off views of the lane signed off at commit ef5ebf1. Each top branch is brought to the lane pins' arrival plus that latency by BUFx16f delay stages in front of its entry, so that the top's registers meet the lanes' registers. The balance is set at SS. Since launch and capture of a path between two branches part only at the region buffer or a tree node, the 5% derates act on about 190 ps to 300 ps of unshared tree.
 

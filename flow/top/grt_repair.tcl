@@ -25,26 +25,6 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 set_global_routing_layer_adjustment M6 0.0
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_corners "on the routes from scratch, before repair"
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
-
-# Slew and capacitance with scan_en and test_mode free, as in the global-route
-# stage; then setup with a 35 ps margin; then hold with 15 ps, since the
-# detailed route and extraction took 6.9 ps of hold at FF on the top of commit
-# 8ad34b8. The hold buffers go on paths that have setup slack left (the hold
-# repair keeps a 10 ps setup margin).
-# Setup margin: on the top of commit 8ad34b8 extraction took a median 19.3 ps
-# (90th percentile 56.1 ps) from this estimate over the endpoints within
-# 150 ps of failing. A 40 ps margin at global route failed there, as the
-# collector's select tree (review R40) had nothing left to size. On the top of
-# commit e9079b4, at the end of this stage's first version (+11.6 ps with
-# 10 ps margins), a repair with a 35 ps margin reached +32.0 ps with 107 cells
-# resized and 8 buffers, so this stage repairs setup to 35 ps.
 # Split the scan enable and test mode nets
 # Global-route parasitics read these nets' slew at about half of the extracted
 # figure: on the routed top of commit 5da2041 a BUFx24 drove 81 scan enable
@@ -67,6 +47,7 @@ proc split_loads {loads} {
   set middle [expr {[llength $sorted] / 2}]
   return [concat [split_loads [lrange $sorted 0 [expr {$middle - 1}]]] [split_loads [lrange $sorted $middle end]]]
 }
+global_route -start_incremental
 foreach port {scan_en test_mode} {
   set queue [list [[$block findBTerm $port] getNet]]
   set seen [dict create]
@@ -109,8 +90,30 @@ foreach port {scan_en test_mode} {
   }
 }
 global_connect
+detailed_placement
+global_route -end_incremental
 puts "scan enable and test mode nets: $split_count buffers added"
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_corners "on the routes from scratch, before repair"
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+
+# Slew and capacitance with scan_en and test_mode free, as in the global-route
+# stage; then setup with a 35 ps margin; then hold with 15 ps, since the
+# detailed route and extraction took 6.9 ps of hold at FF on the top of commit
+# 8ad34b8. The hold buffers go on paths that have setup slack left (the hold
+# repair keeps a 10 ps setup margin).
+# Setup margin: on the top of commit 8ad34b8 extraction took a median 19.3 ps
+# (90th percentile 56.1 ps) from this estimate over the endpoints within
+# 150 ps of failing. A 40 ps margin at global route failed there, as the
+# collector's select tree (review R40) had nothing left to size. On the top of
+# commit e9079b4, at the end of this stage's first version (+11.6 ps with
+# 10 ps margins), a repair with a 35 ps margin reached +32.0 ps with 107 cells
+# resized and 8 buffers, so this stage repairs setup to 35 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
