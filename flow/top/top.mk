@@ -2,9 +2,10 @@
 
 TOP_BUILD ?= build/top
 # Threads of every top stage, pinned: the router's result repeats only at a
-# fixed count. Twelve of the machine's fifteen cores leave room for the lane's
-# sign-off beside the top's route.
-TOP_THREADS = 12
+# fixed count. The top's stages run after the lane's and alone, so they take
+# fourteen of the machine's fifteen cores (the detailed route is most of the
+# build: 82 to 100 minutes at twelve threads).
+TOP_THREADS = 14
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 TOP_WRAPPERS = rtl/common/dce_clock_mux.sv rtl/common/dce_clock_gate.sv
 TOP_SDC = flow/top/dce_top_flow.sdc flow/sdc/dce_top_func.sdc flow/sdc/dce_top_shift.sdc
