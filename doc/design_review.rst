@@ -247,3 +247,8 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - moderate
      - Before the repair on the routes from scratch, every net of the ``scan_en`` and ``test_mode`` distribution with more than 24 loads is split by location into groups of at most 24, each behind a BUFx12f at its middle.
      - Slew at SS, TT and FF in the sign-off run of the routed top (run table).
+   * - R48
+     - On the top rebuilt at commit 44aaea8 (RTL of R45), the worst setup path after the global-route stage's repair ran from ``u_lane5/out_valid`` (375 ps after the lane's clock pin) through the collector's pick logic and the hop's ``out_ready`` (the stage's upstream grant, an AND2x4 of 93 ps) to the enable of ``u_collect3.u_hop``'s main clock gate: -17.7 ps at SS. The gate's clock arrives about 150 ps before its registers' and its setup is 71.8 ps, so a lane's valid had about 220 ps less than it has to a register. Every collector stage's hop and the output hop enabled their clock gates from ``in_valid`` and ``out_ready``.
+     - serious
+     - RTL: every two-entry buffer (the collector stages' hops, the output hop and the output skid) writes its two entries in turn and reads them in turn. The entry under the write pointer is clocked in every cycle in which the buffer is not full and takes the input whether a beat is offered or not; the write pointer moves on only with a beat. Both clock gates are therefore enabled by registers alone (the write pointer and the full flag), and ``in_valid`` and ``out_ready`` reach only the two count registers and the pointers. The read pointer selects the entry that drives the output. Counts, ``in_space`` and ``out_valid`` are unchanged, so every stream sees the same beats in the same cycles. The output skid of R45 had its gates enabled by ``in_valid`` and the write pointer; it is now the same module as the hops (RTL change after freeze, reason this row).
+     - ``signoff run signoff/dce_top.toml --only lock,design,bench,coverage,mutants`` (run record "Rebuild of both levels on a new machine"); layout: the run table of the top.

@@ -215,7 +215,7 @@ After it issues a row with ``s_axis_tlast``, the top issues no further row for 1
 Output collection
 -----------------
 
-The page collector is a pipelined merge along the central channel, one stage a column, each stage taking from the stage upstream (to the west), its north lane and its south lane. Each stage is registered. A weighted round robin gives upstream, north and south lane the weights 2(c - 1), 1 and 1 at column c, so each of the eight lanes gets one beat in eight when all are busy. The last stage feeds a two-entry hop of 516 bits in the channel (review case R44), and the hop the output skid buffer in the north-east corner, whose registers drive ``m_axis_*``. Beats of one lane keep their order, and ``m_axis_tid`` carries the lane number on every beat.
+The page collector is a pipelined merge along the central channel, one stage a column, each stage taking from the stage upstream (to the west), its north lane and its south lane. Each stage is registered. A weighted round robin gives upstream, north and south lane the weights 2(c - 1), 1 and 1 at column c, so each of the eight lanes gets one beat in eight when all are busy. The last stage feeds a two-entry hop of 516 bits in the channel (review case R44), and the hop the output skid buffer in the north-east corner, whose registers drive ``m_axis_*``. Beats of one lane keep their order, and ``m_axis_tid`` carries the lane number on every beat. Every two-entry buffer on this path (each stage's hop, the output hop and the output skid) writes its entries in turn and reads them in turn. The entry under the write pointer is clocked in every cycle in which the buffer is not full, so its clock gates are enabled by registers alone, and a lane's ``out_valid`` and the port ``m_axis_tready`` reach only count registers and pointers (review cases R45 and R48). The cost is that one entry of each buffer is clocked while the buffer is empty.
 
 A lane shows a beat on ``out_data`` with ``out_valid`` high until it sees ``out_take``. If ``out_take`` is high in cycle t, the beat stays through cycle t + 1, and from cycle t + 2 the lane shows its next beat or holds ``out_valid`` low. The top raises ``out_take`` for one cycle for each beat it takes and never in the two cycles after, so a lane gives at most one beat every three cycles.
 

@@ -28,7 +28,7 @@ for {set bit 0} {$bit < 512} {incr bit} {
 lappend beat_pins m_axis_tlast {m_axis_tid[0]} {m_axis_tid[1]} {m_axis_tid[2]}
 set skid_registers [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_output\.u_skid\.g_ready_pointers\.(entry0_q|entry1_q)\\?\[(\d+)\\?\]\$} [$inst getName] -> kind bit]} {
+  if {[regexp {^u_output\.u_skid\.(entry0_q|entry1_q)\\?\[(\d+)\\?\]\$} [$inst getName] -> kind bit]} {
     dict set skid_registers $kind $bit $inst
   }
 }

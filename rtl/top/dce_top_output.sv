@@ -53,8 +53,7 @@ module dce_top_output (
 
   // Drive the stream from the skid registers
   dce_top_skid #(
-    .WIDTH             (516),
-    .READY_GATES_CLOCK (1'b0)
+    .WIDTH (516)
   ) u_skid (
     .clk       (clk),
     .reset_n   (rst_q),

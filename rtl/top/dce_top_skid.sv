@@ -1,8 +1,7 @@
 // Two-entry skid buffer
 
 module dce_top_skid #(
-  parameter int WIDTH = 516,
-  parameter bit READY_GATES_CLOCK = 1'b1
+  parameter int WIDTH = 516
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -17,120 +16,73 @@ module dce_top_skid #(
   input  logic             out_ready
 );
 
-  // The writer raises in_valid only while in_space is high, so a write never meets a full spill entry.
+  // The writer raises in_valid only while in_space is high, so a write never
+  // meets a full buffer.
+  //
+  // The two entries are written in turn and read in turn. The entry that the
+  // write pointer names is free whenever the buffer is not full, and its clock
+  // runs in every such cycle: it takes in_data whether in_valid is high or
+  // not, and the write pointer moves on only when in_valid is high, so a beat
+  // stays in its entry and a cycle without one leaves nothing counted. The
+  // clock gates' enables therefore come from registers alone. in_valid and
+  // out_ready, which in a collector stage come through the lanes' out_valid
+  // and the pick logic, and at the output skid from the port m_axis_tready,
+  // reach only the two count registers and the pointers. The read pointer
+  // selects the entry that drives out_data.
 
   // main_valid_q: at least one entry is held; spill_valid_q: both are.
   logic             main_valid_q;
   logic             spill_valid_q;
   logic             main_free;
+  logic             write_q;
+  logic             read_q;
+  logic             entry0_clk;
+  logic             entry1_clk;
+  logic [WIDTH-1:0] entry0_q;
+  logic [WIDTH-1:0] entry1_q;
 
-  // Free the first entry when it is read or empty
+  // Free the older entry when it is read or empty
   assign main_free = ~main_valid_q | out_ready;
 
-  // Track entries
+  // Count entries and advance the pointers on each write and each read
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       main_valid_q <= 1'b0;
       spill_valid_q <= 1'b0;
+      write_q <= 1'b0;
+      read_q <= 1'b0;
     end else begin
       main_valid_q <= ~main_free | spill_valid_q | in_valid;
       spill_valid_q <= ~main_free & (spill_valid_q | in_valid);
+      write_q <= write_q ^ in_valid;
+      read_q <= read_q ^ (main_valid_q & out_ready);
     end
   end
 
-  if (READY_GATES_CLOCK) begin : g_ready_gated
-    // Load main when it empties, load spill when main holds, and gate both
-    // data clocks
-    logic [WIDTH-1:0] main_q;
-    logic [WIDTH-1:0] spill_q;
-    logic             main_load;
-    logic             spill_load;
-    logic             main_clk;
-    logic             spill_clk;
+  // Clock the entry under the write pointer while the buffer is not full
+  dce_clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (~write_q & ~spill_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (entry0_clk)
+  );
 
-    assign main_load = main_free & (spill_valid_q | in_valid);
-    assign spill_load = in_valid & ~main_free;
+  dce_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (write_q & ~spill_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (entry1_clk)
+  );
 
-    dce_clock_gate u_main_gate (
-      .clk         (clk),
-      .enable      (main_load),
-      .test_enable (scan_en),
-      .gated_clk   (main_clk)
-    );
-
-    always_ff @(posedge main_clk) begin
-      main_q <= spill_valid_q ? spill_q : in_data;
-    end
-
-    // Gate the spill clock
-    dce_clock_gate u_spill_gate (
-      .clk         (clk),
-      .enable      (spill_load),
-      .test_enable (scan_en),
-      .gated_clk   (spill_clk)
-    );
-
-    always_ff @(posedge spill_clk) begin
-      spill_q <= in_data;
-    end
-
-    assign out_data = main_q;
-  end else begin : g_ready_pointers
-    // Write the two entries in turn and read them in turn
-    // Here out_ready comes from a port. Fed to the data registers, as a clock
-    // gate's enable or as the select of a hold multiplexer on each bit, it
-    // reaches over a thousand pins through a buffer tree, and the port's budget
-    // does not leave that time (a clock gate's enable must also settle a gate
-    // setup time ahead of a clock that leads its registers' clock). Here each
-    // entry is written only from the input side, and out_ready reaches just
-    // the two count registers and the read pointer. The read pointer selects
-    // the entry that drives out_data. The entry counts, in_space and out_valid
-    // are the same as with a main and a spill register, so the stream sees no
-    // difference.
-    logic write_q;
-    logic read_q;
-    logic entry0_clk;
-    logic entry1_clk;
-    logic [WIDTH-1:0] entry0_q;
-    logic [WIDTH-1:0] entry1_q;
-
-    // Advance the pointers on each write and each read
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        write_q <= 1'b0;
-        read_q <= 1'b0;
-      end else begin
-        write_q <= write_q ^ in_valid;
-        read_q <= read_q ^ (main_valid_q & out_ready);
-      end
-    end
-
-    // Gate each entry's clock by the write pointer
-    dce_clock_gate u_entry0_gate (
-      .clk         (clk),
-      .enable      (in_valid & ~write_q),
-      .test_enable (scan_en),
-      .gated_clk   (entry0_clk)
-    );
-
-    dce_clock_gate u_entry1_gate (
-      .clk         (clk),
-      .enable      (in_valid & write_q),
-      .test_enable (scan_en),
-      .gated_clk   (entry1_clk)
-    );
-
-    always_ff @(posedge entry0_clk) begin
-      entry0_q <= in_data;
-    end
-
-    always_ff @(posedge entry1_clk) begin
-      entry1_q <= in_data;
-    end
-
-    assign out_data = read_q ? entry1_q : entry0_q;
+  always_ff @(posedge entry0_clk) begin
+    entry0_q <= in_data;
   end
 
+  always_ff @(posedge entry1_clk) begin
+    entry1_q <= in_data;
+  end
+
+  assign out_data = read_q ? entry1_q : entry0_q;
   assign in_space = ~spill_valid_q;
   assign out_valid = main_valid_q;
 
