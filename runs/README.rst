@@ -366,3 +366,33 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-25_top_pick_select.rst``
+   * - 2026-12-26 lane rebuilt on a new machine (commit 99c5e58)
+     - lane
+     - final, full ``signoff run --record``: SIGNOFF PASS
+     - +32.9 (SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 markers; drc pass
+     - 18,412 (die)
+     - ``2026-12-26_rebuild.rst``
+   * - 2026-12-26 top A: output skid by pointer (R45), leaf buffers (R46), scan enable split (R47), flow of 44aaea8
+     - top
+     - global route with the repair on the routes from scratch
+     - +19.4 (SS; -17.7 before that stage, lanes' ``out_valid`` to a hop's clock gate enable)
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-26_rebuild.rst``
+   * - 2026-12-26 top B: two-entry buffers clocked by their write pointer (R48), commit cd3c2dd
+     - top
+     - global route with the repair on the routes from scratch, fill
+     - +34.1 (SS)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-26_rebuild.rst``
