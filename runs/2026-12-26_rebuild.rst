@@ -146,6 +146,45 @@ route by hand as a study (``fill.tcl`` and ``route.tcl`` on ``build/top``,
 14 threads), to read the extracted slew, clock slew and hold classes of this
 flow: fill placed 124,730 cells, 96,200 of them decaps.
 
+Top A: detailed route and extraction (study)
+--------------------------------------------
+
+``route.tcl`` on top A's filled database, 14 threads, beside top B's stages and
+a CI run: **0 markers** and no antenna violation in 10,016 s (167 minutes).
+Markers after each iteration: 23,423, 5,346, 3,509, then 4 and 0 in the
+guide-tile passes. The routed database was then taken through ``final.tcl``
+without the repair stage (141 s), which extracts it with OpenRCX and times it
+with the flow's constraints (455 ps outside on the streams):
+
+.. code-block:: text
+
+   slow  core_clk top registers: mean  536.5  earliest  503.0  latest  594.3  skew  91.2 ps
+   slow  core_clk flat: insertion  594.3 ps  skew  91.2 ps
+   slow  xfer_clk registers: mean  501.4  earliest  489.1  insertion  517.0  skew  27.9 ps
+   fast  core_clk flat: insertion  388.3 ps  skew  76.4 ps
+   slow  setup WNS   -40.3 ps  TNS    -960.7 ps  hold WNS    25.3 ps
+   fast  setup WNS   193.9 ps  TNS       0.0 ps  hold WNS    -4.0 ps
+
+The worst setup path runs from ``u_lane7/out_valid`` (387.2 ps after the lane's
+clock pin) through the last collector stage's pick logic and a select net
+repeated by ``place5057`` (BUFx5), ``place5056`` and ``place5055`` (BUFx6f,
+164.2 ps and 159.3 ps once extracted) to an AO222 beat multiplexer (123.9 ps)
+and the output hop's spill multiplexer (OA21, 41.8 ps) into
+``u_output.u_hop.out_data[460]``: -40.3 ps at SS. At global route this class
+was not among the worst (the stage ended at +19.4 ps on ``scan_out[37]``):
+extraction again slowed the long, heavily loaded select nets most, as in
+``2026-12-25_top_pick_select.rst``. The worst hold path is the output hop to
+the output skid (``u_output.u_hop.out_data[375]`` to ``entry0_q[375]``,
+-4.0 ps at FF). The flow's report lists 23 pins over the 320 ps slew limit at
+SS (worst 427.9 ps at ``output10265/A``, mostly output port buffers and
+collector nets); scan enable pins are not in it, since the flow holds
+``scan_en`` at 0. No sign-off run was made on top A, whose RTL is no longer
+the current one; its database stays in the build folder as ``build/top_a``.
+
+In top B the output hop's entries take their input straight from the last
+stage (no spill multiplexer, R48), which removes the OA21 from this path; the
+select nets stay, so this class is the first to read after top B's route.
+
 Top B: RTL of commit cd3c2dd (R48)
 ----------------------------------
 

@@ -396,3 +396,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-26_rebuild.rst``
+   * - 2026-12-26 top A routed and extracted (study, no repair stage, no sign-off run)
+     - top
+     - detailed route, final stage
+     - -40.3 (SS, flow's constraints, lanes' ``out_valid`` to the output hop)
+     - -960.7 (SS)
+     - -4.0 (FF)
+     - 0
+     - 0 markers
+     - 189,613 (die)
+     - ``2026-12-26_rebuild.rst``

@@ -12,21 +12,23 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The lane on the current RTL gives **SIGNOFF PASS** in a full `signoff run` at commit e21d416 (excerpt in `runs/signoff/dce_lane.txt`, record `runs/2026-12-25_lane_pin_access.rst`): setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted.
-- The top of this revision on the RTL of e9079b4 was built by `make top-gds` with the flow of commit 5da2041 on the signed-off lane (`runs/2026-12-25_top_pick_select.rst`). A new stage repairs on the global routes made from scratch (setup margin 35 ps, hold 15 ps; R43), and the detailed route ended with **0 markers** (82 minutes on 12 threads). A full `signoff run` of that routed database, taken through the final stage before the repair stage (excerpt in `runs/signoff/dce_top.txt`, not recorded), gives **SIGNOFF FAIL** with 26 checks passing, among them drc, lvs, routing, gate-level simulation (24 of 24), power (710 mW at SS, an estimate) and IR drop (1.57% VDD, 1.70% VSS against 2.0%). Hold now passes (+7.0 ps at FF; -6.6 ps on the earlier top), and `make flat-timing` reads core_clk insertion 583.3 ps and skew 73.6 ps at SS, within 595 ps and 100 ps. Open: setup -55.8 ps at SS (76 of 78 failing endpoints from the lanes' `out_valid` to the output skid, R44), 176 slew pins at SS (135 of them scan enable pins), clock slew 80.7 ps at TT at 31 register clock pins; record failed, since the run was not recorded.
-- The repair stage on that routed database (`flow/top/eco.tcl`) sized 219 cells without reaching setup, and its route stopped on a pin without access point (DRT-1231) in its third iteration, 76 minutes in. The stage now unroutes the nets around such a pin and routes again, at most twice; that retry has been tried on the stopped database only, not in a route. **`make top-gds` therefore does not yet reach the final database on this top**: the sign-off figures above come from the routed database taken through the final stage by hand.
-- Change for the next top run, not yet routed: a two-entry hop between the last collector stage and the output skid (RTL change R44, commit 3dae52c; top bench 17 of 17, coverage 100%, mutants 100%, page interval 517 cycles). At global route on a study build (`runs/2026-12-25_top_pick_select.rst`), the lanes' `out_valid` paths to the skid are gone (the hop's own input paths keep +11.3 ps), and the binding class is now `m_axis_tready` to the skid's 516 main registers with the ECO revision's 455 ps outside: -9.4 ps at SS after the repair on the routes from scratch (the specification's 364 ps leaves about 90 ps), with the skid's multiplexers placed between the hop in the channel and the registers at the pins. Pulling those multiplexers onto their registers was tried on top of the hop and dropped: the hop's registers followed them out of the channel (-45.1 ps at global route against -21.0 ps before the last repair stage), so the next attempt must hold the hop beside the last collector stage.
-- ECO revision: its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, 518 pins on north-edge M7 in order), after the fill around changed cells was widened; not routed or signed off on this revision.
+- The build folder of the earlier sessions was lost with their machine. On the machine of 2026-12-26, `make lane-gds lane-final-views` rebuilt the lane from the committed files (commit 99c5e58), and `signoff run signoff/dce_lane.toml --record` gave **SIGNOFF PASS** with the same figures as the lane of e21d416: setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted (record `runs/2026-12-26_rebuild.rst`). Its detailed route took 64 minutes on 6 threads against 33 on the earlier machine.
+- The last top that was routed and given a full `signoff run` is the RTL of e9079b4 with the flow of 5da2041 (`runs/2026-12-25_top_pick_select.rst`, excerpt `runs/signoff/dce_top.txt`): **SIGNOFF FAIL**, 26 checks passing (drc, lvs, routing, gate-level simulation 24 of 24, power 710 mW at SS and IR drop 1.57% VDD and 1.70% VSS, both estimates), open: setup -55.8 ps at SS (lanes' `out_valid` to the output skid), 176 slew pins (135 scan enable), clock slew 80.7 ps at TT at 31 register clock pins. Its database was lost with the machine.
+- Changes since, each at its cause: the output hop (R44), the output skid read by pointer so that `m_axis_tready` reaches no clock gate (R45), leaf clock buffers moved onto their registers or split (R46), scan enable and test enable nets split in groups of 24 before the global-route repair (R47), and every two-entry buffer clocked by its write pointer and full flag alone, so that no lane's `out_valid` reaches a clock gate enable (R48, commit cd3c2dd). Top bench 17 of 17, coverage 100%, mutants 30 of 30, page interval 517 cycles on the RTL of cd3c2dd.
+- Top A (RTL of R45, flow of 44aaea8) rebuilt through the repair on the routes from scratch: setup +19.4 ps at SS, hold +14.3 ps at FF, overflow 0, flat insertion 562.9 ps and skew 63.7 ps at SS; before that stage's repair the lanes' `out_valid` to a collector hop's clock gate enable missed by 17.7 ps (R48). As a study, top A was routed (0 markers, 167 minutes on 14 threads beside other runs) and extracted by the final stage without the repair stage: setup -40.3 ps at SS (the lanes' `out_valid` through the last collector stage's select nets, repeated by BUFx6f stages of 164 and 159 ps once extracted, to the output hop), hold -4.0 ps at FF, flat insertion 594.3 ps and skew 91.2 ps at SS, 23 pins over the slew limit in the flow's report; no `signoff run` was made on it.
+- Top B (RTL of cd3c2dd, flow of 44aaea8) rebuilt through the repair on the routes from scratch and the fill: setup +34.1 ps at SS (worst path `s_axis_tdata` to the ingest registers with the ECO revision's 455 ps outside), hold +14.4 ps at FF, overflow 0, flat insertion 569.9 ps and skew 74.1 ps at SS (383.2 ps and 70.8 ps at FF); no collector path is among the worst. It is the next top to route: `make top-gds` continues it from the route stage when its database is in `build/top`.
+- `make top-gds` has not yet been run to its final database on the current flow, so no top figure below comes from the current commit. The repair stage on the routed database (`flow/top/eco.tcl`) stopped on DRT-1231 on both routed tops before; its retry after unrouting around the pin has not yet run in a route.
+- ECO revision: its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, 518 pins on north-edge M7 in order); not routed or signed off on this revision.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes for both revisions, design review table (R1 to R44) | done |
+| Specification, interface, integration notes for both revisions, design review table (R1 to R48) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
-| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16), collector beat selection (R40, routed), output hop (R44, not yet routed) |
-| Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
-| Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416 |
-| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt by `make top-gds` (flow of 5da2041, RTL of e9079b4) on the signed-off lane's views (`runs/2026-12-25_top_pick_select.rst`) |
-| Top global and detailed route, GDS, full `signoff run` | routed with 0 markers; full `signoff run` of the routed database before the repair stage: SIGNOFF FAIL (open: setup, slew, clock slew; failed: record, since the run was not recorded), 26 checks passing (`runs/signoff/dce_top.txt`) |
+| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16), collector beat selection (R40, routed), output hop (R44), output skid read by pointer (R45), two-entry buffers clocked by their write pointer (R48); R44 to R48 not yet routed |
+| Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416 and on the rebuild of 99c5e58; top: `--only lock,design,bench,coverage,mutants` at cd3c2dd; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
+| Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416, and again on the rebuild of 99c5e58 on the machine of 2026-12-26 (same figures) |
+| Top floorplan, grid, placement, scan, clock trees, repair | last routed: flow of 5da2041, RTL of e9079b4 (`runs/2026-12-25_top_pick_select.rst`); rebuilt through the repair on the routes from scratch on the current flow for the RTL of R45 (top A) and of R48 (top B) (`runs/2026-12-26_rebuild.rst`) |
+| Top global and detailed route, GDS, full `signoff run` | last full `signoff run`: the routed top of the 5da2041 flow before its repair stage, SIGNOFF FAIL (open: setup, slew, clock slew; failed: record, since the run was not recorded), 26 checks passing (`runs/signoff/dce_top.txt`); top A (RTL of R45) routed with 0 markers as a study, extracted setup -40.3 ps and hold -4.0 ps in the flow's final report; top B (current RTL) ready to route |
 | Top repair on the routed database | stopped on DRT-1231 on both routed tops; routes nothing when nothing changed; now retries after unrouting around the pin, untried in a route |
 | ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`), hand-off views added to `make views`; its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, `runs/2026-12-25_top_eco_rev.rst`); not routed or signed off on this revision |
 
@@ -90,7 +92,7 @@ The project needs the tools of the `chip` machine, used where they are installed
 make ci
 ```
 
-`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took about 19 minutes on 3 cores in a clean clone of commit 6344d94.
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took about 19 minutes on 3 cores in a clean clone of commit 6344d94, and passed in a clean clone of commit cd3c2dd in 41 minutes on 3 cores shared with a detailed route.
 
 Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutants, from the RTL alone, about 7 minutes on 2 cores), `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed and extracted database, which the final stage reads).
 
@@ -126,4 +128,9 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives (`runs/2026-12-24_wire_rc.rst`). On the routed top of the 8ad34b8 flow, 100 pins other than scan and test enables still broke the slew limit, and extraction took a median 19.3 ps of setup from the global-route estimate on near-critical endpoints (`runs/2026-12-25_top_build.rst`).
 - The top grid's static drop is 1.57% (VDD) and 1.70% (VSS) at SS in sign-off on the routed top of the 8ad34b8 flow, with ideal supplies at the M7 pins; the lane's 0.93% comes on top at the lane's own level.
 - The top's detailed route takes 82 to 100 minutes on 12 threads (0 markers on both routed tops), and any detailed route on the routed database reworks the whole die for as long; both repair stages on a routed top stopped on DRT-1231. Misses must be met before the route, and the repair stage's retry after DRT-1231 has not yet been seen in a route.
+- On the machine of 2026-12-26 the lane's detailed route took 64 minutes on 6 threads (33 before), and top A's detailed route on 14 threads had not ended its fourth iteration after about 100 minutes. A rebuild of everything from scratch (lane, top to its fill, the top's route, both sign-off runs) therefore no longer fits one session; closure of the top relies on the build folder being kept between sessions, with each stage's database in it.
+- The lane's detailed route on that machine did not repeat the earlier one marker for marker (10,643 markers after its first iteration against 7,136), although its global route and its sign-off figures did.
+- Every two-entry buffer of the collector and the output now clocks the entry under its write pointer in every cycle in which it is not full, so one entry of each idle buffer is clocked (R48). That clock power has not been measured.
+- On top B the tree repair left hold at +6.2 ps at FF against its 15 ps margin: scan paths between a collector hop's two entries, whose clock gate copies hang on the region buffers of two lane columns, 73 ps apart at FF. The global-route stages took hold to +14.4 ps.
+- `u_ingest.main_q` to `u_config`'s clock gate enables (the configuration beat's AND tree, then about 195 ps of repeated wire from the west strip to the gate copies) missed by 7.4 ps at global route on top B before the repair on the routes from scratch, which met it.
 - Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode.
