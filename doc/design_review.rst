@@ -241,12 +241,12 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - The routed top of the flow of commit 5da2041 had 31 register clock pins over the 60 ps clock slew limit at TT (worst 80.7 ps). 26 of them sat on two leaves of ``u_config.u_base_gate``'s second copy, whose 26 registers spread over 120 um. The tree builder left each leaf buffer where its branch ends, up to 44 um from its registers.
      - moderate
      - After the tree builder, every leaf with a load more than 25 um from its buffer gets the buffer at the middle of its loads' box, or is split in two leaves along the box's longer side where the box is wider than that allows.
-     - Clock slew at TT in the sign-off run of the routed top (run table).
+     - ``signoff run --only electrical,clocks`` on top A, routed (run record "Rebuild of both levels on a new machine"): clock slew 30.9 ps at TT, 0 of 9,655 clock pins over 60 ps (80.7 ps and 31 pins before).
    * - R47
      - The same routed top had 135 scan enable pins over the 320 ps slew limit at SS (worst 346 ps). Global-route parasitics read those nets at about half the extracted slew (170 ps against 346 ps on a BUFx24 net of 81 loads over 39 um), so the repair's 30% margin did not reach them.
      - moderate
      - Before the repair on the routes from scratch, every net of the ``scan_en`` and ``test_mode`` distribution with more than 24 loads is split by location into groups of at most 24, each behind a BUFx12f at its middle.
-     - Slew at SS, TT and FF in the sign-off run of the routed top (run table).
+     - ``signoff run --only electrical,clocks`` on top A, routed (same record): no scan enable pin over the slew limit (135 before); 23 other pins over at SS remain open.
    * - R48
      - On the top rebuilt at commit 44aaea8 (RTL of R45), the worst setup path after the global-route stage's repair ran from ``u_lane5/out_valid`` (375 ps after the lane's clock pin) through the collector's pick logic and the hop's ``out_ready`` (the stage's upstream grant, an AND2x4 of 93 ps) to the enable of ``u_collect3.u_hop``'s main clock gate: -17.7 ps at SS. The gate's clock arrives about 150 ps before its registers' and its setup is 71.8 ps, so a lane's valid had about 220 ps less than it has to a register. Every collector stage's hop and the output hop enabled their clock gates from ``in_valid`` and ``out_ready``.
      - serious

@@ -178,8 +178,25 @@ the output skid (``u_output.u_hop.out_data[375]`` to ``entry0_q[375]``,
 -4.0 ps at FF). The flow's report lists 23 pins over the 320 ps slew limit at
 SS (worst 427.9 ps at ``output10265/A``, mostly output port buffers and
 collector nets); scan enable pins are not in it, since the flow holds
-``scan_en`` at 0. No sign-off run was made on top A, whose RTL is no longer
-the current one; its database stays in the build folder as ``build/top_a``.
+``scan_en`` at 0. Of the sign-off command, only ``--only electrical,clocks`` ran on top A
+(``--out build/signoff/dce_top_a``, 8 jobs; its RTL is no longer the current
+one, so no full run was made):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 169 s
+         fail slew/func/SS: 23 pins over; worst output10265/A 0.4279 ns (at most 0.32), output10234/A 0.3735 ns
+         fail slew/func/TT: 2 pins over; worst output10265/A 0.3554 ns, _25470_/A 0.321 ns
+         fail slew/func/FF: 1 pins over; worst output10265/A 0.3229 ns
+         (the shift mode lists the same pins)
+
+No scan enable pin is over the limit any more (135 of 176 at SS on the routed
+top of the 5da2041 flow, R47); the 23 left are output port buffers and
+collector nets. The clocks check passed all its own items: clock slew
+30.9 ps at TT against 60 ps at ``u_config.seq_base[99]`` (80.7 ps before, R46),
+core_clk port skew 25.8 ps at SS; it failed only because the open-miss row for
+clock slew had nothing left under it, and that row is removed. Its database stays in the build folder as
+``build/top_a``.
 
 In top B the output hop's entries take their input straight from the last
 stage (no spill multiplexer, R48), which removes the OA21 from this path; the

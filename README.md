@@ -15,7 +15,7 @@ The design is **not signed off**.
 - The build folder of the earlier sessions was lost with their machine. On the machine of 2026-12-26, `make lane-gds lane-final-views` rebuilt the lane from the committed files (commit 99c5e58), and `signoff run signoff/dce_lane.toml --record` gave **SIGNOFF PASS** with the same figures as the lane of e21d416: setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted (record `runs/2026-12-26_rebuild.rst`). Its detailed route took 64 minutes on 6 threads against 33 on the earlier machine.
 - The last top that was routed and given a full `signoff run` is the RTL of e9079b4 with the flow of 5da2041 (`runs/2026-12-25_top_pick_select.rst`, excerpt `runs/signoff/dce_top.txt`): **SIGNOFF FAIL**, 26 checks passing (drc, lvs, routing, gate-level simulation 24 of 24, power 710 mW at SS and IR drop 1.57% VDD and 1.70% VSS, both estimates), open: setup -55.8 ps at SS (lanes' `out_valid` to the output skid), 176 slew pins (135 scan enable), clock slew 80.7 ps at TT at 31 register clock pins. Its database was lost with the machine.
 - Changes since, each at its cause: the output hop (R44), the output skid read by pointer so that `m_axis_tready` reaches no clock gate (R45), leaf clock buffers moved onto their registers or split (R46), scan enable and test enable nets split in groups of 24 before the global-route repair (R47), and every two-entry buffer clocked by its write pointer and full flag alone, so that no lane's `out_valid` reaches a clock gate enable (R48, commit cd3c2dd). Top bench 17 of 17, coverage 100%, mutants 30 of 30, page interval 517 cycles on the RTL of cd3c2dd.
-- Top A (RTL of R45, flow of 44aaea8) rebuilt through the repair on the routes from scratch: setup +19.4 ps at SS, hold +14.3 ps at FF, overflow 0, flat insertion 562.9 ps and skew 63.7 ps at SS; before that stage's repair the lanes' `out_valid` to a collector hop's clock gate enable missed by 17.7 ps (R48). As a study, top A was routed (0 markers, 167 minutes on 14 threads beside other runs) and extracted by the final stage without the repair stage: setup -40.3 ps at SS (the lanes' `out_valid` through the last collector stage's select nets, repeated by BUFx6f stages of 164 and 159 ps once extracted, to the output hop), hold -4.0 ps at FF, flat insertion 594.3 ps and skew 91.2 ps at SS, 23 pins over the slew limit in the flow's report; no `signoff run` was made on it.
+- Top A (RTL of R45, flow of 44aaea8) rebuilt through the repair on the routes from scratch: setup +19.4 ps at SS, hold +14.3 ps at FF, overflow 0, flat insertion 562.9 ps and skew 63.7 ps at SS; before that stage's repair the lanes' `out_valid` to a collector hop's clock gate enable missed by 17.7 ps (R48). As a study, top A was routed (0 markers, 167 minutes on 14 threads beside other runs) and extracted by the final stage without the repair stage: setup -40.3 ps at SS (the lanes' `out_valid` through the last collector stage's select nets, repeated by BUFx6f stages of 164 and 159 ps once extracted, to the output hop), hold -4.0 ps at FF, flat insertion 594.3 ps and skew 91.2 ps at SS, and `signoff run --only electrical,clocks` on it: clock slew 30.9 ps at TT (80.7 ps before, R46 met), 23 slew pins at SS and none of them a scan enable pin (176 and 135 before, R47); no full `signoff run` was made on it.
 - Top B (RTL of cd3c2dd, flow of 44aaea8) rebuilt through the repair on the routes from scratch and the fill: setup +34.1 ps at SS (worst path `s_axis_tdata` to the ingest registers with the ECO revision's 455 ps outside), hold +14.4 ps at FF, overflow 0, flat insertion 569.9 ps and skew 74.1 ps at SS (383.2 ps and 70.8 ps at FF); no collector path is among the worst. It is the next top to route: `make top-gds` continues it from the route stage when its database is in `build/top`.
 - `make top-gds` has not yet been run to its final database on the current flow, so no top figure below comes from the current commit. The repair stage on the routed database (`flow/top/eco.tcl`) stopped on DRT-1231 on both routed tops before; its retry after unrouting around the pin has not yet run in a route.
 - ECO revision: its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, 518 pins on north-edge M7 in order); not routed or signed off on this revision.
@@ -113,7 +113,7 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 ## Known weaknesses
 
 - Global route keeps underestimating the top's long high-fanout nets: on the routed top of the 5da2041 flow the worst path read +46.2 ps at global route and -55.8 ps extracted, its wire delays doubled at about the same capacitance, and 135 scan enable pins went over the slew limit after a repair with a 30% margin. The output hop (R44) removes the worst path class; the estimate itself is not corrected.
-- Some core_clk leaf nets have their buffer about 30 um from their registers (`u_config.u_base_gate.u_icg_copy_2`'s leaf at (67, 171) for registers at x 34 to 40 um), and their clock slew reads 80.7 ps at TT against 60 ps once extracted. The tree's stage does not bound a leaf's wire.
+- Some core_clk leaf nets have their buffer about 30 um from their registers (`u_config.u_base_gate.u_icg_copy_2`'s leaf at (67, 171) for registers at x 34 to 40 um), and their clock slew reads 80.7 ps at TT against 60 ps once extracted. The tree's stage now moves or splits such leaves (R46), and on the routed top A clock slew read 30.9 ps at TT.
 - Two lane mutants survive the benches, since neither changes an output: the read enable of dictionary way 0 forced on (extra reads in idle cycles, whose data every user ignores because it is qualified by a valid bit), and word 2 of the packer's merge mask `below` forced on (it only reaches bits that are already zero at a page's last push). `make mutant-proofs` proves both. The first is equivalent to the lane, with way 0 as its model and the drain and the other ten memories cut out at their pins, from a start of zeros. The second holds by induction over the drain, with scan enable low as the lane's sign-off configuration holds it and every zigzag code assumed to fit the page's width W: that is the fill side's maximum width, which the benches check through the decoded pages but no proof covers. Each proof fails on a neighbouring mutant (way 0 never read, word 6 of the mask forced on).
 - The four-state simulation runs the lane from its synthesized netlist, because Icarus rejects the output queue's vector that is driven partly by an assign and partly by a register.
 - Cell counts exceed the plan's estimates (lane about 28,000, top about 23,000, about 247,000 in all against 224,000). The specification's Size section gives the corrected sizes and their causes.
