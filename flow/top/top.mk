@@ -2,10 +2,14 @@
 
 TOP_BUILD ?= build/top
 # Threads of every top stage, pinned: the router's result repeats only at a
-# fixed count. The top's stages run after the lane's and alone, so they take
-# fourteen of the machine's fifteen cores (the detailed route is most of the
-# build: 82 to 100 minutes at twelve threads).
-TOP_THREADS = 14
+# fixed count. The stages up to the fill take seven, so that two variants of
+# the top can be built side by side and judged at global route; the detailed
+# route, the repair on the routed database and the final stage run alone and
+# take fourteen of the machine's fifteen cores (the detailed route is most of
+# the build: about three hours at fourteen threads on the machine of
+# 2026-12-26).
+TOP_THREADS = 7
+TOP_ROUTE_THREADS = 14
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 TOP_WRAPPERS = rtl/common/dce_clock_mux.sv rtl/common/dce_clock_gate.sv
 TOP_SDC = flow/top/dce_top_flow.sdc flow/sdc/dce_top_func.sdc flow/sdc/dce_top_shift.sdc
@@ -127,7 +131,7 @@ $(TOP_BUILD)/$(2): $(TOP_BUILD)/stamps/$(1).sha256 | $(TOP_ROUTE_FILES)
 	@echo "== top $(1)"
 	@mkdir -p $(TOP_BUILD)/logs
 	@start=$$$$(date +%s); \
-	env $(TOP_ROUTE_ENV) openroad -no_init -no_splash -exit -threads $(TOP_THREADS) flow/top/$(1).tcl \
+	env $(TOP_ROUTE_ENV) openroad -no_init -no_splash -exit -threads $(or $(3),$(TOP_THREADS)) flow/top/$(1).tcl \
 	  > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/times.txt
 endef
@@ -140,18 +144,18 @@ $(eval $(call top_route_stage,shift_repair,6_3_shift.odb))
 # the fill stage reads
 $(eval $(call top_stamp,grt_repair,flow/top/grt_repair.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/7_1_grt.odb))
 $(eval $(call top_stamp,fill,flow/top/fill.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_1_grt_repair.odb))
-$(eval $(call top_stamp,route,flow/top/route.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_2_fill.odb))
+$(eval $(call top_stamp,route,flow/top/route.tcl $(TOP_ROUTE_TCL),$(TOP_ROUTE_THREADS),$(TOP_BUILD)/7_2_fill.odb))
 # Repair of setup and hold on the routed and extracted top (7_4_eco.odb),
 # which the final stage reads
-$(eval $(call top_stamp,eco,flow/top/eco.tcl flow/top/extract.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/7_3_route.odb))
-$(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_ROUTE_TCL),$(TOP_THREADS),$(TOP_BUILD)/7_4_eco.odb))
+$(eval $(call top_stamp,eco,flow/top/eco.tcl flow/top/extract.tcl $(TOP_ROUTE_TCL),$(TOP_ROUTE_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/7_3_route.odb))
+$(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_ROUTE_TCL),$(TOP_ROUTE_THREADS),$(TOP_BUILD)/7_4_eco.odb))
 
 $(eval $(call top_route_stage,global_route,7_1_grt.odb))
 $(eval $(call top_route_stage,grt_repair,7_1_grt_repair.odb))
 $(eval $(call top_route_stage,fill,7_2_fill.odb))
-$(eval $(call top_route_stage,route,7_3_route.odb))
-$(eval $(call top_route_stage,eco,7_4_eco.odb))
-$(eval $(call top_route_stage,final,8_final.odb))
+$(eval $(call top_route_stage,route,7_3_route.odb,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_route_stage,eco,7_4_eco.odb,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_route_stage,final,8_final.odb,$(TOP_ROUTE_THREADS)))
 $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef $(TOP_BUILD)/8_final.boxes: $(TOP_BUILD)/8_final.odb ;
 
 # GDS: the DEF merged with the cells' and the lane's layouts

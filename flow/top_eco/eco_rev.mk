@@ -3,7 +3,8 @@
 # Base: the folder of the routed top's 8_final.odb and 8_final.spef
 TOP_ECO_BASE ?= $(TOP_BUILD)
 TOP_ECO_BUILD ?= build/top_eco_rev
-TOP_ECO_THREADS ?= $(TOP_THREADS)
+# The revision runs alone after the base, with a route of its own
+TOP_ECO_THREADS ?= $(TOP_ROUTE_THREADS)
 TOP_ECO_LANE_VIEWS ?= $(TOP_ROUTE_VIEWS)
 TOP_ECO_LANE_GDS ?= $(LANE_BUILD)/6_final.gds
 TOP_ECO_LANE_FILES = $(addprefix $(TOP_ECO_LANE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_fast.lib \
