@@ -252,3 +252,8 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - serious
      - RTL: every two-entry buffer (the collector stages' hops, the output hop and the output skid) writes its two entries in turn and reads them in turn. The entry under the write pointer is clocked in every cycle in which the buffer is not full and takes the input whether a beat is offered or not; the write pointer moves on only with a beat. Both clock gates are therefore enabled by registers alone (the write pointer and the full flag), and ``in_valid`` and ``out_ready`` reach only the two count registers and the pointers. The read pointer selects the entry that drives the output. Counts, ``in_space`` and ``out_valid`` are unchanged, so every stream sees the same beats in the same cycles. The output skid of R45 had its gates enabled by ``in_valid`` and the write pointer; it is now the same module as the hops (RTL change after freeze, reason this row).
      - ``signoff run signoff/dce_top.toml --only lock,design,bench,coverage,mutants`` (run record "Rebuild of both levels on a new machine"); layout: the run table of the top.
+   * - R49
+     - Routed and extracted, top A (RTL of R45, flow of 44aaea8) missed setup by 40.3 ps at SS on a path that global route had put at +61.5 ps: the lanes' ``out_valid`` through the last collector stage's select buffers of 52, 86 and 66 loads, whose wire delays went from 51.9, 37.2 and 16.1 ps to 88.4, 81.4 and 31.0 ps at the same layers and per-layer resistance. Over the whole top, the extracted resistance from a driver to its farthest load exceeded the global-route estimate by a median factor of 1.02 on one-load nets and 1.68 on nets of more than 32 loads (the detailed route threads a long net past its pins, where the estimate joins them in a tree). Top B had 186 signal nets of over 32 loads after placement.
+     - serious
+     - The flow's constraints hold every net that a repair builds to 16 loads (``set_max_fanout 16``; sign-off's constraints do not carry it), so that no net falls in the classes whose estimate is furthest off. ``scripts/wire_path_ratio.py`` measures the factor on a routed top.
+     - Run record "Top: nets held to 16 loads, and the output hop kept in the central channel": no signal net over 16 loads after placement; extracted figures: the run table of the top.

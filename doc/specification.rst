@@ -437,7 +437,7 @@ Every functional port of the top gets a fixed part of its clock's period outside
      - 4.0 ns
      - 40%
 
-Inputs are driven by a BUFx2_ASAP7_75t_R and outputs load 5 fF. The setup uncertainty is 27.3 ps on ``core_clk`` and 30 ps on ``xfer_clk``, 3% of each period, and 300 ps on ``scan_clk``, and the hold uncertainty is 8 ps on every clock. Cells and nets are derated by 5% either way, and inside the lane the memories by 10%, since their views are typical only. A stream port's path therefore has 518 ps inside the block at 364 ps outside and 427 ps at 455 ps. The flow's constraints apply the ECO revision's 455 ps to ``s_axis_*`` and ``m_axis_*`` in both revisions, so that the ECO revision needs only resizing and buffering, while sign-off of the base revision reads 364 ps.
+Inputs are driven by a BUFx2_ASAP7_75t_R and outputs load 5 fF. The setup uncertainty is 27.3 ps on ``core_clk`` and 30 ps on ``xfer_clk``, 3% of each period, and 300 ps on ``scan_clk``, and the hold uncertainty is 8 ps on every clock. Cells and nets are derated by 5% either way, and inside the lane the memories by 10%, since their views are typical only. A stream port's path therefore has 518 ps inside the block at 364 ps outside and 427 ps at 455 ps. The flow's constraints apply the ECO revision's 455 ps to ``s_axis_*`` and ``m_axis_*`` in both revisions, so that the ECO revision needs only resizing and buffering, while sign-off of the base revision reads 364 ps. The flow's constraints also hold every net that a repair builds to 16 loads, since the detailed route lengthens the path from a driver to its farthest load over the global route's estimate the more loads a net has (review case R49).
 
 Every lane port gets 40% of ``core_clk``'s period outside the lane (363.6 ps), and 4.0 ns in scan shift. Each lane port faces a register of the top in the central channel at most about 40 um away, so the lane's outputs are loaded with 8 fF (about 7 fF for 40 um of channel wire and one register).
 

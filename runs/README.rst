@@ -406,3 +406,53 @@ Every run that decided something has a record in this folder. The table lists th
      - 0 markers
      - 189,613 (die)
      - ``2026-12-26_rebuild.rst``
+   * - 2026-12-26 top B detailed route (machine stopped in its fourth iteration)
+     - top
+     - detailed route, not ended
+     - 
+     - 
+     - 
+     - 0
+     - 2,375 markers at the last report
+     - 189,613 (die)
+     - ``2026-12-26_fanout_hop.rst``
+   * - 2026-12-26 top A: extracted against estimated driver-to-load resistance by fanout (``scripts/wire_path_ratio.py``)
+     - top
+     - analysis of the routed database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26_fanout_hop.rst``
+   * - 2026-12-26 flows C and C2 on the placed lane's views (stopped in the tree repair: hold -1,008 ps at the lanes' inputs from the views' ideal clock)
+     - top
+     - tree repair, stopped
+     - -592.6 (SS, before repair)
+     - 
+     - -1,007.9 (FF)
+     - 
+     - 
+     - 
+     - ``2026-12-26_fanout_hop.rst``
+   * - 2026-12-26 top C: nets held to 16 loads (R49), commit 8053438, 7 threads
+     - top
+     - global route with the repair on the routes from scratch, fill
+     - +32.7 (SS)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-26_fanout_hop.rst``
+   * - 2026-12-26 flow C2: output hop held in the central channel during global placement, commit caeb6e8 (not taken)
+     - top
+     - global route, still removing overflow after 29 extra iterations
+     - +18.8 (SS, tree repair)
+     - 
+     - +11.2 (FF, tree repair)
+     - not ended
+     - 
+     - 189,613 (die)
+     - ``2026-12-26_fanout_hop.rst``

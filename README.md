@@ -12,23 +12,25 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The build folder of the earlier sessions was lost with their machine. On the machine of 2026-12-26, `make lane-gds lane-final-views` rebuilt the lane from the committed files (commit 99c5e58), and `signoff run signoff/dce_lane.toml --record` gave **SIGNOFF PASS** with the same figures as the lane of e21d416: setup +32.9 ps at SS, hold +3.9 ps at FF, routed and extracted (record `runs/2026-12-26_rebuild.rst`). Its detailed route took 64 minutes on 6 threads against 33 on the earlier machine.
+- The build folder was lost with the machine twice. On the machine of this landing, `make lane-gds lane-final-views` rebuilt the lane from the committed files (lane inputs unchanged since 99c5e58), with the same figures as the signed-off lane of e21d416: setup +32.9 ps at SS, hold +3.8 ps at FF in the flow's final report (record `runs/2026-12-26_fanout_hop.rst`). Its `signoff run --record` on this machine had passed every check up to `rtl` at the time of this landing and was still running (drc, bench, coverage, mutants). Its detailed route took 65 minutes on 6 threads.
 - The last top that was routed and given a full `signoff run` is the RTL of e9079b4 with the flow of 5da2041 (`runs/2026-12-25_top_pick_select.rst`, excerpt `runs/signoff/dce_top.txt`): **SIGNOFF FAIL**, 26 checks passing (drc, lvs, routing, gate-level simulation 24 of 24, power 710 mW at SS and IR drop 1.57% VDD and 1.70% VSS, both estimates), open: setup -55.8 ps at SS (lanes' `out_valid` to the output skid), 176 slew pins (135 scan enable), clock slew 80.7 ps at TT at 31 register clock pins. Its database was lost with the machine.
 - Changes since, each at its cause: the output hop (R44), the output skid read by pointer so that `m_axis_tready` reaches no clock gate (R45), leaf clock buffers moved onto their registers or split (R46), scan enable and test enable nets split in groups of 24 before the global-route repair (R47), and every two-entry buffer clocked by its write pointer and full flag alone, so that no lane's `out_valid` reaches a clock gate enable (R48, commit cd3c2dd). Top bench 17 of 17, coverage 100%, mutants 30 of 30, page interval 517 cycles on the RTL of cd3c2dd.
 - Top A (RTL of R45, flow of 44aaea8) rebuilt through the repair on the routes from scratch: setup +19.4 ps at SS, hold +14.3 ps at FF, overflow 0, flat insertion 562.9 ps and skew 63.7 ps at SS; before that stage's repair the lanes' `out_valid` to a collector hop's clock gate enable missed by 17.7 ps (R48). As a study, top A was routed (0 markers, 167 minutes on 14 threads beside other runs) and extracted by the final stage without the repair stage: setup -40.3 ps at SS (the lanes' `out_valid` through the last collector stage's select nets, repeated by BUFx6f stages of 164 and 159 ps once extracted, to the output hop), hold -4.0 ps at FF, flat insertion 594.3 ps and skew 91.2 ps at SS, and `signoff run --only electrical,clocks` on it: clock slew 30.9 ps at TT (80.7 ps before, R46 met), 23 slew pins at SS and none of them a scan enable pin (176 and 135 before, R47); no full `signoff run` was made on it.
-- Top B (RTL of cd3c2dd, flow of 44aaea8) rebuilt through the repair on the routes from scratch and the fill: setup +34.1 ps at SS (worst path `s_axis_tdata` to the ingest registers with the ECO revision's 455 ps outside), hold +14.4 ps at FF, overflow 0, flat insertion 569.9 ps and skew 74.1 ps at SS (383.2 ps and 70.8 ps at FF); no collector path is among the worst. It is the next top to route: `make top-gds` continues it from the route stage when its database is in `build/top`.
-- `make top-gds` has not yet been run to its final database on the current flow, so no top figure below comes from the current commit. The repair stage on the routed database (`flow/top/eco.tcl`) stopped on DRT-1231 on both routed tops before; its retry after unrouting around the pin has not yet run in a route.
+- Top B (RTL of cd3c2dd, flow of 44aaea8) was rebuilt through the fill (setup +34.1 ps at SS, hold +14.4 ps at FF, overflow 0) and its detailed route ran for about 2 h 45 min without ending (2,375 markers in its fourth iteration) before that machine was stopped; nothing of it was kept.
+- Measured on routed top A: extraction raised the resistance from a driver to its farthest load over the global-route estimate by a median factor of 1.02 on one-load nets and 1.68 on nets of more than 32 loads, which is why the lanes' `out_valid` paths through the select nets missed once extracted. The flow now holds every net that a repair builds to 16 loads (R49, commit 0e86866; `scripts/wire_path_ratio.py`).
+- Top C (RTL of cd3c2dd, flow of commit 8053438, the current commit's flow) was built through the fill on 7 threads: setup +32.7 ps at SS and hold +13.0 ps at FF at the end of the global-route stages, overflow 0, no signal net over 16 loads, flat insertion 583.1 ps and skew 83.7 ps at SS with global-route parasitics. Its detailed route (`make build/top/7_3_route.odb`, 14 threads) was running at the time of this landing. Keeping the output hop in the central channel during global placement (flow C2) improved the tree repair's hold but left the global router still removing overflow after 29 extra iterations (flow C: 3), so it was not taken.
+- `make top-gds` has not yet been run to its final database on the current flow, so no routed top figure below comes from the current commit. The repair stage on the routed database (`flow/top/eco.tcl`) stopped on DRT-1231 on both routed tops before; its retry after unrouting around the pin has not yet run in a route.
 - ECO revision: its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, 518 pins on north-edge M7 in order); not routed or signed off on this revision.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes for both revisions, design review table (R1 to R48) | done |
+| Specification, interface, integration notes for both revisions, design review table (R1 to R49) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
-| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16), collector beat selection (R40, routed), output hop (R44), output skid read by pointer (R45), two-entry buffers clocked by their write pointer (R48); R44 to R48 not yet routed |
+| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16), collector beat selection (R40, routed), output hop (R44), output skid read by pointer (R45), two-entry buffers clocked by their write pointer (R48); R45 routed as top A (study), R48 not yet routed |
 | Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416 and on the rebuild of 99c5e58; top: `--only lock,design,bench,coverage,mutants` at cd3c2dd; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
 | Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416, and again on the rebuild of 99c5e58 on the machine of 2026-12-26 (same figures) |
-| Top floorplan, grid, placement, scan, clock trees, repair | last routed: flow of 5da2041, RTL of e9079b4 (`runs/2026-12-25_top_pick_select.rst`); rebuilt through the repair on the routes from scratch on the current flow for the RTL of R45 (top A) and of R48 (top B) (`runs/2026-12-26_rebuild.rst`) |
-| Top global and detailed route, GDS, full `signoff run` | last full `signoff run`: the routed top of the 5da2041 flow before its repair stage, SIGNOFF FAIL (open: setup, slew, clock slew; failed: record, since the run was not recorded), 26 checks passing (`runs/signoff/dce_top.txt`); top A (RTL of R45) routed with 0 markers as a study, extracted setup -40.3 ps and hold -4.0 ps in the flow's final report; top B (current RTL) ready to route |
+| Top floorplan, grid, placement, scan, clock trees, repair | last routed: flow of 5da2041, RTL of e9079b4 (`runs/2026-12-25_top_pick_select.rst`); rebuilt through the repair on the routes from scratch for the RTL of R45 (top A) and of R48 (top B) (`runs/2026-12-26_rebuild.rst`); on the current flow (R49) for the RTL of R48 (top C, `runs/2026-12-26_fanout_hop.rst`) |
+| Top global and detailed route, GDS, full `signoff run` | last full `signoff run`: the routed top of the 5da2041 flow before its repair stage, SIGNOFF FAIL (open: setup, slew, clock slew; failed: record, since the run was not recorded), 26 checks passing (`runs/signoff/dce_top.txt`); top A (RTL of R45) routed with 0 markers as a study, extracted setup -40.3 ps and hold -4.0 ps in the flow's final report; top C (current RTL and flow) in its detailed route |
 | Top repair on the routed database | stopped on DRT-1231 on both routed tops; routes nothing when nothing changed; now retries after unrouting around the pin, untried in a route |
 | ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`), hand-off views added to `make views`; its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, `runs/2026-12-25_top_eco_rev.rst`); not routed or signed off on this revision |
 
@@ -112,7 +114,7 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 
 ## Known weaknesses
 
-- Global route keeps underestimating the top's long high-fanout nets: on the routed top of the 5da2041 flow the worst path read +46.2 ps at global route and -55.8 ps extracted, its wire delays doubled at about the same capacitance, and 135 scan enable pins went over the slew limit after a repair with a 30% margin. The output hop (R44) removes the worst path class; the estimate itself is not corrected.
+- Global route keeps underestimating the top's long high-fanout nets: on the routed top of the 5da2041 flow the worst path read +46.2 ps at global route and -55.8 ps extracted, its wire delays doubled at about the same capacitance, and 135 scan enable pins went over the slew limit after a repair with a 30% margin. The output hop (R44) removes the worst path class. The estimate itself is not corrected: the flow holds every net to 16 loads (R49), where extraction still read a median 1.19 times the estimated driver-to-load resistance on top A (1.62 at the 90th percentile); whether that leaves the lane paths positive once extracted is measured on the routed top C.
 - Some core_clk leaf nets have their buffer about 30 um from their registers (`u_config.u_base_gate.u_icg_copy_2`'s leaf at (67, 171) for registers at x 34 to 40 um), and their clock slew reads 80.7 ps at TT against 60 ps once extracted. The tree's stage now moves or splits such leaves (R46), and on the routed top A clock slew read 30.9 ps at TT.
 - Two lane mutants survive the benches, since neither changes an output: the read enable of dictionary way 0 forced on (extra reads in idle cycles, whose data every user ignores because it is qualified by a valid bit), and word 2 of the packer's merge mask `below` forced on (it only reaches bits that are already zero at a page's last push). `make mutant-proofs` proves both. The first is equivalent to the lane, with way 0 as its model and the drain and the other ten memories cut out at their pins, from a start of zeros. The second holds by induction over the drain, with scan enable low as the lane's sign-off configuration holds it and every zigzag code assumed to fit the page's width W: that is the fill side's maximum width, which the benches check through the decoded pages but no proof covers. Each proof fails on a neighbouring mutant (way 0 never read, word 6 of the mask forced on).
 - The four-state simulation runs the lane from its synthesized netlist, because Icarus rejects the output queue's vector that is driven partly by an assign and partly by a register.
