@@ -138,8 +138,8 @@ SS and hold +11.2 ps at FF with 5,890 hold buffers (flow C: +7.6 ps, -7.6 ps,
 8,015). Its global route, however, did not end without overflow where flow C's
 did: the router was still in its extra iterations to remove overflow (29 of
 50, against 3 for flow C) when flow C's detailed route had to start, since
-the route takes about three hours on this machine and the session could wait
-no longer. The hop's 516 output bits and 516 input bits then all pass the
+the route takes about three hours on this machine; flow C2 was then stopped,
+and its final overflow is not known. The hop's 516 output bits and 516 input bits then all pass the
 channel's east end, which holds about 230 tracks a horizontal layer over its
 34 um; left to the placer, the hop's registers sat in the east strip, where
 the outputs turn north to the output skid without crossing the channel.
