@@ -74,7 +74,10 @@ built in the session before on 4 threads, every stage from placement on, on
 the lane routed in that session. On the machine of this session the lane was
 rebuilt from the committed files (``make lane-gds lane-final-views``, 6
 threads; its detailed route took 3,915 s and its final stage read setup
-+32.9 ps at SS and hold +3.8 ps at FF, as before), and flow C was built again
++32.9 ps at SS and hold +3.8 ps at FF, as before; ``signoff run
+signoff/dce_lane.toml --record -j 1`` on it gave SIGNOFF PASS, 28 passed, with
+the figures of ``runs/signoff.csv`` unchanged, excerpt
+``runs/signoff/dce_lane.txt``), and flow C was built again
 from synthesis at commit 8053438, whose stages up to the fill take 7 threads
 (``make build/top/7_2_fill.odb``, build folder of its own). Both builds gave
 the same figures at every point below, to the tenth of a picosecond.

@@ -456,3 +456,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-26_fanout_hop.rst``
+   * - 2026-12-26 lane rebuilt on the machine of this session, commit 8053438, full ``signoff run`` (SIGNOFF PASS)
+     - lane
+     - sign-off
+     - +32.9 (SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 markers
+     - 18,412 (die)
+     - ``2026-12-26_fanout_hop.rst``

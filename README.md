@@ -12,7 +12,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The build folder was lost with the machine twice. On the machine of this landing, `make lane-gds lane-final-views` rebuilt the lane from the committed files (lane inputs unchanged since 99c5e58), with the same figures as the signed-off lane of e21d416: setup +32.9 ps at SS, hold +3.8 ps at FF in the flow's final report (record `runs/2026-12-26_fanout_hop.rst`). Its `signoff run --record` on this machine had passed every check up to `rtl` at the time of this landing and was still running (drc, bench, coverage, mutants). Its detailed route took 65 minutes on 6 threads.
+- The build folder was lost with the machine twice. On the machine of this landing, `make lane-gds lane-final-views` rebuilt the lane from the committed files (lane inputs unchanged since 99c5e58), with the same figures as the signed-off lane of e21d416: setup +32.9 ps at SS, hold +3.8 ps at FF in the flow's final report (record `runs/2026-12-26_fanout_hop.rst`). `signoff run signoff/dce_lane.toml --record -j 1` on it gave **SIGNOFF PASS** (28 passed) at commit 8053438 with the same figures (`runs/signoff.csv` unchanged; excerpt `runs/signoff/dce_lane.txt`). Its detailed route took 65 minutes on 6 threads.
 - The last top that was routed and given a full `signoff run` is the RTL of e9079b4 with the flow of 5da2041 (`runs/2026-12-25_top_pick_select.rst`, excerpt `runs/signoff/dce_top.txt`): **SIGNOFF FAIL**, 26 checks passing (drc, lvs, routing, gate-level simulation 24 of 24, power 710 mW at SS and IR drop 1.57% VDD and 1.70% VSS, both estimates), open: setup -55.8 ps at SS (lanes' `out_valid` to the output skid), 176 slew pins (135 scan enable), clock slew 80.7 ps at TT at 31 register clock pins. Its database was lost with the machine.
 - Changes since, each at its cause: the output hop (R44), the output skid read by pointer so that `m_axis_tready` reaches no clock gate (R45), leaf clock buffers moved onto their registers or split (R46), scan enable and test enable nets split in groups of 24 before the global-route repair (R47), and every two-entry buffer clocked by its write pointer and full flag alone, so that no lane's `out_valid` reaches a clock gate enable (R48, commit cd3c2dd). Top bench 17 of 17, coverage 100%, mutants 30 of 30, page interval 517 cycles on the RTL of cd3c2dd.
 - Top A (RTL of R45, flow of 44aaea8) rebuilt through the repair on the routes from scratch: setup +19.4 ps at SS, hold +14.3 ps at FF, overflow 0, flat insertion 562.9 ps and skew 63.7 ps at SS; before that stage's repair the lanes' `out_valid` to a collector hop's clock gate enable missed by 17.7 ps (R48). As a study, top A was routed (0 markers, 167 minutes on 14 threads beside other runs) and extracted by the final stage without the repair stage: setup -40.3 ps at SS (the lanes' `out_valid` through the last collector stage's select nets, repeated by BUFx6f stages of 164 and 159 ps once extracted, to the output hop), hold -4.0 ps at FF, flat insertion 594.3 ps and skew 91.2 ps at SS, and `signoff run --only electrical,clocks` on it: clock slew 30.9 ps at TT (80.7 ps before, R46 met), 23 slew pins at SS and none of them a scan enable pin (176 and 135 before, R47); no full `signoff run` was made on it.
