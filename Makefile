@@ -43,7 +43,7 @@ signoff-top:
 CI_BUILD = build/ci
 
 .PHONY: ci model-test vectors-check function-lane function-top early-lane
-ci: model-test vectors-check function-lane function-top lane-check early-lane
+ci: model-test vectors-check compare-views-selftest function-lane function-top lane-check early-lane
 	$(MAKE) --no-print-directory top-early-synth TOP_LANE_VIEWS=$(LANE_VIEW_DIR) TOP_BUILD=$(CI_BUILD)/top
 	@echo "== ci passed"
 

@@ -15,7 +15,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 # Run every check, and fail at the end if any failed
 checks:
 	@status=0; \
-	for check in four-state-sim cell-report channel-check flat-timing; do \
+	for check in four-state-sim cell-report channel-check flat-timing lane-views-compare; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -226,6 +226,46 @@ $(LANE_FINAL_VIEW_FILES) &: $(LANE_BUILD)/stamps/final_views.sha256 $(LANE_BUILD
 	$(call lane_final_view,fast,$(FAST_LIB_FILES)); \
 	echo "final views: $$(( $$(date +%s) - start )) s" | tee -a $(LANE_BUILD)/logs/times.txt
 
+# Committed copy of the hand-off views, which the top is built on
+# The top's stages read the lane only through these views, and a rebuild of
+# the lane takes about 1 h 45 min on 6 threads, so the views of the signed-off
+# lane are committed under flow/top/lane_views (generated files: `make
+# lane-views-commit` copies them from a routed lane). On a new machine the
+# top then starts at once while the lane is rebuilt beside it, and
+# `make lane-views-compare` (part of `make checks` and of `make signoff`)
+# holds the copy against the rebuilt views: the text must be the same token
+# for token and every number within 0.2 ps or fF, or 0.1%, far inside the
+# 10 to 15 ps margins of the top's repairs. On a difference the copy is
+# renewed and the top rebuilt.
+LANE_VIEW_COPY = flow/top/lane_views
+LANE_VIEW_NAMES = dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib \
+                  dce_lane_slow.clock dce_lane_typ.clock dce_lane_fast.clock
+COMPARE_VIEWS = python3 scripts/compare_views.py --abs 0.2 --rel 0.001
+
+.PHONY: lane-views-commit lane-views-compare compare-views-selftest
+lane-views-commit: $(LANE_FINAL_VIEW_FILES)
+	@mkdir -p $(LANE_VIEW_COPY)
+	cp $(addprefix $(LANE_FINAL_VIEW_DIR)/,$(LANE_VIEW_NAMES)) $(LANE_VIEW_COPY)/
+
+# Reads what is built and starts no build stage: missing views fail it
+lane-views-compare:
+	@echo "== committed lane views against the rebuilt lane's"
+	$(COMPARE_VIEWS) $(LANE_VIEW_COPY) $(LANE_FINAL_VIEW_DIR) $(LANE_VIEW_NAMES)
+
+# The comparison passes on the copy itself and fails on a copy with one
+# Liberty value moved by 2 ps and on one with a file missing
+compare-views-selftest:
+	@echo "== view comparison on good and bad inputs"
+	rm -rf $(CI_BUILD)/compare_views && mkdir -p $(CI_BUILD)/compare_views/moved $(CI_BUILD)/compare_views/short
+	cp $(addprefix $(LANE_VIEW_COPY)/,$(LANE_VIEW_NAMES)) $(CI_BUILD)/compare_views/moved/
+	cp $(addprefix $(LANE_VIEW_COPY)/,$(LANE_VIEW_NAMES)) $(CI_BUILD)/compare_views/short/
+	python3 -c "import re,sys; p=sys.argv[1]; s=open(p).read(); m=re.search(r'values *\(\"([0-9.]+)', s); v=float(m.group(1)); open(p,'w').write(s[:m.start(1)]+'%.5f'%(v+2.0)+s[m.end(1):])" $(CI_BUILD)/compare_views/moved/dce_lane_fast.lib
+	rm $(CI_BUILD)/compare_views/short/dce_lane_typ.clock
+	$(COMPARE_VIEWS) $(LANE_VIEW_COPY) $(LANE_VIEW_COPY) $(LANE_VIEW_NAMES)
+	! $(COMPARE_VIEWS) $(LANE_VIEW_COPY) $(CI_BUILD)/compare_views/moved $(LANE_VIEW_NAMES)
+	! $(COMPARE_VIEWS) $(LANE_VIEW_COPY) $(CI_BUILD)/compare_views/short $(LANE_VIEW_NAMES)
+	@echo "== view comparison passes and fails as it should"
+
 .PHONY: lane-stitch lane-cts lane-route lane-gds lane-scan-sim lane-final-views
 lane-final-views: $(LANE_FINAL_VIEW_FILES)
 lane-stitch: $(LANE_BUILD)/3_3_stitched.odb

@@ -16,10 +16,14 @@ TOP_SDC = flow/top/dce_top_flow.sdc flow/sdc/dce_top_func.sdc flow/sdc/dce_top_s
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Lane abstract (LEF, Liberty at the slow, typical and fast corners, and the
-# registers' clock arrivals). By default these are the routed lane's hand-off
-# views. The placed lane's views serve checks that run before the lane is
-# routed (TOP_LANE_VIEWS=$(LANE_VIEW_DIR)).
-TOP_LANE_VIEWS ?= $(LANE_FINAL_VIEW_DIR)
+# registers' clock arrivals). By default these are the committed copy of the
+# routed lane's hand-off views (flow/top/lane_views, see flow/lane/lane.mk),
+# so that the top's stages need not wait for the lane's rebuild;
+# `make lane-views-compare` holds that copy against the rebuilt lane. The
+# rebuilt views themselves serve with TOP_LANE_VIEWS=$(LANE_FINAL_VIEW_DIR),
+# and the placed lane's views serve checks that run before the lane is routed
+# (TOP_LANE_VIEWS=$(LANE_VIEW_DIR)).
+TOP_LANE_VIEWS ?= $(LANE_VIEW_COPY)
 TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/,dce_lane.lef dce_lane_slow.lib dce_lane_typ.lib dce_lane_fast.lib \
                  dce_lane_slow.clock dce_lane_fast.clock)
 
