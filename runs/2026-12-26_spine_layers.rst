@@ -101,7 +101,7 @@ Flows D and E side by side
 --------------------------
 
 Flow D is flow C (commit 050441e, the current flow on the committed lane
-views); flow E is flow D with both changes above (branch ``grt_layers``).
+views); flow E is flow D with both changes above (``2026-12-26_flow_e.patch`` in this folder, on commit 050441e).
 Both were built from synthesis on 7 threads each, beside the lane's sign-off
 run (1 job) and a CI run (3 cores).
 
@@ -163,3 +163,50 @@ the router, the clock wires' ends took longer ways as well.
 Flow E is therefore not taken; its database stays in its own build folder
 (``build_e``) for a later detailed-route time trial of the layer
 adjustments. Flow D (the current flow) was routed.
+
+Flow D: detailed route
+----------------------
+
+``make build/top/7_3_route.odb`` (14 threads, alone but for one sign-off job
+of the lane) ended with **0 markers** in 4,940 s. Markers after each
+iteration: 24,220, 4,909, 3,403, 128, 52, 23, 23, 0. The first iteration took
+26 minutes (about 58 on the machine before, with the same 24,220 markers).
+Its markers by layer:
+
+.. code-block:: text
+
+   Viol/Layer     M1     M2   V2     M3   V3     M4   V4    M5   V5     M6  V6   M7
+   CutSpcTbl       0      0    0      0  279      0  304     0  813      0  41    0
+   EOL             0    747    0    275    0    292    0   122    0     76   0   13
+   Metal Spacing   0    558    0   1372    0    636    0   254    0    513   0   20
+   Recheck        18   2366    0   1420    0    490    0   341    0    170   0    3
+   Short           0   2183   77    617    8    785   69   236   82   1782  12    8
+   eolKeepOut      0   3798    0    954    0   1302    0   578    0    561   0   45
+
+M2 holds 9,652 of them, beside the cells' pins in the channels and strips,
+and M6 3,102 (1,782 shorts), the only horizontal layer over the lanes.
+
+Flow D: routed and extracted
+----------------------------
+
+The repair stage on the routed database (``flow/top/eco.tcl``, 14 threads)
+extracts the routed top and times it with the flow's constraints before it
+repairs anything:
+
+.. code-block:: text
+
+   slow  core_clk top registers: mean  557.6  earliest  507.7  latest  599.4  skew  91.7 ps
+   slow  core_clk lane pins:  361.2 to  381.3 ps, lane registers  535.9 to  608.2 ps
+   slow  core_clk flat: insertion  608.2 ps  skew 100.5 ps
+   fast  core_clk flat: insertion  409.5 ps  skew  85.6 ps
+   slow  setup WNS    -5.6 ps  TNS     -21.3 ps  hold WNS    10.3 ps
+   fast  setup WNS   212.1 ps  TNS       0.0 ps  hold WNS    -1.6 ps  TNS  -2.6 ps
+
+Extraction moved every lane pin about 25 to 34 ps later than global route
+had put it, and the west half stayed about 20 ps behind the east: the flat
+insertion misses the specification's 595 ps by 13.2 ps, and the skew sits at
+its 100 ps limit. The stage then buffered 52 nets with a pin within 10% of
+the slew limit at their drivers, resized 2 cells for setup and added 4 hold
+buffers (58 cells new, moved or resized, 121 nets unrouted), and routed
+again. The route did not stop on DRT-1231 this time, but it reworked the
+whole die: 3,214 markers after its first iteration.

@@ -466,3 +466,23 @@ Every run that decided something has a record in this folder. The table lists th
      - 0 markers
      - 18,412 (die)
      - ``2026-12-26_fanout_hop.rst``
+   * - 2026-12-26 lane rebuilt on a new machine, commit 050441e, full ``signoff run`` (SIGNOFF PASS); its views committed
+     - lane
+     - sign-off
+     - +32.9 (SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 markers
+     - 18,412 (die)
+     - ``2026-12-26_spine_layers.rst``
+   * - 2026-12-26 flow E: east strip clock spine, M2 and M3 held back in global route (not taken)
+     - top
+     - global route with the repair on the routes from scratch, fill
+     - +34.5 (SS)
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 
+     - 189,613 (die)
+     - ``2026-12-26_spine_layers.rst``

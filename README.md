@@ -12,14 +12,11 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The design is **not signed off**.
 
-- The build folder was lost with the machine twice. On the machine of this landing, `make lane-gds lane-final-views` rebuilt the lane from the committed files (lane inputs unchanged since 99c5e58), with the same figures as the signed-off lane of e21d416: setup +32.9 ps at SS, hold +3.8 ps at FF in the flow's final report (record `runs/2026-12-26_fanout_hop.rst`). `signoff run signoff/dce_lane.toml --record -j 1` on it gave **SIGNOFF PASS** (28 passed) at commit 8053438 with the same figures (`runs/signoff.csv` unchanged; excerpt `runs/signoff/dce_lane.txt`). Its detailed route took 65 minutes on 6 threads.
-- The last top that was routed and given a full `signoff run` is the RTL of e9079b4 with the flow of 5da2041 (`runs/2026-12-25_top_pick_select.rst`, excerpt `runs/signoff/dce_top.txt`): **SIGNOFF FAIL**, 26 checks passing (drc, lvs, routing, gate-level simulation 24 of 24, power 710 mW at SS and IR drop 1.57% VDD and 1.70% VSS, both estimates), open: setup -55.8 ps at SS (lanes' `out_valid` to the output skid), 176 slew pins (135 scan enable), clock slew 80.7 ps at TT at 31 register clock pins. Its database was lost with the machine.
-- Changes since, each at its cause: the output hop (R44), the output skid read by pointer so that `m_axis_tready` reaches no clock gate (R45), leaf clock buffers moved onto their registers or split (R46), scan enable and test enable nets split in groups of 24 before the global-route repair (R47), and every two-entry buffer clocked by its write pointer and full flag alone, so that no lane's `out_valid` reaches a clock gate enable (R48, commit cd3c2dd). Top bench 17 of 17, coverage 100%, mutants 30 of 30, page interval 517 cycles on the RTL of cd3c2dd.
-- Top A (RTL of R45, flow of 44aaea8) rebuilt through the repair on the routes from scratch: setup +19.4 ps at SS, hold +14.3 ps at FF, overflow 0, flat insertion 562.9 ps and skew 63.7 ps at SS; before that stage's repair the lanes' `out_valid` to a collector hop's clock gate enable missed by 17.7 ps (R48). As a study, top A was routed (0 markers, 167 minutes on 14 threads beside other runs) and extracted by the final stage without the repair stage: setup -40.3 ps at SS (the lanes' `out_valid` through the last collector stage's select nets, repeated by BUFx6f stages of 164 and 159 ps once extracted, to the output hop), hold -4.0 ps at FF, flat insertion 594.3 ps and skew 91.2 ps at SS, and `signoff run --only electrical,clocks` on it: clock slew 30.9 ps at TT (80.7 ps before, R46 met), 23 slew pins at SS and none of them a scan enable pin (176 and 135 before, R47); no full `signoff run` was made on it.
-- Top B (RTL of cd3c2dd, flow of 44aaea8) was rebuilt through the fill (setup +34.1 ps at SS, hold +14.4 ps at FF, overflow 0) and its detailed route ran for about 2 h 45 min without ending (2,375 markers in its fourth iteration) before that machine was stopped; nothing of it was kept.
-- Measured on routed top A: extraction raised the resistance from a driver to its farthest load over the global-route estimate by a median factor of 1.02 on one-load nets and 1.68 on nets of more than 32 loads, which is why the lanes' `out_valid` paths through the select nets missed once extracted. The flow now holds every net that a repair builds to 16 loads (R49, commit 0e86866; `scripts/wire_path_ratio.py`).
-- Top C (RTL of cd3c2dd, flow of commit 8053438, the current commit's flow) was built through the fill on 7 threads: setup +32.7 ps at SS and hold +13.0 ps at FF at the end of the global-route stages, overflow 0, no signal net over 16 loads, flat insertion 583.1 ps and skew 83.7 ps at SS with global-route parasitics. Its detailed route (`make build/top/7_3_route.odb`, 14 threads) was running at the time of this landing. Keeping the output hop in the central channel during global placement (flow C2) improved the tree repair's hold but left the global router still removing overflow after 29 extra iterations (flow C: 3), so it was not taken.
-- `make top-gds` has not yet been run to its final database on the current flow, so no routed top figure below comes from the current commit. The repair stage on the routed database (`flow/top/eco.tcl`) stopped on DRT-1231 on both routed tops before; its retry after unrouting around the pin has not yet run in a route.
+- The build folder was lost with the machine again. On the machine of this landing, `make lane-gds lane-final-views` rebuilt the lane from the committed files in 55 minutes on 6 threads (detailed route 2,046 s), marker for marker as on the machine before, with the signed-off lane's figures: setup +32.9 ps at SS, hold +3.8 ps at FF (record `runs/2026-12-26_spine_layers.rst`). `signoff run signoff/dce_lane.toml --record -j 1` on it gave **SIGNOFF PASS** (28 passed) at commit 050441e with the same figures (`runs/signoff.csv` unchanged; excerpt `runs/signoff/dce_lane.txt`).
+- The lane's views are now committed (`flow/top/lane_views`, generated by `make lane-views-commit`) and the top is built on them, so that a rebuild of the top need not wait for the lane's; `make lane-views-compare` holds them against the rebuilt lane (PASS on this machine) and `make compare-views-selftest` (in `make ci`) sees that comparison pass and fail.
+- Flow D (the current flow: RTL of cd3c2dd, flow of R49) was built from synthesis on those views, 7 threads, and repeated flow C's figures of the machine before to the tenth of a picosecond: setup +32.7 ps at SS and hold +13.0 ps at FF at the end of the global-route stages, overflow 0, flat insertion 583.1 ps and skew 83.7 ps at SS with global-route parasitics. Its detailed route (14 threads) ended with **0 markers** in 4,940 s.
+- Routed and extracted, before the repair stage, flow D read setup -5.6 ps at SS (4 endpoints) and hold -1.6 ps at FF (7 endpoints), and a flat core_clk insertion of 608.2 ps with a skew of 100.5 ps at SS (409.5 ps and 85.6 ps at FF): the insertion misses the specification's 595 ps. The lanes' clock pins arrive 361.2 to 381.3 ps after the port (327.4 to 356.2 ps at global route, 342.1 to 345.2 ps after the trees), and the latest lane register sets the insertion: the west half of the tree is about 20 ps slower than the east, since its wires along the channel's middle line took detours on M5 round a full M6, the clocks' only horizontal layer (record `runs/2026-12-26_spine_layers.rst`).
+- Flow E (`runs/2026-12-26_flow_e.patch` on commit 050441e: a clock spine up the east strip for the output skid's upper gates, and 40% of M2 and 30% of M3 held back in global route) brought the latest top register from 584.9 ps to 561.4 ps after the trees, but read 585.6 ps and 97.7 ps at the end of the global-route stages (lane pins again), so it was not taken.
 - ECO revision: its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, 518 pins on north-edge M7 in order); not routed or signed off on this revision.
 
 | Item | State |
@@ -129,9 +126,9 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - With the ECO revision's 455 ps outside, `m_axis_tready` paths missed setup at SS on the routed and extracted top of the 8ad34b8 flow (213 endpoints, worst -35.4 ps); the specification's 364 ps leaves them positive. The ECO revision may only resize and buffer, so these paths still need room in the base.
 - Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives (`runs/2026-12-24_wire_rc.rst`). On the routed top of the 8ad34b8 flow, 100 pins other than scan and test enables still broke the slew limit, and extraction took a median 19.3 ps of setup from the global-route estimate on near-critical endpoints (`runs/2026-12-25_top_build.rst`).
 - The top grid's static drop is 1.57% (VDD) and 1.70% (VSS) at SS in sign-off on the routed top of the 8ad34b8 flow, with ideal supplies at the M7 pins; the lane's 0.93% comes on top at the lane's own level.
-- The top's detailed route takes 82 to 100 minutes on 12 threads (0 markers on both routed tops), and any detailed route on the routed database reworks the whole die for as long; both repair stages on a routed top stopped on DRT-1231. Misses must be met before the route, and the repair stage's retry after DRT-1231 has not yet been seen in a route.
-- On the machine of 2026-12-26 the lane's detailed route took 64 minutes on 6 threads (33 before), and top A's detailed route on 14 threads had not ended its fourth iteration after about 100 minutes. A rebuild of everything from scratch (lane, top to its fill, the top's route, both sign-off runs) therefore no longer fits one session; closure of the top relies on the build folder being kept between sessions, with each stage's database in it.
-- The lane's detailed route on that machine did not repeat the earlier one marker for marker (10,643 markers after its first iteration against 7,136), although its global route and its sign-off figures did.
+- The top's detailed route is most of a top build. On the machine of this landing flow D's route took its first iteration 26 minutes on 14 threads (24,220 markers, as flow C's on the machine before, 9,652 of them on M2 and 3,102 on M6); on the machine before, the same route had taken about 58 minutes for it. Any detailed route on the routed database reworks the whole die; both repair stages on a routed top before this one stopped on DRT-1231.
+- A rebuild from scratch (lane, top to its fill, the top's route, both sign-off runs) fits one session on a machine as fast as this landing's (lane 55 minutes to its views on 6 threads, top about 45 minutes to its fill on 7 threads), but not on the slower one before. The top now reads a committed copy of the lane's views (`flow/top/lane_views`), so it can start at once while the lane is rebuilt beside it; the copy is held against the rebuilt lane by `make lane-views-compare`.
+- The lane's detailed route repeats marker for marker at 6 threads on this kind of machine (10,643 markers after its first iteration on two machines in a row); an earlier machine gave 7,136, with the same global route and sign-off figures.
 - Every two-entry buffer of the collector and the output now clocks the entry under its write pointer in every cycle in which it is not full, so one entry of each idle buffer is clocked (R48). That clock power has not been measured.
 - On top B the tree repair left hold at +6.2 ps at FF against its 15 ps margin: scan paths between a collector hop's two entries, whose clock gate copies hang on the region buffers of two lane columns, 73 ps apart at FF. The global-route stages took hold to +14.4 ps.
 - `u_ingest.main_q` to `u_config`'s clock gate enables (the configuration beat's AND tree, then about 195 ps of repeated wire from the west strip to the gate copies) missed by 7.4 ps at global route on top B before the repair on the routes from scratch, which met it.
