@@ -208,5 +208,23 @@ insertion misses the specification's 595 ps by 13.2 ps, and the skew sits at
 its 100 ps limit. The stage then buffered 52 nets with a pin within 10% of
 the slew limit at their drivers, resized 2 cells for setup and added 4 hold
 buffers (58 cells new, moved or resized, 121 nets unrouted), and routed
-again. The route did not stop on DRT-1231 this time, but it reworked the
-whole die: 3,214 markers after its first iteration.
+again. Its route reworked the whole die (3,214 markers after its first
+iteration, then 640, 618 and 9) and, after 80 minutes, stopped in its fourth
+guide-tile iteration on DRT-1231 at ``u_collect4.u_hop.entry1_q[436]/D``, a
+pin that the repair had not touched. The stage's retry unrouted the 142 nets
+around that pin as planned and routed again, but that route too started
+over the whole die (560 markers at 40% of its first iteration after 11
+minutes). It was stopped there, since it would have taken the rest of the
+session; the repair stage is still not seen to end on a routed top.
+
+The worst setup path at that point ran from ``u_collect4.u_hop.read_q`` (the
+last collector stage's read pointer, which selects its 516-bit output) to
+``u_output.u_hop.entry1_q[146]``: -5.6 ps at SS, the select-net class whose
+extracted wire delay exceeds the estimate most (R49). The route took 38.3 ps
+of setup and 14.6 ps of hold from the end of the global-route stages, where
+the repair's margins are 35 ps and 15 ps.
+
+The final stage was then run on the routed database as it stood, without the
+repair (``7_3_route.odb`` copied to ``7_4_eco.odb``, ``make -o
+build/top/7_4_eco.odb build/top/8_final.odb build/top/8_final.gds``), and the
+full ``signoff run`` on that.

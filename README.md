@@ -2,9 +2,9 @@
 
 Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-series database appliance, in ASAP7 at 1.1 GHz. Rows of eight 64-bit fields arrive on a 512-bit AXI4-Stream. Each field goes to its own lane, which collects a page of up to 512 values, builds a 4-way, 128-set hash dictionary with counts, keeps the most referenced entries in count order and tracks zigzag deltas. Three exact estimators size the page in delta, dictionary and frequency form, and the cheapest enabled form leaves through the lane's bit packer. The top merges the eight lane streams onto one 512-bit output stream and carries a 529-bit pass-through bus across the block. The lane (`dce_lane`, eleven SRAMs) is hardened once and placed eight times under the top (`dce_top`).
 
-<img src="runs/dce_top_routed.png" width="440" alt="Routed top: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
+<img src="runs/dce_top_routed.png" width="440" alt="Routed top D: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
 
-The top picture is the routed top of the 5da2041 flow (`flow/top/image.py` on its final database, taken through the final stage before the repair stage), the lane picture the signed-off lane of e21d416.
+The top picture is routed top D (current flow, commit 050441e; `flow/top/image.py` on its final database, taken through the final stage without the repair stage): the collector fills the north half of the central channel, and the output skid climbs the east strip to the output pins. The lane picture is the signed-off lane of e21d416, which the rebuilds of this and the last machine repeated.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
