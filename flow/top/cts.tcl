@@ -535,6 +535,24 @@ set delay_count 0
 lassign [lane_latency slow] lane_early lane_mean lane_late
 set lane_mean_ps [expr {1e12 * $lane_mean}]
 set stage_ps 24.0
+
+# Branches clocked one stage after the target
+# The output hop's entries (u_output.u_hop) sit between the last collector
+# stage, whose read pointer reaches them through a 516-load select tree, and
+# the output skid one register away. On routed top D (flow of commit 050441e)
+# the worst setup path at SS ended at u_output.u_hop.entry1_q[146] (-5.6 ps,
+# from u_collect4.u_hop.read_q) and the worst hold path at FF started at
+# u_output.u_hop.entry0_q[407] (-6.9 ps, to u_output.u_skid.entry0_q[407]).
+# Clocking the hop's entries one stage later gives the first class that
+# stage's delay of setup and the second its delay of hold; the opposite
+# checks of both classes are the hop-to-skid paths (setup) and the
+# select-tree paths (hold); the stage's report gives their slack.
+proc branch_offset {branch} {
+  if {[regexp {^u_output\.u_hop\.} $branch]} {
+    return $::stage_ps
+  }
+  return 0.0
+}
 set_propagated_clock [all_clocks]
 for {set step 0} {$step < 8} {incr step} {
   estimate_parasitics -placement
@@ -578,7 +596,7 @@ for {set step 0} {$step < 8} {incr step} {
 
   # Trim each branch
   dict for {branch spread} $branch_arrival {
-    set stages [expr {int(($target - [lindex $spread 0]) / $stage_ps + 0.5)}]
+    set stages [expr {int(($target + [branch_offset $branch] - [lindex $spread 0]) / $stage_ps + 0.5)}]
     if {$stages > 0} {
       add_delay_stages [dict get $branch_entry $branch] A $stages branch
       incr changed
@@ -623,5 +641,10 @@ if {$insertion > 595e-12 || $skew > 100e-12} {
 }
 report_corners "after the trees, before repair (placement parasitics)"
 report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 1
+puts "output hop entries, worst paths in and out (placement parasitics):"
+set hop_entries [get_cells u_output.u_hop.entry*]
+foreach {check scene side} {max slow -to min fast -to max slow -from min fast -from} {
+  report_checks -path_delay $check -scenes $scene $side $hop_entries -group_path_count 3 -format end -digits 1
+}
 check_supplies
 save_stage 6_1_cts.odb

@@ -37,6 +37,37 @@ proc route_globally {name} {
     error "global route: overflow $overflow, see $report"
   }
 }
+# Double spacing on the core_clk trunk
+# On routed top D (flow of commit 050441e) extraction put every lane clock pin
+# 25 to 34 ps later than global route had, and the flat insertion at 601 ps
+# over the specification's 595 ps: the trunk runs along the central channel on
+# M6 beside the collector's buses, at the layer's minimum spacing. OpenRCX with
+# the kit's rules gives such a wire about 0.27 fF/um on M6 and 0.25 fF/um on
+# M5 (middle of three parallel wires; the flow's estimate takes 0.14 and
+# 0.19), and 0.16 fF/um at twice the spacing; a wider wire gains nothing
+# there, since the rules hold one width a layer (a probe on drawn 20 um wires
+# of M5 to M7). Every net of the repeated trunk from the source buffer to the
+# lane columns and the strips therefore gets twice the spacing on M5 to M7.
+# The nets that reach the lanes' clock pins keep the default rule, since
+# those pins are minimum-width M5 stubs beside other pins. The global-route
+# estimate does not see the spacing, so it reads these nets as before.
+set block [ord::get_db_block]
+create_ndr -name core_clk_trunk -spacing {M5:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {![regexp {^clknet_core_(source|trunk_\d+|west_\d+|east_\d+|column_\d_\d+|strip_(west|east)_\d+)$} [$net getName]]} continue
+  set to_block 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set to_block 1
+    }
+  }
+  if {$to_block} continue
+  assign_ndr -ndr core_clk_trunk -net [$net getName]
+  incr trunk_nets
+}
+puts "core_clk trunk nets with double spacing: $trunk_nets"
+
 pin_access
 route_globally 7_1_congestion
 

@@ -103,10 +103,9 @@ report_corners "on the routes from scratch, before repair"
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 
 # Slew and capacitance with scan_en and test_mode free, as in the global-route
-# stage; then setup with a 35 ps margin; then hold with 15 ps, since the
-# detailed route and extraction took 6.9 ps of hold at FF on the top of commit
-# 8ad34b8. The hold buffers go on paths that have setup slack left (the hold
-# repair keeps a 10 ps setup margin).
+# stage; then setup with a 35 ps margin; then hold with 25 ps (below). The
+# hold buffers go on paths that have setup slack left (the hold repair keeps
+# a 10 ps setup margin).
 # Setup margin: on the top of commit 8ad34b8 extraction took a median 19.3 ps
 # (90th percentile 56.1 ps) from this estimate over the endpoints within
 # 150 ps of failing. A 40 ps margin at global route failed there, as the
@@ -114,11 +113,18 @@ report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 # commit e9079b4, at the end of this stage's first version (+11.6 ps with
 # 10 ps margins), a repair with a 35 ps margin reached +32.0 ps with 107 cells
 # resized and 8 buffers, so this stage repairs setup to 35 ps.
+# Hold margin: on routed top D (flow of commit 050441e) this stage ended at
+# +13.0 ps at FF, the routed and extracted top read -1.6 ps in the flow and
+# -6.9 ps at sign-off (u_output.u_hop to u_output.u_skid), 19.9 ps less, so
+# the margin is 25 ps. Slew margin: on the same top 21 pins were over the
+# 320 ps limit at SS at sign-off (worst 370.6 ps, the output ports' buffers
+# and the output hop's inputs in the east strip), on nets that this repair
+# had left within 30% of the limit, so the margin is 40%.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 35 -skip_pin_swap -verbose
-repair_timing -hold -setup_margin 10 -hold_margin 15 -max_buffer_percent 10 -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 25 -max_buffer_percent 10 -skip_pin_swap -verbose
 # A hold buffer can land on a net that also feeds a setup-critical path: in
 # the first run of this stage hold22782 went between u_ingest.main_q[173] and
 # its 34 ps long path to u_config's clock gate enable, which ended at -17.4 ps
@@ -148,7 +154,7 @@ report_corners "on the routes from scratch, after repair and route"
 # What the second route moved, repaired on its routes: only the changed nets
 # are routed again, so the clock nets keep their routes
 repair_timing -setup -setup_margin 35 -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -setup_margin 10 -hold_margin 15 -max_buffer_percent 10 -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 25 -max_buffer_percent 10 -skip_pin_swap -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
