@@ -115,8 +115,13 @@ report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 # resized and 8 buffers, so this stage repairs setup to 35 ps.
 # Hold margin: on routed top D (flow of commit 050441e) this stage ended at
 # +13.0 ps at FF, the routed and extracted top read -1.6 ps in the flow and
-# -6.9 ps at sign-off (u_output.u_hop to u_output.u_skid), 19.9 ps less, so
-# the margin is 25 ps. Slew margin: on the same top 21 pins were over the
+# -6.9 ps at sign-off (u_output.u_hop to u_output.u_skid), 19.9 ps less; that
+# class now gets a clock stage of skew (flow/top/cts.tcl). On flow F a margin
+# of 25 ps found 7,861 endpoints below it, nearly every scan input, and had
+# placed 2,094 buffers in 1,990 iterations, ever slower, when it was stopped;
+# 20 ps found 5,334 and placed about one buffer for each, towards the
+# repair's limit of 10% of the cells (which counts the slew repair's 1,239
+# buffers too). The margin stays at 15 ps. Slew margin: on the same top 21 pins were over the
 # 320 ps limit at SS at sign-off (worst 370.6 ps, the output ports' buffers
 # and the output hop's inputs in the east strip), on nets that this repair
 # had left within 30% of the limit, so the margin is 40%.
@@ -124,7 +129,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 35 -skip_pin_swap -verbose
-repair_timing -hold -setup_margin 10 -hold_margin 25 -max_buffer_percent 10 -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 15 -max_buffer_percent 10 -skip_pin_swap -verbose
 # A hold buffer can land on a net that also feeds a setup-critical path: in
 # the first run of this stage hold22782 went between u_ingest.main_q[173] and
 # its 34 ps long path to u_config's clock gate enable, which ended at -17.4 ps
@@ -154,7 +159,7 @@ report_corners "on the routes from scratch, after repair and route"
 # What the second route moved, repaired on its routes: only the changed nets
 # are routed again, so the clock nets keep their routes
 repair_timing -setup -setup_margin 35 -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -setup_margin 10 -hold_margin 25 -max_buffer_percent 10 -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 15 -max_buffer_percent 10 -skip_pin_swap -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
