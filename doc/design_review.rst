@@ -257,3 +257,13 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - serious
      - The flow's constraints hold every net that a repair builds to 16 loads (``set_max_fanout 16``; sign-off's constraints do not carry it), so that no net falls in the classes whose estimate is furthest off. ``scripts/wire_path_ratio.py`` measures the factor on a routed top.
      - Run record "Top: nets held to 16 loads, and the output hop kept in the central channel": no signal net over 16 loads after placement; extracted figures: the run table of the top.
+   * - R50
+     - Routed and extracted, top D (flow of commit 050441e) read a flat core_clk insertion of 601.3 ps at SS against the specification's 595 ps (``make flat-timing``): every lane clock pin arrived 25 to 34 ps later than at global route, and the west lanes about 20 ps behind the east. The trunk runs on M6 along the central channel beside the collector's buses at minimum spacing; OpenRCX with the kit's rules gives such a wire 0.27 fF/um on M6 (middle of three parallel wires), where the flow's estimate takes 0.14 fF/um, and a wider wire gets the same resistance, since the rules hold one width a layer.
+     - serious
+     - The 14 nets of the repeated core_clk trunk from the source buffer to the lane columns and the strips get a non-default rule of twice the spacing on M5 to M7 (0.16 fF/um in the same probe); the nets that reach the lanes' minimum-width M5 pin stubs keep the default rule.
+     - Run record "Top F": routed and extracted, lane clock pins 315.3 to 321.6 ps at SS (361.2 to 381.3 ps on D), flat insertion 557.8 ps and skew 80.7 ps at SS in the repair stage's timing before its repair; the final figures of ``make flat-timing``: the run table of the top.
+   * - R51
+     - On the same top the worst setup path at SS ended at the output hop's entries (-5.6 ps, from ``u_collect4.u_hop.read_q`` through its 516-load select tree) and the worst hold path at FF started at them (-6.9 ps, ``u_output.u_hop.entry0_q[407]`` to ``u_output.u_skid.entry0_q[407]``).
+     - moderate
+     - The clock tree's balance gives the output hop's entry branches one BUFx16f stage (24 ps) more than the target (useful skew), where their mean lies below the target plus that stage. The opposite checks are the hop-to-skid setup paths (+466 ps at SS after the trees) and the lanes' and collector's hold paths into the hop, which the hold repair holds to its margin.
+     - Run record "Top F": the worst paths into and out of the hop's entries after the trees (cts stage report); routed and extracted (repair stage's timing before its repair), the worst hold path at FF is +4.8 ps, a scan path between two of the hop's entry branches of which only one got the stage, and the worst setup path still ends at the hop (-1.7 ps, at a branch whose mean already lay 20 ps past the target and got no stage).

@@ -27,11 +27,90 @@ report_corners "routed, before the repair (extracted parasitics)"
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 
+# Swap a cell from RVT to LVT in place
+# The kit's LVT and RVT cells have the same outline and pin shapes (their
+# LEFs differ only in the threshold layer of the obstruction), so a swap keeps
+# every routed wire: cells whose master changed only in its threshold are not
+# unrouted below.
+proc vt_base {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
+proc swap_to_lvt {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+    return 0
+  }
+  set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  if {$lvt eq "NULL" || [string match TIE* $base] || [string match *DFF* $base] || [string match SDF* $base] || [string match ICG* $base]} {
+    return 0
+  }
+  $inst swapMaster $lvt
+  return 1
+}
+
 # Note every cell's place and master, to find what the repair changes
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# Threshold swaps in place, before the incremental routes start
+# A cell swapped while the global router follows changes loses the wires of
+# its nets at global_route -end_incremental (on routed top F, 92 nets of 45
+# swapped cells were left without wires; a swap before -start_incremental
+# kept them, in a session that read the same database and SPEF), so every
+# swap is made here. First the driver of each net with a
+# pin within 10% of the slew limit, with scan_en and test_mode free as
+# below; then the RVT cells on every path within 5 ps of failing setup.
+proc near_slew_drivers {limit} {
+  set_max_transition $limit [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set_max_transition 1000000 [current_design]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: unread slew line '$line'"
+    }
+  }
+  return $drivers
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set swapped 0
+dict for {name driver} [near_slew_drivers 288] {
+  incr swapped [swap_to_lvt $driver]
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "slew: drivers swapped from RVT to LVT in place: $swapped"
+# Setup: up to five rounds of swaps on the paths within 5 ps of failing
+for {set round 0} {$round < 5} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 5]
+  if {![llength $paths]} break
+  set round_swaps 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {![llength $cell]} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        incr round_swaps [swap_to_lvt $inst]
+      }
+    }
+  }
+  puts "setup round $round: [llength $paths] endpoints within 5 ps, $round_swaps cells swapped from RVT to LVT"
+  if {!$round_swaps} break
+}
+report_corners "after the swaps from RVT to LVT"
+
 
 # Repair setup and hold on the extracted wires
 # Every net that the repair leaves alone keeps its extracted parasitics.
@@ -81,6 +160,40 @@ puts "nets with a pin within 10% of the slew limit: [dict size $slow_nets]"
 if {[dict size $slow_nets] > 300} {
   error "eco: [dict size $slow_nets] nets near the slew limit; the tree's repair should have left few"
 }
+
+# Their drivers were swapped from RVT to LVT in place above, which needs no
+# route; only nets that still have a pin within 5% of the limit get a
+# buffer. On routed top F (flow of commit 343e515) the buffers' route of
+# this stage reworked the whole die and stopped on DRT-1231 at a scan input
+# in its third iteration, 45 minutes in.
+set_max_transition 304 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set_max_transition 1000000 [current_design]
+set still_slow [dict create]
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+    set sta_net [get_nets -of_objects [get_pins $pin]]
+    set net [sta::sta_to_db_net $sta_net]
+    if {[dict exists $slow_nets [$net getName]]} {
+      dict set still_slow [$net getName] [dict get $slow_nets [$net getName]]
+    } else {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]} continue
+      dict set still_slow [$net getName] [list $sta_net $driver $slew]
+    }
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "eco: unread slew line '$line'"
+  }
+}
+puts "nets with a pin within 5% of the slew limit after the swaps: [dict size $still_slow]"
+set slow_nets $still_slow
 set dbu [$block getDbUnitsPerMicron]
 dict for {name entry} $slow_nets {
   lassign $entry sta_net driver slew
@@ -171,12 +284,14 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffering -skip_gate_c
 repair_timing -hold -setup_margin 5 -hold_margin 3 -max_buffer_percent 20 -skip_pin_swap -verbose
 
 # Legalise the new and resized cells only: every other cell, the clock trees
-# among them, stays where the router left it.
+# and the cells swapped in threshold among them, stays where the router left
+# it.
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [dict get $before $name] location master
+  if {$location eq [$inst getLocation] && [vt_base $master] eq [vt_base [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
@@ -190,9 +305,17 @@ check_legal
 # Unroute every net of a new, moved or resized cell
 set touched [dict create]
 set changed 0
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    if {$location eq [$inst getLocation] && [vt_base $master] eq [vt_base [[$inst getMaster] getName]]} {
+      incr vt_swaps
+      continue
+    }
+  }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -207,6 +330,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+puts "cells swapped in threshold only, wires kept: $vt_swaps"
 puts "cells new, moved or resized: $changed; nets rerouted: [dict size $touched]"
 global_route -end_incremental
 
