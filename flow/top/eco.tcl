@@ -36,13 +36,14 @@ proc vt_base {master_name} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
   return $base
 }
-proc swap_to_lvt {inst} {
+proc swap_to_lvt {inst {clock_gate 0}} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
     return 0
   }
   set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
-  if {$lvt eq "NULL" || [string match TIE* $base] || [string match *DFF* $base] || [string match SDF* $base] || [string match ICG* $base]} {
+  if {$lvt eq "NULL" || [string match TIE* $base] || [string match *DFF* $base] || [string match SDF* $base]
+      || ([string match ICG* $base] && !$clock_gate)} {
     return 0
   }
   $inst swapMaster $lvt
@@ -84,6 +85,40 @@ proc near_slew_drivers {limit} {
   }
   return $drivers
 }
+# The output skid's first entry: its clock gate copies go to LVT
+# On routed top F (flow of commit 3695dc7) sign-off read the output skid's
+# entry0_q[494] to [515], in the upper rows of the east strip, 46.2 ps after
+# the mean clock arrival of the 2,077 core_clk port registers at FF, over
+# its port skew limit of 45.5 ps (5% of the period); the skid's entry1
+# registers reached 43.3 ps. Faster gates for the first entry bring its
+# registers earlier and the mean only a quarter as much.
+set gate_swaps 0
+foreach inst [$block getInsts] {
+  if {[string match u_output.u_skid.u_entry0_gate.u_icg* [$inst getName]]} {
+    incr gate_swaps [swap_to_lvt $inst 1]
+  }
+}
+puts "output skid's first entry: clock gates swapped from RVT to LVT in place: $gate_swaps"
+
+# The ingest's clock buffers go to RVT
+# The ingest's main and spill registers (1,028 of the port registers) were
+# the earliest port registers at FF on the same run (means 289.6 ps and
+# 285.9 ps, against 326.6 ps for the skid's first entry). The buffers of
+# their clock subtrees (the root and the leaves of each gate copy's tree)
+# go from LVT to RVT in place, which moves the port registers' mean later.
+# Their input paths from s_axis_* had at least 9.9 ps of hold at FF there.
+set ingest_swaps 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*u_ingest.u_* [$inst getName]]} continue
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(BUF.*)_ASAP7_75t_L$} $name -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    incr ingest_swaps
+  }
+}
+puts "ingest: clock buffers swapped from LVT to RVT in place: $ingest_swaps"
+report_clock_tree "routed, after the clock swaps"
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 set swapped 0
 dict for {name driver} [near_slew_drivers 288] {
