@@ -238,4 +238,79 @@ master changed only in its threshold, at the same place, stays locked in
 the legalisation and keeps its wires, so that with nothing else changed no
 route runs.
 
-(to be completed)
+On top F this stage swapped 34 drivers for slew and 11 cells on the two
+setup paths, found nothing to buffer, move or resize, and routed nothing:
+setup +11.9 ps at SS, hold +4.8 ps at FF, no pin over the slew limit (its
+timing after the swaps, extracted parasitics). A first version made the
+swaps after ``global_route -start_incremental`` and left 92 nets of the 45
+swapped cells without wires at ``-end_incremental``; a session that read
+the same database and SPEF showed a swap made before ``-start_incremental``
+keeping its wires and one made after it losing them, so every swap is now
+made before.
+
+Full sign-off, first run
+------------------------
+
+``signoff run signoff/dce_top.toml --record -j 12`` on that database
+(commit 3695dc7, 32 minutes): 26 items passed, among them drc (392
+windows), lvs, ir (1.57% VDD, 1.70% VSS), power (716.6 mW with the lanes),
+gatesim, equiv and electrical; slack passed too (setup +11.9 ps at SS,
+hold +2.2 ps at FF in func mode, +0.8 ps in shift mode). It failed on
+three items: slack and electrical only because their pending rows from
+top D no longer had anything to cover (removed), and clocks on the port
+skew at FF:
+
+.. code-block:: text
+
+   fail port_skew/func/FF/core_clk: 0.046223 ns (at most 0.045455),
+        u_output.u_skid.entry0_q[503]$_DFF_P_/CLK at 0.3508, mean 0.3045;
+        20 of 2077 port registers over
+
+Its clock arrivals at FF: the skid's first entry 302.9 to 350.8 ps (mean
+326.6 ps), its second 301.8 to 347.8 ps, the ingest's main and spill
+registers means 289.6 ps and 285.9 ps.
+
+Clock swaps for the port skew, and the second run
+-------------------------------------------------
+
+The repair stage now also swaps the four clock gates of the output skid's
+first entry to LVT (its registers' latest arrival at FF went from 358.1 ps
+to 356.4 ps in the flow's timing) and the 102 clock buffers of the
+ingest's subtrees to RVT (their registers' mean about 4 ps later at FF), in
+place, before the other swaps (commit a908253). The flow's figures after
+the stage: flat insertion 553.5 ps and skew 76.4 ps at SS, setup +11.9 ps,
+hold +4.8 ps at FF.
+
+The second full run on that database (commit a908253, pending file empty):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  drc          3 of 3 items passed, 1907 s (392 windows)
+   FAIL  slack        29 of 30 items passed
+         fail hold/shift/FF: -0.002331 ns (at least 0), xfer_in[134] to
+              u_xfer_stage1.data_out[134]$_DFF_P_/D; 12 of 20120 endpoints
+              miss, by 0.009522 ns in all
+   SIGNOFF FAIL dce_top (not signed off): 28 passed; failed: slack
+
+Setup +11.9 ps at SS and hold +4.8 ps at FF in func mode (the hop-to-skid
+class, whose capture registers the first-entry gates' swap moved earlier);
+power 716.5 mW with the lanes (an estimate); IR drop 1.57% (VDD) and 1.70%
+(VSS). The port skew now passes. The shift-mode miss is on the path from
+``xfer_in[134]`` through four RVT buffers (69 ps) to the first pass-through
+stage. Its input budget counts from the scan_clk arrival of one register,
+which sign-off names as its reference (``u_output.u_skid.entry1_q[2]``,
+0.2897 ns early and 0.3170 ns late at FF); the run before the clock swaps
+read +0.8 ps on the same path. The miss stands in
+``signoff/pending``. A cause-level fix is hold margin for the ``xfer_in``
+paths in shift mode before the route (stage ``shift_repair``), which needs
+a rebuild from that stage; it was not started, as it would not have ended
+inside this session.
+
+``make checks`` on the same final databases: PASS (flat timing: SS setup
++11.1 ps, insertion 553.5 ps, skew 76.4 ps; FF hold +4.8 ps, insertion
+377.9 ps, skew 73.4 ps; worst hold inside a lane +5.7 ps at FF;
+cell report: top 24,127, total 246,919, SLVT 6.2%; channel check; four-state
+simulation; lane views against the committed copy). ``make top-scan-sim``
+and ``make lane-scan-sim``: PASS.

@@ -486,3 +486,33 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 189,613 (die)
      - ``2026-12-26_spine_layers.rst``
+   * - 2026-12-26 flow D (flow of 050441e) routed, extracted in the repair stage; final stage without the repair stage
+     - top
+     - detailed route (0 markers), final; repair stage's route stopped on DRT-1231
+     - -5.6 (SS, extracted)
+     - -21.3
+     - -6.9 (FF, sign-off)
+     - 0
+     - 0 markers
+     - 189,613 (die)
+     - ``2026-12-26_spine_layers.rst``
+   * - 2026-12-26 lane rebuilt on a new machine, commit 343e515, full ``signoff run`` (SIGNOFF PASS)
+     - lane
+     - sign-off
+     - +32.9 (SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 markers
+     - 18,412 (die)
+     - ``2026-12-26_flow_f.rst``
+   * - 2026-12-26 flow F: trunk at double spacing, output hop one stage late, repair by threshold swaps in place; full ``signoff run`` (commit a908253)
+     - top
+     - sign-off
+     - +11.9 (SS)
+     - 0
+     - -2.3 (FF, shift mode); +4.8 (FF, func)
+     - 0
+     - 0 markers
+     - 189,613 (die)
+     - ``2026-12-26_flow_f.rst``
