@@ -92,7 +92,7 @@ The project needs the tools of the `chip` machine, used where they are installed
 make ci
 ```
 
-`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It took about 19 minutes on 3 cores in a clean clone of commit 6344d94, and passed in a clean clone of commit 7d1317f in 32 minutes on 3 cores shared with a detailed route.
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It passed in a clean clone of commit 343e515 in 21 minutes on 3 cores beside a detailed route, and in a clean clone of commit 3889ec1 on 6 cores beside a sign-off run, at its second try: the first stopped in the sign-off command's mutants step, which could not start a bench script that it had just written ("Text file busy"), a transient of the command itself (see Known weaknesses).
 
 Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutants, from the RTL alone, about 7 minutes on 2 cores), `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed and extracted database, which the final stage reads).
 
@@ -133,5 +133,6 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - Every two-entry buffer of the collector and the output now clocks the entry under its write pointer in every cycle in which it is not full, so one entry of each idle buffer is clocked (R48). That clock power has not been measured.
 - On top B the tree repair left hold at +6.2 ps at FF against its 15 ps margin: scan paths between a collector hop's two entries, whose clock gate copies hang on the region buffers of two lane columns, 73 ps apart at FF. The global-route stages took hold to +14.4 ps.
 - `u_ingest.main_q` to `u_config`'s clock gate enables (the configuration beat's AND tree, then about 195 ps of repeated wire from the west strip to the gate copies) missed by 7.4 ps at global route on top B before the repair on the routes from scratch, which met it.
+- The sign-off command's mutants step once failed to start its own bench script ("prlimit: failed to execute ... figures.sh: Text file busy") in a CI run of commit 3889ec1, beside another sign-off run; the same check passed on the next run. The project does not work round it.
 - Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode. On top F shift-mode hold at FF misses by 2.3 ps on `xfer_in` paths, whose budget counts from the register that sign-off picks nearest the port registers' mean: a clock swap for the port skew moved that reference (`signoff/pending`).
 - The port registers' clock spread at FF sits near sign-off's 45.5 ps limit: the output skid's upper rows of the east strip are the latest registers of the tree (46.2 ps after the mean before the repair stage's clock swaps).
