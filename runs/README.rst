@@ -516,3 +516,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 0 markers
      - 189,613 (die)
      - ``2026-12-26_flow_f.rst``
+   * - 2026-12-27 top F, repair stage with the xfer_clk multiplexer in LVT (no route), full ``signoff run``
+     - top
+     - sign-off: SIGNOFF PASS
+     - +11.9 (SS)
+     - 0
+     - +4.7 (FF, shift mode); +4.8 (FF, func)
+     - 0
+     - 0 markers
+     - 189,613 (die)
+     - ``2026-12-27_top_signoff.rst``

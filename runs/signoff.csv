@@ -20,7 +20,7 @@ dce_top,core_area_um2,188573
 dce_top,die_area_um2,189613
 dce_top,excepted_endpoints,0
 dce_top,exceptions,4
-dce_top,hold_slack_ns,-0.002331
+dce_top,hold_slack_ns,0.004702
 dce_top,period_ns,0.90909
 dce_top,power_mw,716.539
 dce_top,setup_slack_ns,0.011857

@@ -117,6 +117,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ingest: clock buffers swapped from LVT to RVT in place: $ingest_swaps"
+
+# The xfer_clk multiplexer goes to LVT
+# In shift mode scan_clk drives both trees, and xfer_in is timed from the
+# register nearest the mean arrival of all the top's registers, which are
+# nearly all on the core_clk tree. On routed top F (flow of commit a908253)
+# the first pass-through stage's registers sat 58 ps after that register at
+# FF, and sign-off read hold at -2.3 ps over 12 endpoints from xfer_in[134]
+# and its neighbours. The multiplexer (AO22x2) is the root of the whole
+# xfer_clk tree, so an LVT copy brings every xfer_clk register earlier by the
+# same few picoseconds: the functional xfer_clk ports keep their budgets,
+# which count from that tree's own mean, and no path joins xfer_clk and
+# core_clk. Timed with sign-off's shift constraints on the same database and
+# parasitics, the swap gave those paths +4.7 ps at FF and left every other
+# hold path at FF, TT and SS in shift and func where it was or positive.
+set mux_swaps [swap_to_lvt [$block findInst u_xfer_clock_mux.u_mux]]
+if {$mux_swaps != 1} {
+  error "eco: u_xfer_clock_mux.u_mux is not an RVT cell that has an LVT copy"
+}
+puts "xfer_clk multiplexer swapped from RVT to LVT in place"
 report_clock_tree "routed, after the clock swaps"
 
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -10,15 +10,13 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The lane is **signed off** (SIGNOFF PASS). The top's state is in the first bullet, from the full `signoff run` of this landing.
+Both levels are **signed off** (SIGNOFF PASS): the lane at 343e515 (and every rebuild before it), the top at this landing's commit on routed top F.
 
-- The top, routed top F (flow of commit a908253), is **not signed off**: its full `signoff run` gave SIGNOFF FAIL with 28 items passed (drc, lvs, ir, power, electrical, clocks, gatesim, equiv and the rest) and one failed, slack: hold -2.3 ps at FF in shift mode over 12 endpoints (`xfer_in` to the first pass-through stage). Setup is met (+11.9 ps at SS), hold in func mode (+4.8 ps at FF), slew, clock slew and port skew are met, and `make checks` passes (flat insertion 553.5 ps and skew 76.4 ps at SS). The miss now stands in `signoff/pending` (`runs/signoff/dce_top.txt`, record `runs/2026-12-26_flow_f.rst`).
-- The build folder was lost with the machine again. `make lane-gds lane-final-views` rebuilt the lane from the committed files (6 threads) with the signed-off lane's figures (setup +32.9 ps at SS, hold +3.8 ps at FF), `make lane-views-compare` passed against the committed views, and `signoff run signoff/dce_lane.toml --record -j 2` gave **SIGNOFF PASS** (28 passed) at commit 343e515 (`runs/signoff/dce_lane.txt`, `runs/signoff.csv` unchanged).
-- Top F (record `runs/2026-12-26_flow_f.rst`) is the current flow: the core_clk trunk's 14 nets get twice the spacing on M5 to M7 (R50: extraction gives a wire beside the channel's buses 0.27 fF/um on M6 at minimum spacing, 0.16 at twice it), and the output hop's entry branches are clocked one stage late (R51). Built from synthesis on 7 threads: global route overflow 0, setup +31.7 ps at SS and hold +14.3 ps at FF at the end of the global-route stages, flat insertion 565.3 ps and skew 65.2 ps at SS; detailed route 0 markers in 4,626 s on 14 threads.
-- Routed and extracted, before any repair, top F read a flat core_clk insertion of 557.8 ps and a skew of 80.7 ps at SS (routed top D: 608.2 ps and 100.5 ps), the lanes' clock pins 315.3 to 321.6 ps after the port (D: 361.2 to 381.3 ps), setup -1.7 ps at SS (2 endpoints) and hold +4.8 ps at FF, and 8 pins over the slew limit.
-- The repair on the routed database (`flow/top/eco.tcl`) now swaps cells between RVT and LVT in place, which keeps every wire, since the kit's LVT and RVT cells share outline and pins: the drivers of the 36 nets near the slew limit and 11 cells on the 2 setup paths, before the incremental global route starts (a cell swapped after it loses its wires). It then had nothing to buffer or move, and no route ran: setup +11.9 ps at SS, no pin over the slew limit. Its earlier form, which buffered those nets, rerouted the whole die and stopped on DRT-1231 after 45 minutes, as on every routed top before.
-- The same stage now also swaps the output skid's first-entry clock gates to LVT and the ingest's clock buffers to RVT in place, since the first full run of this landing read the skid's upper registers 46.2 ps after the port registers' mean at FF, over sign-off's 45.5 ps port skew limit (20 of 2,077 registers); that run's other checks passed, and its slack and electrical items failed only because the pending rows for them were stale (removed).
-- ECO revision: its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, 518 pins on north-edge M7 in order); not rebuilt, routed or signed off on this revision.
+- The top, routed top F with the repair stage of this landing (flow of this commit), is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 29 items passed and `signoff/pending` empty (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_top_signoff.rst`). Setup +11.9 ps at SS, hold +4.8 ps at FF in func mode and +4.7 ps in shift mode, port skew 43.97 ps against 45.45 ps, static IR drop 1.70%, DRC and router markers 0.
+- The one miss of the run before (hold -2.3 ps at FF in shift mode, `xfer_in` to the first pass-through stage) came from the xfer_clk tree sitting 58 ps after the shift-mode reference, the register nearest the mean of all the top's registers, nearly all on the core_clk tree. The repair on the routed database now swaps the xfer_clk tree's root multiplexer to LVT in place, which moves that whole tree a few picoseconds earlier and leaves every functional xfer_clk budget where it was; it needed no route.
+- The lane was rebuilt on this machine in the landing before and gave `signoff run signoff/dce_lane.toml --record -j 2` **SIGNOFF PASS** (28 passed) at commit 343e515 (`runs/signoff/dce_lane.txt`); its inputs have not changed since.
+- Top F (record `runs/2026-12-26_flow_f.rst`) is the current flow: the core_clk trunk's 14 nets get twice the spacing on M5 to M7 (R50), and the output hop's entry branches are clocked one stage late (R51). Global route overflow 0; detailed route 0 markers in 4,626 s on 14 threads. The repair on the routed database swaps cells between RVT and LVT in place (the kit's LVT and RVT cells share outline and pins), so that no wire is lost and no route runs.
+- ECO revision: in progress on this base (see the ECO row below); not signed off.
 
 | Item | State |
 |---|---|
@@ -28,8 +26,8 @@ The lane is **signed off** (SIGNOFF PASS). The top's state is in the first bulle
 | Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416 and on the rebuild of 99c5e58; top: `--only lock,design,bench,coverage,mutants` at cd3c2dd; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
 | Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416, and again on each rebuild since, the last at 343e515 on the machine of this landing (same figures) |
 | Top floorplan, grid, placement, scan, clock trees, repair | top F (current flow and RTL) built from synthesis on this machine (`runs/2026-12-26_flow_f.rst`) |
-| Top global and detailed route, GDS, full `signoff run` | top F routed with 0 markers; full `signoff run` on it: SIGNOFF OPEN on one item (hold in shift mode, -2.3 ps at FF) (`runs/signoff/dce_top.txt`) |
-| Top repair on the routed database | threshold swaps in place, no route: met setup and slew on top F; the buffering path still reroutes the whole die and stopped on DRT-1231 on every routed top that took it |
+| Top global and detailed route, GDS, full `signoff run` | top F routed with 0 markers; full `signoff run` on it: **SIGNOFF PASS**, 29 passed (`runs/signoff/dce_top.txt`) |
+| Top repair on the routed database | threshold swaps in place, no route: met setup, slew, port skew and shift-mode hold on top F; the buffering path still reroutes the whole die and stopped on DRT-1231 on every routed top that took it |
 | ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`), hand-off views added to `make views`; its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, `runs/2026-12-25_top_eco_rev.rst`); not routed or signed off on this revision |
 
 ## RTL freeze
@@ -59,11 +57,11 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | Top cells | about 16,000 | 25,424 after synthesis (sign-off's count; ceiling 32,000), 24,127 logic cells | full `signoff run` of routed top F (`runs/signoff/dce_top.txt`) | a908253 |
 | SLVT share | at most 35% | lane 7.3%, top 0.0%, 6.2% over all logic cells | `make cell-report` on the final databases of this landing | a908253 |
 | Placed cells in total | about 224,000 | 246,919 (8 x 27,849 + 24,127, no buffers, ties or taps); top 24,127 against 16,000 | same | a908253 |
-| Top setup and hold, extracted, 5% OCV | met | setup met: +11.9 ps (SS, func); hold met in func mode (+4.8 ps at FF), missed in shift mode: -2.3 ps at FF over 12 endpoints, `xfer_in` to the first pass-through stage (`signoff/pending`) | full `signoff run` of routed top F | a908253 |
-| Top slew, extracted | 320 ps | met: no pin over at any corner; clock slew and port skew within their limits (`clocks` 13 of 13) | same | a908253 |
+| Top setup and hold, extracted, 5% OCV | met | met: setup +11.9 ps (SS, func); hold +4.8 ps (FF, func), +4.7 ps (FF, shift) | full `signoff run` of routed top F with this landing's repair stage | this landing |
+| Top slew, extracted | 320 ps | met: no pin over at any corner; clock slew 32.8 ps, port skew 43.97 ps against 45.45 ps (`clocks` 13 of 13) | same | this landing |
 | core_clk insertion and skew, flat | 595 ps, 100 ps | met, routed and extracted: 553.5 ps and 76.4 ps at SS, 377.9 ps and 73.4 ps at FF (lanes' figures from their views, which rest on the memories' typical-only timing: estimates) | `make flat-timing` on the final netlists of this landing | a908253 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.57% (VDD) and 1.70% (VSS) | `signoff run` (ir) | e21d416 (lane), a908253 (top) |
-| Top power at SS | | 716.5 mW with the eight lanes, an estimate | full `signoff run` of routed top F | a908253 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.70% (worse supply) | `signoff run` (ir) | e21d416 (lane), this landing (top) |
+| Top power at SS | | 716.5 mW with the eight lanes, an estimate | full `signoff run` of routed top F | this landing |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
@@ -134,5 +132,5 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - On top B the tree repair left hold at +6.2 ps at FF against its 15 ps margin: scan paths between a collector hop's two entries, whose clock gate copies hang on the region buffers of two lane columns, 73 ps apart at FF. The global-route stages took hold to +14.4 ps.
 - `u_ingest.main_q` to `u_config`'s clock gate enables (the configuration beat's AND tree, then about 195 ps of repeated wire from the west strip to the gate copies) missed by 7.4 ps at global route on top B before the repair on the routes from scratch, which met it.
 - The sign-off command's mutants step once failed to start its own bench script ("prlimit: failed to execute ... figures.sh: Text file busy") in a CI run of commit 3889ec1, beside another sign-off run; the same check passed on the next run. The project does not work round it.
-- Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode. On top F shift-mode hold at FF misses by 2.3 ps on `xfer_in` paths, whose budget counts from the register that sign-off picks nearest the port registers' mean: a clock swap for the port skew moved that reference (`signoff/pending`).
+- Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode and fixed the one shift-mode miss of top F (-2.3 ps at FF on `xfer_in` paths) by a clock swap chosen from a probe, not by a shift-mode repair of its own. The shift-mode input budget counts from the register that sign-off picks nearest the mean of all registers, so any clock change can move that reference by a few picoseconds; the xfer_in paths keep +4.7 ps at FF.
 - The port registers' clock spread at FF sits near sign-off's 45.5 ps limit: the output skid's upper rows of the east strip are the latest registers of the tree (46.2 ps after the mean before the repair stage's clock swaps).
