@@ -267,3 +267,8 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - moderate
      - The clock tree's balance gives the output hop's entry branches one BUFx16f stage (24 ps) more than the target (useful skew), where their mean lies below the target plus that stage. The opposite checks are the hop-to-skid setup paths (+466 ps at SS after the trees) and the lanes' and collector's hold paths into the hop, which the hold repair holds to its margin.
      - Run record "Top F": the worst paths into and out of the hop's entries after the trees (cts stage report); routed and extracted (repair stage's timing before its repair), the worst hold path at FF is +4.8 ps, a scan path between two of the hop's entry branches of which only one got the stage, and the worst setup path still ends at the hop (-1.7 ps, at a branch whose mean already lay 20 ps past the target and got no stage).
+   * - R52
+     - In shift mode scan_clk drives both trees, and the input budgets count from the register nearest the mean of all the top's registers, which nearly all hang on the core_clk tree. The first pass-through stage sat 58 ps after that register at FF, and routed top F missed hold by 2.3 ps from ``xfer_in`` into it once the repair stage's clock swaps for the port skew had moved the reference.
+     - minor
+     - The repair on the routed database swaps the xfer_clk tree's root multiplexer (``u_xfer_clock_mux.u_mux``) to LVT in place, which moves the whole xfer_clk tree a few picoseconds earlier; the functional xfer_clk ports count from that tree's own mean, and no path joins the two functional clocks.
+     - Run record "Top F signed off": sign-off's constraints on its own database and parasitics, with and without the swap, at FF, TT and SS in both modes (shift FF hold -2.33 to +4.70 ps, every other worst path unchanged or positive); the full ``signoff run`` after the change gives SIGNOFF PASS with shift-mode hold +4.7 ps at FF.

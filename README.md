@@ -10,9 +10,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Both levels are **signed off** (SIGNOFF PASS): the lane at 343e515 (and every rebuild before it), the top at this landing's commit on routed top F.
+Both levels are **signed off** (SIGNOFF PASS): the lane at 343e515 (and every rebuild before it), the top at ec4b878 on routed top F.
 
-- The top, routed top F with the repair stage of this landing (flow of this commit), is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 29 items passed and `signoff/pending` empty (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_top_signoff.rst`). Setup +11.9 ps at SS, hold +4.8 ps at FF in func mode and +4.7 ps in shift mode, port skew 43.97 ps against 45.45 ps, static IR drop 1.70%, DRC and router markers 0.
+- The top, routed top F with the repair stage of ec4b878, is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 29 items passed and `signoff/pending` empty (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_top_signoff.rst`). Setup +11.9 ps at SS, hold +4.8 ps at FF in func mode and +4.7 ps in shift mode, port skew 43.97 ps against 45.45 ps, static IR drop 1.70%, DRC and router markers 0.
 - The one miss of the run before (hold -2.3 ps at FF in shift mode, `xfer_in` to the first pass-through stage) came from the xfer_clk tree sitting 58 ps after the shift-mode reference, the register nearest the mean of all the top's registers, nearly all on the core_clk tree. The repair on the routed database now swaps the xfer_clk tree's root multiplexer to LVT in place, which moves that whole tree a few picoseconds earlier and leaves every functional xfer_clk budget where it was; it needed no route.
 - The lane was rebuilt on this machine in the landing before and gave `signoff run signoff/dce_lane.toml --record -j 2` **SIGNOFF PASS** (28 passed) at commit 343e515 (`runs/signoff/dce_lane.txt`); its inputs have not changed since.
 - Top F (record `runs/2026-12-26_flow_f.rst`) is the current flow: the core_clk trunk's 14 nets get twice the spacing on M5 to M7 (R50), and the output hop's entry branches are clocked one stage late (R51). Global route overflow 0; detailed route 0 markers in 4,626 s on 14 threads. The repair on the routed database swaps cells between RVT and LVT in place (the kit's LVT and RVT cells share outline and pins), so that no wire is lost and no route runs.
@@ -20,7 +20,7 @@ Both levels are **signed off** (SIGNOFF PASS): the lane at 343e515 (and every re
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes for both revisions, design review table (R1 to R51) | done |
+| Specification, interface, integration notes for both revisions, design review table (R1 to R52) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
 | RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16), collector beat selection (R40, routed), output hop (R44), output skid read by pointer (R45), two-entry buffers clocked by their write pointer (R48); R45 routed as top A (study), R48 not yet routed |
 | Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416 and on the rebuild of 99c5e58; top: `--only lock,design,bench,coverage,mutants` at cd3c2dd; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
@@ -54,14 +54,14 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | Lane static IR drop | at most 1.0% | 0.93% (5.85 mV), an estimate since the memories' power is Liberty's | same | e21d416 |
 | Lane power at SS | | 86.2 mW, an estimate | same | e21d416 |
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | runs/dce_top_place.rst | 8f33ab1 |
-| Top cells | about 16,000 | 25,424 after synthesis (sign-off's count; ceiling 32,000), 24,127 logic cells | full `signoff run` of routed top F (`runs/signoff/dce_top.txt`) | a908253 |
-| SLVT share | at most 35% | lane 7.3%, top 0.0%, 6.2% over all logic cells | `make cell-report` on the final databases of this landing | a908253 |
-| Placed cells in total | about 224,000 | 246,919 (8 x 27,849 + 24,127, no buffers, ties or taps); top 24,127 against 16,000 | same | a908253 |
-| Top setup and hold, extracted, 5% OCV | met | met: setup +11.9 ps (SS, func); hold +4.8 ps (FF, func), +4.7 ps (FF, shift) | full `signoff run` of routed top F with this landing's repair stage | this landing |
-| Top slew, extracted | 320 ps | met: no pin over at any corner; clock slew 32.8 ps, port skew 43.97 ps against 45.45 ps (`clocks` 13 of 13) | same | this landing |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | met, routed and extracted: 553.5 ps and 76.4 ps at SS, 377.9 ps and 73.4 ps at FF (lanes' figures from their views, which rest on the memories' typical-only timing: estimates) | `make flat-timing` on the final netlists of this landing | a908253 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.70% (worse supply) | `signoff run` (ir) | e21d416 (lane), this landing (top) |
-| Top power at SS | | 716.5 mW with the eight lanes, an estimate | full `signoff run` of routed top F | this landing |
+| Top cells | about 16,000 | 25,424 after synthesis (sign-off's count; ceiling 32,000), 24,127 logic cells | full `signoff run` of routed top F (`runs/signoff/dce_top.txt`) | ec4b878 |
+| SLVT share | at most 35% | lane 7.3%, top 0.0%, 6.2% over all logic cells | `make cell-report` on the final databases of ec4b878 | ec4b878 |
+| Placed cells in total | about 224,000 | 246,919 (8 x 27,849 + 24,127, no buffers, ties or taps); top 24,127 against 16,000 | `make cell-report` on the final databases of ec4b878 | ec4b878 |
+| Top setup and hold, extracted, 5% OCV | met | met: setup +11.9 ps (SS, func); hold +4.8 ps (FF, func), +4.7 ps (FF, shift) | full `signoff run` of routed top F with the repair stage of ec4b878 | ec4b878 |
+| Top slew, extracted | 320 ps | met: no pin over at any corner; clock slew 32.8 ps, port skew 43.97 ps against 45.45 ps (`clocks` 13 of 13) | same | ec4b878 |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | met, routed and extracted: 553.5 ps and 76.4 ps at SS, 377.9 ps and 73.4 ps at FF (lanes' figures from their views, which rest on the memories' typical-only timing: estimates) | `make flat-timing` on the final netlists of ec4b878 | ec4b878 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.70% (worse supply) | `signoff run` (ir) | e21d416 (lane), ec4b878 (top) |
+| Top power at SS | | 716.5 mW with the eight lanes, an estimate | full `signoff run` of routed top F | ec4b878 |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
@@ -100,10 +100,10 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 
 | Check | What it holds | Last result |
 |---|---|---|
-| `make four-state-sim` | Icarus four-state simulation of top (RTL, lane from its synthesized netlist) and lane: no control output unknown after a one-cycle `core_rst_n` | PASS (this landing) |
-| `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases of this landing: lane 27,849, top 24,127, total 246,919, SLVT 6.2% |
-| `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the final top F |
-| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF; prints the worst hold inside one lane | PASS on routed top F (a908253): SS setup +11.1 ps, insertion 553.5 ps, skew 76.4 ps; FF hold +4.8 ps, insertion 377.9 ps, skew 73.4 ps; worst hold inside a lane +5.7 ps at FF (u_lane7, packer), so the lane's +3.9 ps alone holds in the top |
+| `make four-state-sim` | Icarus four-state simulation of top (RTL, lane from its synthesized netlist) and lane: no control output unknown after a one-cycle `core_rst_n` | PASS on ec4b878 |
+| `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases of ec4b878: lane 27,849, top 24,127, total 246,919, SLVT 6.2% |
+| `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the final top F (ec4b878) |
+| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF; prints the worst hold inside one lane | PASS on routed top F (ec4b878): SS setup +11.1 ps, insertion 553.5 ps, skew 76.4 ps; FF hold +4.8 ps, insertion 377.9 ps, skew 73.4 ps; worst hold inside a lane +5.7 ps at FF (u_lane7, packer), so the lane's +3.9 ps alone holds in the top |
 | `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the rebuilt lane's netlist (this landing) |
 | `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the final top F and lane netlists: all 40 chains shift, broken chains are detected |
 
