@@ -3,7 +3,7 @@ Majalengka-DCE integration notes
 
 ``dce_top`` is a hard block of 551.232 x 343.980 um in ASAP7 that encodes eight table columns at once. It takes rows on a 512-bit AXI4-Stream, returns the encoded pages of its eight lanes on a second 512-bit stream, and carries a 529-bit pass-through bus across the die. These notes are for the chip team that places it in the appliance chip. The ports and stream rules are in the interface document (Majalengka-DCE interface), and the behaviour, floorplan and budgets are derived in the specification (Majalengka-DCE specification).
 
-The block comes in two revisions with the same RTL. The base revision has the output stream on the east edge. The ECO revision moves every ``m_axis_*`` port to the east half of the north edge, in the same pin order, for a floorplan that places the page writer north of the block, and gives ``s_axis_*`` and ``m_axis_*`` 455 ps outside the block instead of 364 ps. Every other pin, budget and supply is the same in both. Where these notes give no figure for the ECO revision, none has been measured yet.
+The block comes in two revisions with the same RTL. The base revision has the output stream on the east edge. The ECO revision moves every ``m_axis_*`` port to the east half of the north edge, in the same pin order, for a floorplan that places the page writer north of the block, and gives ``s_axis_*`` and ``m_axis_*`` 455 ps outside the block instead of 364 ps. Every other pin, budget and supply is the same in both. The figures in these notes are those of the base revision. The ECO revision's figures are given in its own run record.
 
 Clocks and reset
 ----------------
@@ -87,9 +87,9 @@ Every signal pin touches its die edge from inside, 0.12 um long, on a routing tr
      -
    * - ECO revision: the ``m_axis_*`` group in the base revision's order
      - 518
-     - not fixed in the base flow
-     - within the east half, 275.616 to 551.232 um
-     - not fixed in the base flow
+     - M7
+     - 451.1 to 549.7 um on routed top F
+     - every other free M7 track
 
 .. list-table:: South edge (both revisions)
    :header-rows: 1
@@ -127,7 +127,7 @@ Every signal pin touches its die edge from inside, 0.12 um long, on a routing tr
 
 South pins are 0.144 um apart. Each chain gives its ``scan_in`` pin and then its ``scan_out`` pin. A lane's chains take the strip or channel nearest to the lane's scan input pins, which lie about 20 um east of the lane's west edge.
 
-The ECO revision may only resize and buffer, so its output skid's registers stay where the base revision places them, in the east strip in the rows of the base revision's pins (196 to 320 um). The east half of the north edge is covered by lanes 2 and 3 except over channel 3 and the east strip, and over a lane the top can route only on M6 and M7, so a north pin there needs the vertical M7. The ECO revision's own note (Majalengka-DCE ECO revision) gives its pin layer and span: the ECO's flow places the pins on M7 tracks, and on the earlier routed top they spanned 287.2 to 538.1 um.
+The ECO revision may only resize and buffer, so its output skid's registers stay where the base revision places them, in the east strip in the rows of the base revision's pins (196 to 320 um). The east half of the north edge is covered by lanes 2 and 3 except over channel 3 and the east strip, and over a lane the top can route only on M6 and M7, so a north pin there needs the vertical M7. The ECO revision's note (Majalengka-DCE ECO revision, section Pins) describes how its flow places them. The pins take every other free M7 track, packed against the east end of the north edge's east half, and on routed top F they run from 451.1 um to 549.7 um.
 
 Port budgets
 ------------
@@ -178,71 +178,79 @@ Each budget is the part of the clock period that lies outside the block, counted
 
 The setup uncertainty is 27.3 ps on ``core_clk``, 30 ps on ``xfer_clk`` and 300 ps on ``scan_clk``, and the hold uncertainty 8 ps on each. The block's flow already times ``s_axis_*`` and ``m_axis_*`` with 455 ps outside in both revisions, so that the ECO revision needs only resizing and buffering. Sign-off of the base revision reads 364 ps.
 
-.. list-table:: Stream port timing so far (SS)
+.. list-table:: Port timing of routed top F
    :header-rows: 1
 
-   * - Top and stage
+   * - Ports
      - Outside
-     - Worst setup
-     - Run record
-   * - Routed and extracted top of commit a5264bd, before the output skid lost its port-driven clock gate
+     - Worst setup at SS
+     - Worst hold at FF
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` (in)
      - 364 ps
-     - -45.0 ps, ``m_axis_tready`` to the output skid's clock gate enables
-     - "Top detailed route, final views and the first full top sign-off run"
-   * - Study top S2, after the tree's repair (placement parasitics)
+     - +109.2 ps, ``s_axis_tdata[152]`` to ``u_ingest.main_q[152]``
+     - +28.1 ps, ``s_axis_tdata[264]`` to ``u_ingest.spill_q[264]``
+   * - ``s_axis_tready`` (out)
+     - 364 ps
+     - +327.8 ps
+     - +68.7 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tid`` (out)
+     - 364 ps
+     - +129.2 ps, ``u_output.u_skid.read_q`` to ``m_axis_tdata[483]``
+     - +51.7 ps, ``u_output.u_skid.entry0_q[31]`` to ``m_axis_tdata[31]``
+   * - ``m_axis_tready`` (in)
+     - 364 ps
+     - +158.8 ps, to ``u_output.u_skid.read_q``
+     - +22.8 ps, to ``u_output.u_skid.spill_valid_q``
+   * - ``xfer_in`` (in)
+     - 450 ps
+     - +143.9 ps, ``xfer_in[380]`` to ``u_xfer_stage1.data_out[380]``
+     - +9.0 ps, ``xfer_in[134]`` to ``u_xfer_stage1.data_out[134]`` (+4.7 ps in scan shift mode, same path)
+   * - ``xfer_out`` (out)
+     - 450 ps
+     - +193.9 ps
+     - +71.6 ps
+   * - ``s_axis_*`` and ``m_axis_*``, ECO revision
      - 455 ps
-     - +16.4 ps at the output port
-     - "Top global route: where the overflow was, and what cleared it", run S2
-   * - Study top S2, after the global-route stage's repair
-     - 455 ps
-     - -11.7 ps, ``m_axis_tready``
-     - run table (Runs), row of runs S1 and S2
-   * - The flow's top on the lane of commit 895ad1a, after the global-route stage's repair
-     - 455 ps
-     - -6.8 ps (the endpoint is not recorded)
-     - the same record, section "The flow's own top on the rebuilt lane"
-   * - Routed top of the current flow, either revision
-     - 
-     - not yet measured
-     -
+     - see the ECO revision's run record
+     - see the ECO revision's run record
 
-Each of these tops has the output pins on the east edge. No run record yet covers a top with the ECO revision's pins on the north edge, so none of its port timing is measured. At the pass-through inputs the routed top of commit a5264bd missed hold at FF by 23.8 ps (608 endpoints, review case R15), and the current flow's routed figure is not yet measured.
+The figures of the base revision come from sign-off of the top at commit ec4b878, in functional mode unless noted, on the routed and extracted database. None of these paths passes through a lane, and none rests on the memories' typical-only models. The flow times both streams with 455 ps outside, and its own timing of the same database read a worst setup of +11.9 ps at SS over the whole top, on a collector path, so every stream path of the base also meets 455 ps with at least that margin (run record "Top F signed off: shift-mode hold on the xfer_in paths"). The thinnest margin is the hold of the ``xfer_in`` paths at FF in scan shift mode. There the input budget counts from the mean ``scan_clk`` arrival of all the top's registers, nearly all of which sit on the ``core_clk`` tree, while the first pass-through stage is clocked through the ``xfer_clk`` tree.
 
 Clock insertion
 ---------------
 
-Clock the chip's registers that face the block at about the block's mean register arrival, because every port budget counts from it. The flat ``core_clk`` insertion over every register of top and lanes must stay within 595 ps and its skew within 100 ps at every corner. The specification (Clock distribution) derives the trees. The table gives the figures measured so far, at SS with FF in parentheses, counted from the clock port.
+Clock the chip's registers that face the block at about the block's mean register arrival, because every port budget counts from it. The flat ``core_clk`` insertion over every register of top and lanes must stay within 595 ps and its skew within 100 ps at every corner. The specification (Clock distribution) derives the trees. The table gives the figures of routed top F at SS, with FF in parentheses, counted from the clock port.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Planned tree, base revision
-     - Earlier tree, routed and extracted (commit a5264bd)
+     - Base revision, routed top F
      - ECO revision
    * - ``core_clk`` at the lane clock pins
-     - 340.6 to 342.2 ps (222.1 to 223.1 ps)
-     - 328.0 to 343.1 ps (206.5 to 213.4 ps)
-     - not yet measured
+     - 315.3 to 321.6 ps (200.1 to 205.0 ps)
+     - see the ECO revision's run record
    * - ``core_clk`` at the top's registers, earliest to latest (mean)
-     - 510.0 to 565.7 ps, mean 530.1 ps (322.1 to 366.2 ps, mean 338.2 ps)
-     - 513.2 to 602.5 ps, mean 559.9 ps (315.7 to 393.0 ps, mean 350.1 ps)
-     - not yet measured
+     - 477.1 to 553.5 ps, mean 510.9 ps (294.1 to 356.4 ps, mean 315.2 ps)
+     - see the ECO revision's run record
    * - Flat ``core_clk`` insertion and skew, top and lanes (estimate)
-     - After the tree 570.7 ps and 60.7 ps (381.8 ps and 59.7 ps). After the global-route stage's repair 578.2 ps and 81.1 ps (389.0 ps and 66.2 ps).
-     - 602.5 ps and 98.5 ps (406.9 ps and 80.5 ps), by ``make flat-timing``
-     - not yet measured
+     - 553.5 ps and 76.4 ps (377.9 ps and 73.4 ps)
+     - see the ECO revision's run record
    * - ``xfer_clk`` at the pass-through registers, insertion and skew
-     - 500.7 ps and 3.1 ps (321.0 ps and 2.8 ps)
-     - not recorded
-     - not yet measured
+     - 505.0 ps and 23.9 ps (322.6 ps and 19.3 ps)
+     - see the ECO revision's run record
+   * - Mean arrival at the top's registers in sign-off, ``core_clk`` and ``xfer_clk``
+     - 473.1 ps and 460.4 ps (304.9 ps and 300.8 ps)
+     - see the ECO revision's run record
 
-The planned tree's figures come from build 4 of the run record "Top rebuild: planned clock tree, grid and repairs (through the tree's repair)" with placement parasitics, except the ones after the global-route stage's repair, which come from the run record "Top global route: where the overflow was, and what cleared it" (section "The flow's own top on the rebuilt lane"). The routed figures come from the run record "Top detailed route, final views and the first full top sign-off run", where the earlier tree missed the insertion limit by 7.5 ps. The flat figures include the lanes' registers, whose arrivals come from the lane views, and those views rest on the memories' typical-only timing models, so the flat figures are estimates. Inside a lane the registers lie on average 189 ps (126 ps at FF) after the lane's clock pin. The planned tree has not yet been routed and extracted.
+The figures at the lane pins, the top's registers and the pass-through registers come from the clock report of the top's final stage at commit ec4b878, on the routed and extracted database after the repair on the routed database. The lane pins read the same before that repair (run record "Top F: double spacing on the core_clk trunk, and the output hop clocked one stage late"). The report takes each register's late arrival. Sign-off takes each register's arrival midway between its early and late arrivals, and its means therefore lie below the report's. The port budgets count from sign-off's means (sign-off of the top at commit ec4b878).
+
+The flat figures come from ``make flat-timing`` at commit ec4b878, which times top and lanes as one design from their final netlists and parasitics. At FF it reads the output skid's latest register at 377.9 ps, later than the final stage's report (356.4 ps), and the limits are checked against the flat figures. The flat figures include the lanes' registers, whose arrivals come from the lane views, and those views rest on the memories' typical-only timing models, so the flat figures are estimates. Inside a lane the registers lie on average 191 ps (128 ps at FF) after the lane's clock pin.
 
 Supplies and IR drop
 --------------------
 
-The block has one supply, VDD with VSS, for top and lanes. Its supply pins are the M7 straps of the top's grid, 0.544 um wide across the whole die, VDD and VSS alternating every 2.56 um (5.12 um per net) on the M7 tracks. The grid keeps M3 to M7 clear within 1.5 um of the west and east edges. Signals of the block use M2 to M7.
+The block has one supply, VDD with VSS, for top and lanes. Its supply pins are the M7 straps of the top's grid, 107 for each net, 0.544 um wide and running across the whole die, with VDD and VSS alternating every 2.56 um (5.12 um per net) on the M7 tracks. The grid keeps M3 to M7 clear within 1.5 um of the west and east edges. Signals of the block use M2 to M7.
 
 The static IR drop is budgeted at 3% of the supply in all, 1.0% inside each lane and 2.0% in the top (12.6 mV at 0.63 V). The sign-off check measures it from the M7 straps with ideal supplies there, so the drop of the chip's grid up to those straps is outside these shares. Every drop and power figure below rests on the memories' power from their Liberty views and is an estimate.
 
@@ -254,21 +262,19 @@ The static IR drop is budgeted at 3% of the supply in all, 1.0% inside each lane
      - Source
      - ECO revision
    * - Drop inside a lane (share 1.0%)
-     - 0.66% (4.2 mV)
-     - sign-off of the lane at commit ef5ebf1
-     - not yet measured
-   * - Drop in the top with M7 straps every 20 um (share 2.0%)
-     - 3.14% VDD, 2.86% VSS (missed)
-     - sign-off of the top at commit a5264bd
-     - not applicable
-   * - Drop in the top with the current grid (share 2.0%)
-     - 1.77% VDD, 1.73% VSS
-     - the grid rebuilt on the routed placement of commit a5264bd (Top power grid, Widths and pitches). Sign-off IR not yet run.
-     - not yet measured
+     - 0.93% VSS (5.85 mV), 0.37% VDD (2.35 mV)
+     - sign-off of the lane at commit 343e515
+     - the base revision's lane
+   * - Drop in the top (share 2.0%)
+     - 1.70% VSS (10.72 mV), 1.57% VDD (9.89 mV)
+     - sign-off of the top at commit ec4b878
+     - see the ECO revision's run record
    * - Power with the eight lanes
-     - 709.3 mW (86.2 mW a lane)
-     - sign-off of the top at commit a5264bd
-     - not yet measured
+     - 716.5 mW (86.22 mW a lane)
+     - sign-off of the top at commit ec4b878, with each lane's power from sign-off of the lane at commit 343e515
+     - see the ECO revision's run record
+
+The top's worst points lie in lane 2 on VSS and in lane 7 on VDD. As the grid's note explains (Top power grid, Widths and pitches), the lanes' pins sit closer to the VDD straps than to the VSS straps, which leaves VSS the larger drop.
 
 Scan test
 ---------
@@ -291,12 +297,12 @@ Scan is full scan with 40 chains (``scan_in``, ``scan_out``). To shift, raise ``
    * - 32 to 36
      - Top
      - ``core_clk``
-     - 1,260
+     - 1,434
      - upright
    * - 37
      - Top
      - ``core_clk``
-     - 1,261
+     - 1,435
      - inverted
    * - 38
      - Pass-through stage 1
@@ -309,4 +315,4 @@ Scan is full scan with 40 chains (``scan_in``, ``scan_out``). To shift, raise ``
      - 529
      - inverted
 
-The lengths are those of the lane signed off at commit ef5ebf1 and of the top of commit a5264bd, on which ``make top-scan-sim`` shifted all 40 chains and detected broken ones. The chains of the lane and top rebuilt on the current RTL are not yet recorded. The ECO revision, which only resizes and buffers, keeps the base revision's chains.
+The lengths are those that the scan stages stitched in routed top F and in the lane signed off at commit 343e515. ``make top-scan-sim`` passed on routed top F. It shifts all 40 chains through the final top and lane netlists and detects a broken chain. The ECO revision adds no register and keeps the base revision's chains.

@@ -100,8 +100,15 @@ top-eco-rev-equiv-test: $(TOP_ECO_BUILD)/8_final.v
 	  echo "top eco equivalence test: PASS, the broken netlist failed"; \
 	fi
 
+# Picture of the routed revision
+$(TOP_ECO_BUILD)/reports/8_final.png: $(TOP_ECO_BUILD)/8_final.odb flow/top/boxes.tcl flow/top/image.py
+	@mkdir -p $(@D)
+	env BOXES_INPUT=$(TOP_ECO_BUILD)/8_final.odb BOXES_OUTPUT=$(TOP_ECO_BUILD)/8_final.boxes \
+	  openroad -no_init -no_splash -exit flow/top/boxes.tcl > $(TOP_ECO_BUILD)/logs/boxes.log 2>&1 || { tail -20 $(TOP_ECO_BUILD)/logs/boxes.log; exit 1; }
+	$(PYTHON_EXE) flow/top/image.py $(TOP_ECO_BUILD)/8_final.boxes $@
+
 .PHONY: top-eco-rev top-eco-rev-equiv top-eco-rev-equiv-test signoff-top-eco
-top-eco-rev: $(TOP_ECO_BUILD)/8_final.odb $(TOP_ECO_BUILD)/8_final.gds $(TOP_ECO_BUILD)/reports/equiv.txt
+top-eco-rev: $(TOP_ECO_BUILD)/8_final.odb $(TOP_ECO_BUILD)/8_final.gds $(TOP_ECO_BUILD)/reports/equiv.txt $(TOP_ECO_BUILD)/reports/8_final.png
 top-eco-rev-equiv: $(TOP_ECO_BUILD)/reports/equiv.txt
 
 signoff-top-eco:

@@ -78,15 +78,22 @@ foreach x [[$block findTrackGrid $layer] getGridX] {
   }
 }
 
-# Spread the ports over the free tracks at an equal step
+# Pack the ports at the east end of the free tracks, one free track apart
 # The east edge's south-to-north order becomes west to east, so bit 0 stays
 # at the lower coordinate and the wires from the skid's rows nest without
-# crossing.
-set step [expr {[llength $tracks] / [llength $ports]}]
-if {$step < 2} {
+# crossing. Spread over the whole east half at every fifth free track (the
+# first version of this stage), bit 0 stood at 289.6 um, 259 um west and
+# 151 um north of its driver at the skid's south end; on the routed base F
+# with the ECO budgets 159 output ports missed setup at SS after the move,
+# down to -75.5 ps, with 126.8 ps in the wire to m_axis_tdata[3] (placement
+# parasitics, M6). At every other free track from the east end, the group
+# spans about 105 um and bit 0's wire shortens to about 255 um; the track
+# left free between two pins keeps their wires apart.
+set step 2
+if {[llength $tracks] < $step * ([llength $ports] - 1) + 1} {
   error "move: [llength $tracks] free M7 tracks for [llength $ports] ports"
 }
-set first [expr {([llength $tracks] - 1 - ([llength $ports] - 1) * $step) / 2}]
+set first [expr {[llength $tracks] - 1 - ([llength $ports] - 1) * $step}]
 puts [format "M7 tracks in the east half: %d free beside %d straps; every %d free track from %.3f um" \
   [llength $tracks] [llength $straps] $step [ord::dbu_to_microns [lindex $tracks $first]]]
 
@@ -188,21 +195,74 @@ set_max_transition 1000000 [current_design]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
+# Threshold swaps in place on the output stream's slowest paths
+# The sizing reaches only the ports' drivers. With the pins packed at the
+# east end the routed base F kept +3.4 ps at SS on placement parasitics,
+# on paths from the skid's read pointer through four buffers, a NAND2 and
+# an OA21 in RVT and LVT; extraction had made long wires slower than their
+# estimate on earlier tops. The kit's LVT and RVT cells share outline and
+# pins, so an RVT cell on those paths goes to LVT in place and keeps its
+# wires; registers, clock gates and tie cells stay as they are. Up to five
+# rounds take every path to an output stream port within 25 ps of failing,
+# and the sizing runs again on what they leave with a margin of 40 ps: with
+# the first run's 10 ps it found nothing to do on base F, whose worst port
+# then read +10.9 ps behind a BUFx4 driver, and extraction had taken about
+# a third more delay than the estimate from long wires on earlier tops.
+proc vt_base {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
+set output_beats [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tid*}]
+set vt_swaps 0
+for {set round 1} {$round <= 5} {incr round} {
+  set round_swaps 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -to $output_beats -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 25] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {![llength $cell]} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      if {![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} continue
+      if {[regexp {^(DFF|SDF|ICG|TIE)} $base]} continue
+      set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+      if {$lvt eq "NULL"} continue
+      # The cell is held dont_touch like every cell off the ports' nets, and
+      # stays so for the sizing below; the marks are set back as in the base
+      # further on.
+      $inst setDoNotTouch 0
+      $inst swapMaster $lvt
+      $inst setDoNotTouch 1
+      incr round_swaps
+    }
+  }
+  puts "output stream round $round: $round_swaps cells swapped from RVT to LVT in place"
+  incr vt_swaps $round_swaps
+  if {!$round_swaps} break
+}
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 40 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
 # Find what the repair changed, and set dont_touch back as in the base
 set changed {}
 set changed_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    lappend changed $inst
-    dict set changed_names $name 1
+    # A cell changed in threshold only keeps its place and wires
+    lassign [expr {[dict exists $before $name] ? [dict get $before $name] : {{} {}}}] location master
+    if {$location ne [$inst getLocation] || [vt_base $master] ne [vt_base [[$inst getMaster] getName]]} {
+      lappend changed $inst
+      dict set changed_names $name 1
+    }
   }
   $inst setDoNotTouch [dict exists $base_dont_touch inst:$name]
 }
 foreach net [$block getNets] {
   $net setDoNotTouch [dict exists $base_dont_touch net:[$net getName]]
 }
-puts "cells new or resized by the repair: [llength $changed]"
+puts "cells new or resized by the repair: [llength $changed], besides $vt_swaps swapped in threshold in place"
 
 # Clear fill around the changed cells
 # The base is filled wall to wall, so a resized or new cell finds room only
