@@ -78,7 +78,7 @@ dict for {label selection} $streams {
   foreach {scene delay} {slow max fast min} {
     set path [find_timing_paths {*}$selection -path_delay $delay -scenes $scene]
     set line [format "%-15s %-5s %s slack %7.1f ps" $label $scene [dict get {max setup min hold} $delay] \
-      [expr {1e12 * [get_property $path slack]}]]
+      [get_property $path slack]]
     puts $line
     puts $summary $line
   }

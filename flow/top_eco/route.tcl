@@ -1,4 +1,4 @@
-# ECO revision: detailed route of the changed nets
+# ECO revision: detailed route
 
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/top/open.tcl
@@ -17,13 +17,32 @@ foreach net [$block getNets] {
 }
 puts "nets to route: $open_nets"
 
+# Unroute every signal net, and route the whole top from its guides
+# The router reworks the whole die on a routed database anyway (track
+# assignment of every wire), and on the routed base F its third iteration
+# stopped with DRT-1231 at u_collect2.u_hop.entry0_q[317]'s scan input, far
+# from every change, as the base's own repair route had on the same pin. The
+# base's route from guides alone ended with 0 markers, so this route starts
+# as that one did: every net keeps its guides (the base's global route, or
+# the move stage's own for the nets it changed) and loses its wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "signal nets unrouted before the route: $unrouted"
+if {![grt::have_routes]} {
+  error "route: the database holds no routing guides"
+}
+
 # Route, and unroute the net at a pin without access point
-# A routed top's detailed route can stop with DRT-1231 on a pin whose net the
-# ECO never touched. That net is unrouted too, on its base guides, and the
-# route repeated, which keeps every cell in its place.
+# Should the route still stop with DRT-1231, that pin's net is unrouted too
+# and the route repeated, which keeps every cell in its place.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/2_route_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/2_route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} break
   if {$attempt > 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} "$log $message" -> name pin]} {

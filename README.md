@@ -104,8 +104,8 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 | `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases of ec4b878: lane 27,849, top 24,127, total 246,919, SLVT 6.2% |
 | `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the final top F (ec4b878) |
 | `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF; prints the worst hold inside one lane | PASS on routed top F (ec4b878): SS setup +11.1 ps, insertion 553.5 ps, skew 76.4 ps; FF hold +4.8 ps, insertion 377.9 ps, skew 73.4 ps; worst hold inside a lane +5.7 ps at FF (u_lane7, packer), so the lane's +3.9 ps alone holds in the top |
-| `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the rebuilt lane's netlist (this landing) |
-| `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the final top F and lane netlists: all 40 chains shift, broken chains are detected |
+| `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the rebuilt lane's netlist (lane of 343e515, unchanged since) |
+| `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the final top F (ec4b878) and lane netlists: all 40 chains shift, broken chains are detected |
 
 
 ## Known weaknesses
