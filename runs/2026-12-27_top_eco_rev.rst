@@ -155,3 +155,54 @@ The stage's port summary (``reports/8_final_ports.txt``) printed each
 slack 1e12 times too large in this run, since the script scaled a value
 that the session already gives in picoseconds; the figures above are the
 printed values divided by 1e12, and the script is corrected.
+
+Equivalence and views
+---------------------
+
+``scripts/eco_equiv.py`` on the revision's netlist against the base's
+``8_final.v``: ``Found 311646 $equiv cells in equiv``, all proved
+(``result: equivalent``). The hand-off views (LEF, Liberty at SS, TT and FF
+in sessions of their own, SDC of both modes) were written to
+``build/top_eco_rev/final_views``, and the picture
+``runs/dce_top_eco_routed.png`` from the final database.
+
+Sign-off
+--------
+
+``signoff run signoff/dce_top_eco.toml --record -j 12``, 1,994 s:
+**SIGNOFF PASS**, 30 passed; not applicable: antenna, rebuilt, faults,
+record (``runs/signoff/dce_top_eco.txt``). The frozen check held ports,
+clock tree, logic and outline to the base database (4 of 4), and the goal
+on moved cells passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (sign-off at ec4b878)
+     - ECO revision
+   * - setup, func, SS
+     - +11.9 ps (364 ps outside)
+     - +14.8 ps (455 ps outside)
+   * - hold, func, FF / shift, FF
+     - +4.8 / +4.7 ps
+     - +5.6 / +4.0 ps
+   * - clock skew, port skew, clock slew
+     - 69.2, 43.97, 32.8 ps
+     - 68.1, 42.82, 33.3 ps
+   * - static IR drop, power at SS (estimate)
+     - 1.70%, 716.5 mW
+     - 1.70%, 716.8 mW
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+   * - wire length
+     - 1,001,886 um
+     - 1,064,135 um
+   * - cells moved, added, resized, removed
+     - 
+     - 304 (0.61% of 49,469), 0, 1,049, 0
+
+What went unchecked: the revision was built once, so whether its route
+repeats marker for marker is not known; its margins in shift mode (+4.0 ps
+at FF) are thinner than the base's.

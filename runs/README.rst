@@ -526,3 +526,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 0 markers
      - 189,613 (die)
      - ``2026-12-27_top_signoff.rst``
+   * - 2026-12-27 ECO revision on the signed-off base: pins packed at the east end, threshold swaps, whole top routed from its guides, full ``signoff run``
+     - top (ECO revision)
+     - sign-off: SIGNOFF PASS
+     - +14.8 (SS, 455 ps on the streams)
+     - 0
+     - +4.0 (FF, shift mode); +5.6 (FF, func)
+     - 0
+     - 0 markers
+     - 189,613 (die)
+     - ``2026-12-27_top_eco_rev.rst``

@@ -4,19 +4,19 @@ Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-se
 
 <img src="runs/dce_top_routed.png" width="440" alt="Routed top F: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
 
-The top picture is routed top F (flow of commit a908253; `flow/top/image.py` on its final database): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, and the pass-through stages stand in the middle columns' channels. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
+The top picture is routed top F as signed off at ec4b878 (`flow/top/image.py` on its final database): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, and the pass-through stages stand in the middle columns' channels. The ECO revision's picture is `runs/dce_top_eco_routed.png`, with the output stream's pins along the east part of the north edge. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Both levels are **signed off** (SIGNOFF PASS): the lane at 343e515 (and every rebuild before it), the top at ec4b878 on routed top F.
+Both levels and both top revisions are **signed off** (SIGNOFF PASS), each by its own `signoff run`: the lane at 343e515 (and every rebuild before it), the base top at ec4b878 on routed top F, and the ECO revision at b44e1f7 on that base. `make signoff` has not yet been run as one command from a clean checkout on these commits.
 
 - The top, routed top F with the repair stage of ec4b878, is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 29 items passed and `signoff/pending` empty (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_top_signoff.rst`). Setup +11.9 ps at SS, hold +4.8 ps at FF in func mode and +4.7 ps in shift mode, port skew 43.97 ps against 45.45 ps, static IR drop 1.70%, DRC and router markers 0.
 - The one miss of the run before (hold -2.3 ps at FF in shift mode, `xfer_in` to the first pass-through stage) came from the xfer_clk tree sitting 58 ps after the shift-mode reference, the register nearest the mean of all the top's registers, nearly all on the core_clk tree. The repair on the routed database now swaps the xfer_clk tree's root multiplexer to LVT in place, which moves that whole tree a few picoseconds earlier and leaves every functional xfer_clk budget where it was; it needed no route.
 - The lane was rebuilt on this machine in the landing before and gave `signoff run signoff/dce_lane.toml --record -j 2` **SIGNOFF PASS** (28 passed) at commit 343e515 (`runs/signoff/dce_lane.txt`); its inputs have not changed since.
 - Top F (record `runs/2026-12-26_flow_f.rst`) is the current flow: the core_clk trunk's 14 nets get twice the spacing on M5 to M7 (R50), and the output hop's entry branches are clocked one stage late (R51). Global route overflow 0; detailed route 0 markers in 4,626 s on 14 threads. The repair on the routed database swaps cells between RVT and LVT in place (the kit's LVT and RVT cells share outline and pins), so that no wire is lost and no route runs.
-- ECO revision: in progress on this base (see the ECO row below); not signed off.
+- The ECO revision (record `runs/2026-12-27_top_eco_rev.rst`) is **signed off**: `signoff run signoff/dce_top_eco.toml --record -j 12` gave **SIGNOFF PASS** with 30 items passed, the frozen check (ports, clock tree, logic, outline against the base database) among them (`runs/signoff/dce_top_eco.txt`). It moves the 518 output stream pins to every other free M7 track at the east end of the north edge (451.1 to 549.7 um), resizes 1,049 cells (697 of them RVT to LVT in place), adds none and moves 304 (0.61% against 5%). Routed from the guides in 4,087 s with 0 markers; setup +14.8 ps at SS with 455 ps outside on both streams, hold +5.6 ps (func) and +4.0 ps (shift) at FF. Its netlist is proved equivalent to the base's (311,646 points).
 
 | Item | State |
 |---|---|
@@ -28,7 +28,7 @@ Both levels are **signed off** (SIGNOFF PASS): the lane at 343e515 (and every re
 | Top floorplan, grid, placement, scan, clock trees, repair | top F (current flow and RTL) built from synthesis on this machine (`runs/2026-12-26_flow_f.rst`) |
 | Top global and detailed route, GDS, full `signoff run` | top F routed with 0 markers; full `signoff run` on it: **SIGNOFF PASS**, 29 passed (`runs/signoff/dce_top.txt`) |
 | Top repair on the routed database | threshold swaps in place, no route: met setup, slew, port skew and shift-mode hold on top F; the buffering path still reroutes the whole die and stopped on DRT-1231 on every routed top that took it |
-| ECO revision | flow written (`flow/top_eco`, `eco/`, `signoff/dce_top_eco.toml`, `doc/eco_revision.rst`), hand-off views added to `make views`; its move stage ran on the routed top of the 8ad34b8 flow (0.80% of the top's cells moved, `runs/2026-12-25_top_eco_rev.rst`); not routed or signed off on this revision |
+| ECO revision | built on the signed-off base (`flow/top_eco`, `eco/`, `doc/eco_revision.rst`), routed with 0 markers, equivalent to the base, hand-off views written; full `signoff run signoff/dce_top_eco.toml`: **SIGNOFF PASS**, 30 passed (`runs/signoff/dce_top_eco.txt`) |
 
 ## RTL freeze
 
@@ -62,6 +62,11 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | core_clk insertion and skew, flat | 595 ps, 100 ps | met, routed and extracted: 553.5 ps and 76.4 ps at SS, 377.9 ps and 73.4 ps at FF (lanes' figures from their views, which rest on the memories' typical-only timing: estimates) | `make flat-timing` on the final netlists of ec4b878 | ec4b878 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.70% (worse supply) | `signoff run` (ir) | e21d416 (lane), ec4b878 (top) |
 | Top power at SS | | 716.5 mW with the eight lanes, an estimate | full `signoff run` of routed top F | ec4b878 |
+| ECO revision: output stream on the north edge's east half, same order | every `m_axis_*` port | 518 pins on M7 from 451.1 to 549.7 um, west to east in the base's south-to-north order (checked by the final stage) | `make top-eco-rev-views` | b44e1f7 |
+| ECO revision: instances moved | at most 5% of the top's | 304 (0.61% of 49,469); 0 added, 0 removed, 1,049 resized | full `signoff run signoff/dce_top_eco.toml` (goals, frozen) | b44e1f7 |
+| ECO revision: setup and hold, extracted, 5% OCV, 455 ps on the streams | met | setup +14.8 ps (SS); hold +5.6 ps (FF, func), +4.0 ps (FF, shift) | same | b44e1f7 |
+| ECO revision: equivalent to the base, lanes and clock trees frozen | equivalent | proved (311,646 points, `scripts/eco_equiv.py`); sign-off's frozen check 4 of 4 | `make top-eco-rev` and the same run | b44e1f7 |
+| ECO revision: IR drop, power at SS | 2.0% top | 1.70%; 716.8 mW, an estimate | same | b44e1f7 |
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
@@ -90,11 +95,11 @@ The project needs the tools of the `chip` machine, used where they are installed
 make ci
 ```
 
-`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It passed in a clean clone of commit 343e515 in 21 minutes on 3 cores beside a detailed route, and in a clean clone of commit 3889ec1 on 6 cores beside a sign-off run, at its second try: the first stopped in the sign-off command's mutants step, which could not start a bench script that it had just written ("Text file busy"), a transient of the command itself (see Known weaknesses).
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It passed in a clean clone of commit b44e1f7 in 17 minutes on 6 cores beside a sign-off run. In a clean clone of commit 3889ec1 it passed at its second try: the first stopped in the sign-off command's mutants step, which could not start a bench script that it had just written ("Text file busy"), a transient of the command itself (see Known weaknesses).
 
-Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutants, from the RTL alone, about 7 minutes on 2 cores), `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed and extracted database, which the final stage reads).
+Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutants, from the RTL alone, about 7 minutes on 2 cores), `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed and extracted database, which the final stage reads), `make top-eco-rev` (the ECO revision on the routed base: database, GDS, equivalence proof and picture) and `make top-eco-rev-views` (its hand-off views).
 
-`make views` builds every hand-off view (lane GDS, LEF, Liberty at each corner, netlist, SPEF; top GDS, netlist, SPEF), and `make signoff` rebuilds both levels, runs `signoff run` on each and then the project's own checks. The top's `signoff run` finds the lane's result in `build/signoff/dce_lane`.
+`make views` builds every hand-off view (lane, base top and ECO revision: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode), and `make signoff` rebuilds both levels and the ECO revision, runs `signoff run` on each and then the project's own checks. The top's `signoff run` finds the lane's result in `build/signoff/dce_lane`.
 
 `make checks` runs the project's own checks on what is built, and fails when a file they read is missing:
 
@@ -122,7 +127,8 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - The lane's hold at FF is +3.9 ps alone. Flat timing of the routed top (8ad34b8 flow) reads its worst hold inside a lane at +5.7 ps at FF, so it holds in the top; the margin is thin.
 - The planned top tree still leaves about 8,600 hold buffers after the tree (margin 15 ps): 1,020 ingest inputs, whose minimum budget counts from the mean arrival, and paths between a clock gate's branch and the free branch of one region, which part at the region buffer. A shared region delay ahead of the branches is applied only where every branch needs it.
 - The output skid's registers stand in their pins' rows, so the output pins keep five M4 tracks between them (196 to 320 um); at three tracks the global route overflowed beside the rows holding four registers. The global-route estimate puts the skid's clock about 42 ps earlier than the placement estimate that balanced it, and `m_axis_tready` missed by 11.7 ps at SS after the global-route stage's repair on the study top.
-- With the ECO revision's 455 ps outside, `m_axis_tready` paths missed setup at SS on the routed and extracted top of the 8ad34b8 flow (213 endpoints, worst -35.4 ps); the specification's 364 ps leaves them positive. The ECO revision may only resize and buffer, so these paths still need room in the base.
+- The ECO revision's route reworks the whole die: a route on the moved database with the base's wires stopped with DRT-1231 at `u_collect2.u_hop.entry0_q[317]`'s scan input in its third iteration, far from every change, so the stage unroutes every signal net and routes the whole top from its guides (4,087 s on 14 threads). Its clock wires are therefore routed anew; the frozen check compares the tree's cells and connections, and its figures moved by at most 1.2 ps (`runs/2026-12-27_top_eco_rev.rst`).
+- The ECO revision's stream paths keep +16.8 ps (`s_axis_*` inputs) and +28.3 ps (`m_axis_*` outputs) at SS with 455 ps outside; the low output bits run about 250 um from the skid's south rows to their pins, which the pin order itself sets.
 - Long channel nets came out about 1.3 times slower once extracted than any per-layer estimate gives (`runs/2026-12-24_wire_rc.rst`). On the routed top of the 8ad34b8 flow, 100 pins other than scan and test enables still broke the slew limit, and extraction took a median 19.3 ps of setup from the global-route estimate on near-critical endpoints (`runs/2026-12-25_top_build.rst`).
 - The top grid's static drop is 1.57% (VDD) and 1.70% (VSS) at SS in sign-off on the routed top of the 8ad34b8 flow, with ideal supplies at the M7 pins; the lane's 0.93% comes on top at the lane's own level.
 - The top's detailed route is most of a top build: 4,626 s on 14 threads for top F (first iteration 27.8 minutes, 24,365 markers). Any detailed route on the routed database reworks the whole die, and every such route of the repair stage stopped on DRT-1231 (top F: at `u_collect2.u_hop.entry0_q[317]/SI` after 45 minutes). The stage now repairs by threshold swaps in place first and routed nothing on top F; its buffering path stays untested to its end.
