@@ -154,7 +154,21 @@ the revision's constraints (455 ps outside on both streams):
 The stage's port summary (``reports/8_final_ports.txt``) printed each
 slack 1e12 times too large in this run, since the script scaled a value
 that the session already gives in picoseconds; the figures above are the
-printed values divided by 1e12, and the script is corrected.
+printed values divided by 1e12, and the script is corrected. The final
+stage then ran again with the corrected script: its database, netlist and
+DEF came out byte for byte the same, and its SPEF the same but for the date
+line, so the sign-off below stands for both. The summary now reads:
+
+.. code-block:: text
+
+   m_axis outputs  slow  setup slack    28.3 ps
+   m_axis outputs  fast  hold slack    75.8 ps
+   m_axis_tready   slow  setup slack    63.7 ps
+   m_axis_tready   fast  hold slack    25.5 ps
+   s_axis inputs   slow  setup slack    16.8 ps
+   s_axis inputs   fast  hold slack    27.5 ps
+   s_axis_tready   slow  setup slack   238.4 ps
+   s_axis_tready   fast  hold slack    69.2 ps
 
 Equivalence and views
 ---------------------
