@@ -33,11 +33,14 @@ signoff: $(BASE_VIEWS)
 	done; \
 	exit $$status
 
+# Sign-off runs take 12 jobs, as in the recorded runs of both tops
+SIGNOFF_JOBS ?= 12
+
 signoff-lane:
-	signoff run signoff/dce_lane.toml -j $(NUM_CORES)
+	signoff run signoff/dce_lane.toml -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	signoff run signoff/dce_top.toml -j $(NUM_CORES)
+	signoff run signoff/dce_top.toml -j $(SIGNOFF_JOBS)
 
 # Checks of continuous integration
 CI_BUILD = build/ci

@@ -242,7 +242,7 @@ Floorplan
 Lane outline
 ~~~~~~~~~~~~
 
-The lane's outline follows from its cell area and from the shape of the top. Synthesis at ``FREQ_DEPTH`` 8 gives 27,968 logic cells, whose area is 4,725 um2 when every flip-flop is counted at the size of its scan twin, and the eleven memories take 4,916 um2. At the planned utilisation of 53% the lane's core needs A = (4,725 + 4,916) / 0.53 = 18,190 um2.
+The lane's outline follows from its cell area and from the shape of the top. Synthesis at ``FREQ_DEPTH`` 8 gave 27,968 logic cells (run record "Lane floorplan and placement"), whose area is 4,725 um2 when every flip-flop is counted at the size of its scan twin, and the eleven memories take 4,916 um2. At the planned utilisation of 53% the lane's core needs A = (4,725 + 4,916) / 0.53 = 18,190 um2.
 
 The top is planned at about 1.6:1. It has four lane columns with a 20 um strip at the west and east sides and a 12 um channel between columns, and two lane rows around a 34 um central channel. A lane of width w and height h gives a top of 4w + 76 by 2h + 34, so the ratio of 1.6 requires h = 1.25 w + 6.75. The lane's core is 1.08 um shorter than its die, so w (1.25 w + 5.67) = A, which gives w = 118.4 um and h = 154.7 um. The width is rounded up to a multiple of 0.432 um (eight sites and nine M5 tracks) and the height to a multiple of 0.54 um, so that a mirrored lane keeps its rails on the top's rows.
 
@@ -257,8 +257,8 @@ The top is planned at about 1.6:1. It has four lane columns with a 20 um strip a
      - 118.800 x 153.900 um (18,283.3 um2)
    * - Planned utilisation (cells at scan flip-flop size and memories over the core)
      - 52.7%
-   * - Measured utilisation, lane signed off at commit ef5ebf1
-     - 52.9% after placement, 54.5% routed
+   * - Measured utilisation (cells, taps and memories over the core)
+     - 52.9% after placement (run record "Lane floorplan and placement"), 54.5% routed (sign-off of the lane at commit 343e515)
 
 Lane contents
 ~~~~~~~~~~~~~
@@ -306,7 +306,7 @@ With the lane above, the top's die is 4w + 76 by 2h + 34, that is 551.2 x 344.0 
    * - East strip
      - The output skid buffer, with the two registers of each bit in the row of the bit's pin
 
-Cell area does not set these widths. After placement the top's cells took 11.0% of the area beside the lanes (4,636 um2 of 42,022 um2, run record "Top placement on the placed lane's views"). Over a lane the top keeps M1 to M4 clear, and M5 clear but for a 1 um strip along the lane's pin edge for the pin stubs, so only M6 (horizontal) and M7 (vertical) cross the lanes. The strips and channels carry the rest of the top's wiring. The plan does not record a sizing of the strip and channel widths beyond this. ``make channel-check`` holds the final top to the outline above, and it passed on the top of commit a5264bd.
+Cell area does not set these widths. In routed top F, the base revision with the repair stage of commit ec4b878, cells and taps take 18.8% of the 41,280 um2 beside the lanes (``make cell-report`` at commit ec4b878). Over a lane the top keeps M1 to M4 clear, and M5 clear but for a 1 um strip along the lane's pin edge for the pin stubs, so only M6 (horizontal) and M7 (vertical) cross the lanes. The strips and channels carry the rest of the top's wiring. The plan does not record a sizing of the strip and channel widths beyond this. ``make channel-check`` holds the final top to the outline above, and it passed on routed top F (``make channel-check`` at commit ec4b878).
 
 Pins
 ~~~~
@@ -323,7 +323,7 @@ Power grid
 
 The static IR drop is shared out as 1.0% of the supply inside each lane and 2.0% in the top. At SS the block draws about 709 mW, 1.126 A at 0.63 V, and each lane 86.2 mW of it (77.3 mW in the memories), so the top's share is 12.6 mV. The memories' power comes from their Liberty views, so every drop below is an estimate.
 
-Inside the lane the M5 straps above carry the current. The lane's drop was 0.66% (4.2 mV) in the sign-off of commit ef5ebf1, 0.34% under its share.
+Inside the lane the M5 straps above carry the current. The lane's drop is 0.93% (5.85 mV, on VSS), 0.07% under its share (sign-off of the lane at commit 343e515).
 
 .. list-table:: Top grid
    :header-rows: 1
@@ -349,7 +349,7 @@ Inside the lane the M5 straps above carry the current. The lane's drop was 0.66%
      - 5.12 um
      - Straps across the die, VDD and VSS alternating every 2.56 um, which are the block's supply pins
 
-An M6 strap centred between two bits keeps 128 nm to each bit track. The next width in the kit's table would leave 64 nm where 72 nm is needed, so 0.288 um is the widest M6 strap. M7 uses the widest width in the kit's table, so its pitch is the one free choice. With M7 straps every 20 um the routed top of commit a5264bd dropped 3.14% (VDD) and 2.86% (VSS) in sign-off. Rebuilt on that top's placement, the grid dropped 2.26% at a pitch of 10.24 um and 1.77% (VDD) and 1.73% (VSS) at 5.12 um. At 2.56 um it dropped 1.57%, but its straps and vias took 24% of M6 and M7 and the global route of the first rebuilt top did not converge. The grid therefore uses 5.12 um, about 0.23% under the share. The Top power grid document gives the derivation. M3 to M7 stay clear within 1.5 um of the west and east edges, so that no strap or via stack comes near the edge pins.
+An M6 strap centred between two bits keeps 128 nm to each bit track. The next width in the kit's table would leave 64 nm where 72 nm is needed, so 0.288 um is the widest M6 strap. M7 uses the widest width in the kit's table, so its pitch is the one free choice. It was set by a pitch study on the routed top of commit a5264bd, which dropped 3.14% (VDD) and 2.86% (VSS) in sign-off with M7 straps every 20 um. Rebuilt on that top's placement, the grid dropped 2.26% at a pitch of 10.24 um and 1.77% (VDD) and 1.73% (VSS) at 5.12 um. At 2.56 um it dropped 1.57%, but its straps and vias took 24% of M6 and M7 and the global route of the first rebuilt top did not converge. The grid therefore uses 5.12 um, which the study put about 0.23% under the share. The Top power grid document gives the derivation. The current top did not repeat the study. On routed top F, which draws 716.5 mW at SS, the grid drops 1.57% (9.89 mV) on VDD and 1.70% (10.72 mV) on VSS, 0.30% under the share (sign-off of the top at commit ec4b878). M3 to M7 stay clear within 1.5 um of the west and east edges, so that no strap or via stack comes near the edge pins.
 
 Clock distribution
 ------------------
@@ -358,16 +358,16 @@ Clock distribution
 
 Every top register belongs to the region of the nearest tap: the stretch of central channel of a lane column, the west strip or the east strip. The west strip is fed from the west pair node, and the east strip, which holds the output skid, from the trunk one stage before the centre. A region buffer beside each column tap feeds the region's branches, each through a repeated wire of its own: a group of free registers behind a root buffer at its centre, or one clock gate. Registers more than 40 um north or south of the channel's middle line form groups of their own. Clock gates drive at most 130 registers within 60 um, and a gate with more is copied, each copy placed at the centre of its group. Below each branch the tree builder's leaves keep every register within 25 um of its leaf buffer. A leaf buffer that stands farther away is moved to the middle of its registers, and a leaf whose registers spread wider than that is split in two (review case R46), since a 44 um leaf wire broke the 60 ps clock slew limit at TT.
 
-The lane's registers lie, on average, 189 ps after its clock pin at SS (126 ps at FF), by the hand-off views of the lane signed off at commit ef5ebf1. Each top branch is brought to the lane pins' arrival plus that latency by BUFx16f delay stages in front of its entry, so that the top's registers meet the lanes' registers. The balance is set at SS. Since launch and capture of a path between two branches part only at the region buffer or a tree node, the 5% derates act on about 190 ps to 300 ps of unshared tree.
+The lane's registers lie, on average, 191 ps after its clock pin at SS (128 ps at FF), by the hand-off views of the lane signed off at commit 343e515. Each top branch is brought to the lane pins' arrival plus that latency by BUFx16f delay stages in front of its entry, so that the top's registers meet the lanes' registers. The balance is set at SS. Since launch and capture of a path between two branches part only at the region buffer or a tree node, the 5% derates act on about 190 ps to 300 ps of unshared tree.
 
 ``xfer_clk`` has a trunk of its own to the middle of each pass-through stage column, where a binary tree of equal arms splits the column in halves four times. The stage column spans the 304.1 um of the pass-through pins, so the sixteen leaves stand 19.0 um apart and each clocks the registers within 9.5 um of it. The stage's registers therefore lie within a few picoseconds of each other. Its trunk carries delay stages that bring it to ``core_clk``'s mean latency, because in scan shift ``scan_clk`` drives both trees and the pass-through chains' ports count from the mean arrival of every register.
 
 Tree sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The flat ``core_clk`` insertion over every register of top and lanes must stay within 595 ps, and its skew within 100 ps, at every corner. The lane's own tree was planned at 250 ps of insertion and 40 ps of skew. The lane signed off at commit ef5ebf1 has 188.7 ps and 32.3 ps at SS.
+The flat ``core_clk`` insertion over every register of top and lanes must stay within 595 ps, and its skew within 100 ps, at every corner. The lane's own tree was planned at 250 ps of insertion and 40 ps of skew. The lane has 190.5 ps and 35.7 ps at SS over its registers (sign-off of the lane at commit 343e515).
 
-The lengths of the top's tree follow from the floorplan. A lane's clock pin lies in its control pin group, about 20 um east of the lane's west edge. The column taps are therefore 130.8 um apart, and the centre node, at the mean x of the four taps, lies about 40 um west of channel 2, where the multiplexer stands at the south edge. The trunk runs about 171 um up the channel and 40 um along the central channel, with three repeaters. Each half runs 130.8 um with two and each column feed 65.4 um with one. A BUFx16f stage with 100 um of M5 takes about 45 ps at SS, so the lane pins are reached after the multiplexer, the source buffer and six repeater stages, at 340.6 ps to 342.2 ps at SS (build 4 of the run record "Top rebuild: planned clock tree, grid and repairs (through the tree's repair)", placement parasitics). The lanes' registers follow about 189 ps later, and the top's registers are balanced to them.
+The lengths of the top's tree follow from the floorplan. A lane's clock pin lies in its control pin group, about 20 um east of the lane's west edge. The column taps are therefore 130.8 um apart, and the centre node, at the mean x of the four taps, lies about 40 um west of channel 2, where the multiplexer stands at the south edge. The trunk runs about 171 um up the channel and 40 um along the central channel, with three repeaters. Each half runs 130.8 um with two and each column feed 65.4 um with one. A BUFx16f stage with 100 um of M5 takes about 45 ps at SS, so the lane pins are reached after the multiplexer, the source buffer and six repeater stages, at 340.6 ps to 342.2 ps at SS in the first build of the planned tree (build 4 of the run record "Top rebuild: planned clock tree, grid and repairs (through the tree's repair)", placement parasitics). Routed and extracted, top F reaches them at 315.3 ps to 321.6 ps at SS (run record "Top F: double spacing on the core_clk trunk, and the output hop clocked one stage late"). The lanes' registers follow about 191 ps later, and the top's registers are balanced to them.
 
 .. list-table:: Flat core_clk insertion and skew at SS
    :header-rows: 1
@@ -376,29 +376,29 @@ The lengths of the top's tree follow from the floorplan. A lane's clock pin lies
      - Insertion
      - Skew
      - Margin to 595 ps and 100 ps
-     - Run record
-   * - Planned tree, after the tree (placement parasitics)
+     - Source
+   * - Planned tree, first build, after the tree (placement parasitics)
      - 570.7 ps
      - 60.7 ps
      - 24.3 ps, 39.3 ps
-     - "Top rebuild: planned clock tree, grid and repairs", build 4
-   * - Planned tree, study top S2, after the tree's repair (placement parasitics)
-     - 570.8 ps
-     - 60.9 ps
-     - 24.2 ps, 39.1 ps
-     - "Top global route: where the overflow was, and what cleared it", run S2
-   * - Planned tree, flow's top on the lane of commit 895ad1a, after the global-route stage's repair
+     - Run record "Top rebuild: planned clock tree, grid and repairs (through the tree's repair)", build 4
+   * - Top F, after the tree's repair (placement parasitics)
      - 578.2 ps
-     - 81.1 ps
-     - 16.8 ps, 18.9 ps
-     - The same record, section "The flow's own top on the rebuilt lane"
-   * - Earlier tree, routed and extracted (commit a5264bd), by ``make flat-timing``
-     - 602.5 ps
-     - 98.5 ps
-     - -7.5 ps, 1.5 ps
-     - "Top detailed route, final views and the first full top sign-off run"
+     - 64.4 ps
+     - 16.8 ps, 35.6 ps
+     - Run record "Top F: double spacing on the core_clk trunk, and the output hop clocked one stage late"
+   * - Top F, after the global-route stage's repair
+     - 565.3 ps
+     - 65.2 ps
+     - 29.7 ps, 34.8 ps
+     - The same run record
+   * - Routed top F with the repair stage of commit ec4b878, extracted
+     - 553.5 ps
+     - 76.4 ps
+     - 41.5 ps, 23.6 ps
+     - ``make flat-timing`` at commit ec4b878
 
-The lanes' part of these figures comes from the lane's views, whose memories have a typical view only, so the flat figures are estimates. The planned tree has not yet been routed and extracted. At FF the flow's top of commit 895ad1a reached 389.0 ps and 66.2 ps after the global-route stage's repair.
+At FF the routed top reaches 377.9 ps and 73.4 ps, 217.1 ps and 26.6 ps inside the limits. Timed as one design with the lanes, it meets setup by 11.1 ps at SS and hold by 4.8 ps at FF (``make flat-timing`` at commit ec4b878). The lanes' part of these figures comes from the lane's views, whose memories have a typical view only, so the flat figures are estimates.
 
 Port budgets
 ------------
@@ -444,7 +444,7 @@ Every lane port gets 40% of ``core_clk``'s period outside the lane (363.6 ps), a
 Size
 ----
 
-The plan sized the block at about 26,000 logic cells a lane, 16,000 in the top and 224,000 in all. The cell report (``make cell-report``) counts placed logic cells without buffers, ties and taps. On the final databases of commit a5264bd, with ``FREQ_DEPTH`` at 8, its lowest accepted value, it gives the following. These measured counts are the corrected planned sizes.
+The plan sized the block at about 26,000 logic cells a lane, 16,000 in the top and 224,000 in all. The cell report (``make cell-report``) counts placed logic cells without buffers, ties and taps. On the final databases of commit ec4b878 (the lane signed off at commit 343e515 and routed top F), with ``FREQ_DEPTH`` at 8, its lowest accepted value, it gives the following (``make cell-report`` at commit ec4b878). These measured counts are the corrected planned sizes.
 
 .. list-table::
    :header-rows: 1
@@ -455,20 +455,20 @@ The plan sized the block at about 26,000 logic cells a lane, 16,000 in the top a
      - Over the plan
    * - Lane
      - 26,000
-     - 27,968
-     - 1,968 (7.6%)
+     - 27,849
+     - 1,849 (7.1%)
    * - Top
      - 16,000
-     - 22,502
-     - 6,502 (40.6%)
+     - 24,127
+     - 8,127 (50.8%)
    * - Block, eight lanes and the top
      - 224,000
-     - 246,246
-     - 22,246 (9.9%)
+     - 246,919
+     - 22,919 (10.2%)
 
-Nothing was added to reach a size, and no function was cut to meet one. Both levels stay within the sign-off ceilings of 52,000 and 32,000 cells (review case R7).
+Nothing was added to reach a size, and no function was cut to meet one. Both levels stay within the sign-off ceilings of 52,000 and 32,000 cells (review case R7). Sign-off counts 27,849 cells in the lane and 24,083 in the top, buffers and ties aside, and 31,413 and 25,424 after synthesis (sign-off of the lane at commit 343e515, sign-off of the top at commit ec4b878).
 
-The lane's excess comes from the function as specified at the smallest table. The first synthesis at depth 8 gave 27,186 cells without buffers and ties, 4.6% over the plan, and each further step of 8 table entries costs about 5,200 cells (run record "Lane first synthesis and frequency table depth"). That synthesis had 6,227 flip-flops against the plan's 4,700, mainly because of the drain's four-beat output queue, its open beat and the table snapshot. The placed lane of the RTL freeze has 782 cells more, 258 of them flip-flops. The first synthesis ran while the drain's retiming was in progress, and the RTL freeze completed it, but the split of these 782 cells by unit was not measured. The lane on the current RTL, with the corrected assertions, maps to 27,195 cells against 27,496 by the rebuild's own count (run record "Lane rebuild on the corrected assertions"), and the cell report has not yet been run on it.
+The lane's excess comes from the function as specified at the smallest table. The first synthesis at depth 8 gave 27,186 cells without buffers and ties, 4.6% over the plan, and each further step of 8 table entries costs about 5,200 cells (run record "Lane first synthesis and frequency table depth"). That synthesis had 6,227 flip-flops against the plan's 4,700, mainly because of the drain's four-beat output queue, its open beat and the table snapshot. The placed lane of the RTL freeze had 782 cells more (27,968), 258 of them flip-flops (run record "Lane floorplan and placement"). The lane on the current RTL, with the corrected assertions, has 27,849, which is 663 more than that first synthesis, and 6,485 registers, as many as the lane of the freeze (sign-off of the lane at commit 343e515). The first synthesis ran while the drain's retiming was in progress, and the RTL freeze completed it, but the split of these cells by unit was not measured.
 
 The top's excess is in registers that the data flow needs, each 516 or 512 bits wide, and in the logic that goes with every bit of them. The RTL holds the following registers:
 
@@ -497,4 +497,4 @@ The top's excess is in registers that the data flow needs, each 516 or 512 bits 
      - 675
      - the row buffer behind the page-boundary hold, masks and sequence bases
 
-With the reset pipeline and the first collector column, the RTL held 8,625 register bits before the output hop, and that placed top had 8,619 flip-flops (run record "Top placement on the placed lane's views"); the hop adds 1,034. The other 13,883 logic cells of the final top were not broken down by unit. Most of the top's combinational logic in the RTL is per bit of these registers: the skid buffers' load selects, the collector's beat selects on 516 bits at every column, and the configuration checks on the 512-bit beat. The plan does not record which units its 16,000 cells counted, so the excess cannot be assigned to one of them. The top on the current RTL, whose output skid holds its main register by a multiplexer on each of its 516 bits instead of a clock gate (review case R16), has not yet been counted by the cell report.
+With the reset pipeline and the first collector column, the RTL held 8,625 register bits before the output hop, and the top placed at that time had 8,619 flip-flops (run record "Top placement on the placed lane's views"). The output hop added 1,034. Routed top F has 9,663 registers (sign-off of the top at commit ec4b878). Its other logic cells were never counted by unit. Most of the top's combinational logic in the RTL is per bit of these registers: the skid buffers' load selects, the collector's beat selects on 516 bits at every column, and the configuration checks on the 512-bit beat. The plan does not record which units its 16,000 cells counted, so the excess cannot be assigned to one of them. The counts above are those of the top on the current RTL, in which every two-entry buffer, the output skid among them, writes and reads its entries in turn (review cases R45 and R48).

@@ -82,7 +82,9 @@ $(TOP_ECO_BUILD)/8_final.gds: $(TOP_ECO_BUILD)/8_final.def | $(TOP_ECO_LANE_GDS)
 TOP_ECO_EQUIV = $(PYTHON_EXE) scripts/eco_equiv.py --lane-lib $(TOP_ECO_LANE_VIEWS)/dce_lane_slow.lib \
                 --liberty "$(call asap7_libs,TT)" --threads $(TOP_ECO_THREADS)
 
-$(TOP_ECO_BUILD)/reports/equiv.txt: $(TOP_ECO_BASE)/8_final.v $(TOP_ECO_BUILD)/8_final.v scripts/eco_equiv.py
+$(eval $(call top_eco_stamp,equiv,scripts/eco_equiv.py $(TOP_ECO_LANE_VIEWS)/dce_lane_slow.lib,$(TOP_ECO_BASE)/8_final.v $(TOP_ECO_BUILD)/8_final.v,$(TOP_ECO_THREADS)))
+
+$(TOP_ECO_BUILD)/reports/equiv.txt: $(TOP_ECO_BUILD)/stamps/equiv.sha256
 	@mkdir -p $(@D)
 	$(TOP_ECO_EQUIV) --gold $(TOP_ECO_BASE)/8_final.v --gate $(TOP_ECO_BUILD)/8_final.v \
 	  --work $(TOP_ECO_BUILD)/equiv --report $@.tmp
@@ -112,7 +114,7 @@ top-eco-rev: $(TOP_ECO_BUILD)/8_final.odb $(TOP_ECO_BUILD)/8_final.gds $(TOP_ECO
 top-eco-rev-equiv: $(TOP_ECO_BUILD)/reports/equiv.txt
 
 signoff-top-eco:
-	signoff run signoff/dce_top_eco.toml -j $(NUM_CORES)
+	signoff run signoff/dce_top_eco.toml -j $(SIGNOFF_JOBS)
 
 # Hand-off views of the revision (Liberty at each corner, abstract, SDC of
 # each mode), each corner in a session of its own, by the base's views script
