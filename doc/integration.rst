@@ -3,7 +3,7 @@ Majalengka-DCE integration notes
 
 ``dce_top`` is a hard block of 551.232 x 343.980 um in ASAP7 that encodes eight table columns at once. It takes rows on a 512-bit AXI4-Stream, returns the encoded pages of its eight lanes on a second 512-bit stream, and carries a 529-bit pass-through bus across the die. These notes are for the chip team that places it in the appliance chip. The ports and stream rules are in the interface document (Majalengka-DCE interface), and the behaviour, floorplan and budgets are derived in the specification (Majalengka-DCE specification).
 
-The block comes in two revisions with the same RTL. The base revision has the output stream on the east edge. The ECO revision moves every ``m_axis_*`` port to the east half of the north edge, in the same pin order, for a floorplan that places the page writer north of the block, and gives ``s_axis_*`` and ``m_axis_*`` 455 ps outside the block instead of 364 ps. Every other pin, budget and supply is the same in both. The figures in these notes are those of the base revision. The ECO revision's figures are given in its own run record.
+The block comes in two revisions with the same RTL. The base revision has the output stream on the east edge. The ECO revision moves every ``m_axis_*`` port to the east half of the north edge, in the same pin order, for a floorplan that places the page writer north of the block, and gives ``s_axis_*`` and ``m_axis_*`` 455 ps outside the block instead of 364 ps. Every other pin, budget and supply is the same in both. Both revisions are signed off, the base at commit ec4b878 and the ECO revision at commit b44e1f7, and the tables give the figures of each.
 
 Clocks and reset
 ----------------
@@ -209,17 +209,29 @@ The setup uncertainty is 27.3 ps on ``core_clk``, 30 ps on ``xfer_clk`` and 300 
      - 450 ps
      - +193.9 ps
      - +71.6 ps
-   * - ``s_axis_*`` and ``m_axis_*``, ECO revision
+   * - ECO revision: ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` (in)
      - 455 ps
-     - see the ECO revision's run record
-     - see the ECO revision's run record
+     - +16.8 ps
+     - +27.5 ps
+   * - ECO revision: ``s_axis_tready`` (out)
+     - 455 ps
+     - +238.4 ps
+     - +69.2 ps
+   * - ECO revision: ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tid`` (out)
+     - 455 ps
+     - +28.3 ps
+     - +75.8 ps
+   * - ECO revision: ``m_axis_tready`` (in)
+     - 455 ps
+     - +63.7 ps
+     - +25.5 ps
 
-The figures of the base revision come from sign-off of the top at commit ec4b878, in functional mode unless noted, on the routed and extracted database. None of these paths passes through a lane, and none rests on the memories' typical-only models. The flow times both streams with 455 ps outside, and its own timing of the same database read a worst setup of +11.9 ps at SS over the whole top, on a collector path, so every stream path of the base also meets 455 ps with at least that margin (run record "Top F signed off: shift-mode hold on the xfer_in paths"). The thinnest margin is the hold of the ``xfer_in`` paths at FF in scan shift mode. There the input budget counts from the mean ``scan_clk`` arrival of all the top's registers, nearly all of which sit on the ``core_clk`` tree, while the first pass-through stage is clocked through the ``xfer_clk`` tree.
+The figures of the base revision come from sign-off of the top at commit ec4b878, in functional mode unless noted, on the routed and extracted database. The ECO revision's stream figures come from its final stage's timing with its own constraints (run record "ECO revision on the signed-off base"), and its sign-off at commit b44e1f7 reads a worst setup of +14.8 ps at SS and a worst hold of +5.6 ps (+4.0 ps in scan shift mode) at FF over the whole top. None of these paths passes through a lane, and none rests on the memories' typical-only models. The flow times both streams with 455 ps outside, and its own timing of the same database read a worst setup of +11.9 ps at SS over the whole top, on a collector path, so every stream path of the base also meets 455 ps with at least that margin (run record "Top F signed off: shift-mode hold on the xfer_in paths"). The thinnest margin is the hold of the ``xfer_in`` paths at FF in scan shift mode. There the input budget counts from the mean ``scan_clk`` arrival of all the top's registers, nearly all of which sit on the ``core_clk`` tree, while the first pass-through stage is clocked through the ``xfer_clk`` tree.
 
 Clock insertion
 ---------------
 
-Clock the chip's registers that face the block at about the block's mean register arrival, because every port budget counts from it. The flat ``core_clk`` insertion over every register of top and lanes must stay within 595 ps and its skew within 100 ps at every corner. The specification (Clock distribution) derives the trees. The table gives the figures of routed top F at SS, with FF in parentheses, counted from the clock port.
+Clock the chip's registers that face the block at about the block's mean register arrival, because every port budget counts from it. The flat ``core_clk`` insertion over every register of top and lanes must stay within 595 ps and its skew within 100 ps at every corner. The specification (Clock distribution) derives the trees. The table gives the figures of both revisions at SS, with FF in parentheses, counted from the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -229,23 +241,23 @@ Clock the chip's registers that face the block at about the block's mean registe
      - ECO revision
    * - ``core_clk`` at the lane clock pins
      - 315.3 to 321.6 ps (200.1 to 205.0 ps)
-     - see the ECO revision's run record
+     - 315.3 to 321.9 ps (200.1 to 205.3 ps)
    * - ``core_clk`` at the top's registers, earliest to latest (mean)
      - 477.1 to 553.5 ps, mean 510.9 ps (294.1 to 356.4 ps, mean 315.2 ps)
-     - see the ECO revision's run record
+     - 477.2 to 552.3 ps, mean 510.5 ps (293.7 to 355.5 ps, mean 314.8 ps)
    * - Flat ``core_clk`` insertion and skew, top and lanes (estimate)
      - 553.5 ps and 76.4 ps (377.9 ps and 73.4 ps)
-     - see the ECO revision's run record
+     - 552.3 ps and 75.2 ps (365.2 ps and 71.5 ps), by the final stage's clock report
    * - ``xfer_clk`` at the pass-through registers, insertion and skew
      - 505.0 ps and 23.9 ps (322.6 ps and 19.3 ps)
-     - see the ECO revision's run record
+     - 504.8 ps and 23.9 ps (322.4 ps and 19.3 ps)
    * - Mean arrival at the top's registers in sign-off, ``core_clk`` and ``xfer_clk``
      - 473.1 ps and 460.4 ps (304.9 ps and 300.8 ps)
-     - see the ECO revision's run record
+     - 472.7 ps and 460.1 ps (304.6 ps and 300.6 ps)
 
 The figures at the lane pins, the top's registers and the pass-through registers come from the clock report of the top's final stage at commit ec4b878, on the routed and extracted database after the repair on the routed database. The lane pins read the same before that repair (run record "Top F: double spacing on the core_clk trunk, and the output hop clocked one stage late"). The report takes each register's late arrival. Sign-off takes each register's arrival midway between its early and late arrivals, and its means therefore lie below the report's. The port budgets count from sign-off's means (sign-off of the top at commit ec4b878).
 
-The flat figures come from ``make flat-timing`` at commit ec4b878, which times top and lanes as one design from their final netlists and parasitics. At FF it reads the output skid's latest register at 377.9 ps, later than the final stage's report (356.4 ps), and the limits are checked against the flat figures. The flat figures include the lanes' registers, whose arrivals come from the lane views, and those views rest on the memories' typical-only timing models, so the flat figures are estimates. Inside a lane the registers lie on average 191 ps (128 ps at FF) after the lane's clock pin.
+The ECO revision's figures come from the clock report of its final stage and from its sign-off at commit b44e1f7. Its route laid the clock wires anew, and its figures lie within 1.2 ps of the base's. The flat figures come from ``make flat-timing`` at commit ec4b878, which times top and lanes as one design from their final netlists and parasitics. It has not been run on the ECO revision. At FF it reads the output skid's latest register at 377.9 ps, later than the final stage's report (356.4 ps), and the limits are checked against the flat figures. The flat figures include the lanes' registers, whose arrivals come from the lane views, and those views rest on the memories' typical-only timing models, so the flat figures are estimates. Inside a lane the registers lie on average 191 ps (128 ps at FF) after the lane's clock pin.
 
 Supplies and IR drop
 --------------------
@@ -268,11 +280,11 @@ The static IR drop is budgeted at 3% of the supply in all, 1.0% inside each lane
    * - Drop in the top (share 2.0%)
      - 1.70% VSS (10.72 mV), 1.57% VDD (9.89 mV)
      - sign-off of the top at commit ec4b878
-     - see the ECO revision's run record
+     - 1.70% VSS (10.72 mV), 1.57% VDD (9.89 mV), sign-off at commit b44e1f7
    * - Power with the eight lanes
      - 716.5 mW (86.22 mW a lane)
      - sign-off of the top at commit ec4b878, with each lane's power from sign-off of the lane at commit 343e515
-     - see the ECO revision's run record
+     - 716.8 mW, sign-off at commit b44e1f7
 
 The top's worst points lie in lane 2 on VSS and in lane 7 on VDD. As the grid's note explains (Top power grid, Widths and pitches), the lanes' pins sit closer to the VDD straps than to the VSS straps, which leaves VSS the larger drop.
 
