@@ -32,7 +32,7 @@ $(TOP_ECO_BUILD)/sdc/%.sdc: flow/sdc/%.sdc eco/%.sdc.patch
 	mv $@.tmp $@
 
 # Copy of the routed base
-$(eval $(call top_eco_stamp,base,,$(TOP_ECO_BASE)/8_final.odb $(TOP_ECO_BASE)/8_final.spef,$(abspath $(TOP_ECO_BASE))))
+$(eval $(call top_eco_stamp,base,,$(TOP_ECO_BASE)/8_final.odb $(TOP_ECO_BASE)/8_final.spef,$(TOP_ECO_BASE)))
 
 $(TOP_ECO_BUILD)/0_base.odb: $(TOP_ECO_BUILD)/stamps/base.sha256
 	@echo "== top eco: base from $(TOP_ECO_BASE)"
