@@ -536,3 +536,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 0 markers
      - 189,613 (die)
      - ``2026-12-27_top_eco_rev.rst``
+   * - 2026-12-27 ``make signoff`` from a clean checkout of cf8d2d4
+     - lane, top, ECO revision
+     - sign-off: lane and top SIGNOFF PASS; ECO revision SIGNOFF FAIL on the sign-off command's mutants fault only
+     - +11.9 (SS, top)
+     - 0
+     - +4.7 (FF, top, shift)
+     - 0
+     - 0 markers
+     - 
+     - ``2026-12-27_make_signoff.rst``

@@ -10,13 +10,14 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Both levels and both top revisions are **signed off** (SIGNOFF PASS), each by its own `signoff run`: the lane at 343e515 (and every rebuild before it), the base top at ec4b878 on routed top F, and the ECO revision at b44e1f7 on that base. `make signoff` has not yet been run as one command from a clean checkout on these commits.
+Both levels and both top revisions are **signed off** (SIGNOFF PASS), each by its own `signoff run`: the lane at 343e515 (and every rebuild before it), the base top at ec4b878 on routed top F, and the ECO revision at b44e1f7 on that base. `make signoff` from a clean checkout of cf8d2d4 (record `runs/2026-12-27_make_signoff.rst`) gave SIGNOFF PASS at lane and top and passed `make checks` and `make lane-scan-sim`, but the ECO revision's run in it failed once more on the sign-off command's own mutants fault ("Text file busy", see Known weaknesses); that step passed on its own right after, so a single full pass of `make signoff` is still to come.
 
 - The top, routed top F with the repair stage of ec4b878, is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 29 items passed and `signoff/pending` empty (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_top_signoff.rst`). Setup +11.9 ps at SS, hold +4.8 ps at FF in func mode and +4.7 ps in shift mode, port skew 43.97 ps against 45.45 ps, static IR drop 1.70%, DRC and router markers 0.
 - The one miss of the run before (hold -2.3 ps at FF in shift mode, `xfer_in` to the first pass-through stage) came from the xfer_clk tree sitting 58 ps after the shift-mode reference, the register nearest the mean of all the top's registers, nearly all on the core_clk tree. The repair on the routed database now swaps the xfer_clk tree's root multiplexer to LVT in place, which moves that whole tree a few picoseconds earlier and leaves every functional xfer_clk budget where it was; it needed no route.
 - The lane was rebuilt on this machine in the landing before and gave `signoff run signoff/dce_lane.toml --record -j 2` **SIGNOFF PASS** (28 passed) at commit 343e515 (`runs/signoff/dce_lane.txt`); its inputs have not changed since.
 - Top F (record `runs/2026-12-26_flow_f.rst`) is the current flow: the core_clk trunk's 14 nets get twice the spacing on M5 to M7 (R50), and the output hop's entry branches are clocked one stage late (R51). Global route overflow 0; detailed route 0 markers in 4,626 s on 14 threads. The repair on the routed database swaps cells between RVT and LVT in place (the kit's LVT and RVT cells share outline and pins), so that no wire is lost and no route runs.
 - The ECO revision (record `runs/2026-12-27_top_eco_rev.rst`) is **signed off**: `signoff run signoff/dce_top_eco.toml --record -j 12` gave **SIGNOFF PASS** with 30 items passed, the frozen check (ports, clock tree, logic, outline against the base database) among them (`runs/signoff/dce_top_eco.txt`). It moves the 518 output stream pins to every other free M7 track at the east end of the north edge (451.1 to 549.7 um), resizes 1,049 cells (697 of them RVT to LVT in place), adds none and moves 304 (0.61% against 5%). Routed from the guides in 4,087 s with 0 markers; setup +14.8 ps at SS with 455 ps outside on both streams, hold +5.6 ps (func) and +4.0 ps (shift) at FF. Its netlist is proved equivalent to the base's (311,646 points).
+- Open: one full pass of `make signoff` from a clean checkout on the release commit, and then release 1.0 with its tag. No release has been named yet.
 
 | Item | State |
 |---|---|
@@ -137,6 +138,6 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - Every two-entry buffer of the collector and the output now clocks the entry under its write pointer in every cycle in which it is not full, so one entry of each idle buffer is clocked (R48). That clock power has not been measured.
 - On top B the tree repair left hold at +6.2 ps at FF against its 15 ps margin: scan paths between a collector hop's two entries, whose clock gate copies hang on the region buffers of two lane columns, 73 ps apart at FF. The global-route stages took hold to +14.4 ps.
 - `u_ingest.main_q` to `u_config`'s clock gate enables (the configuration beat's AND tree, then about 195 ps of repeated wire from the west strip to the gate copies) missed by 7.4 ps at global route on top B before the repair on the routes from scratch, which met it.
-- The sign-off command's mutants step once failed to start its own bench script ("prlimit: failed to execute ... figures.sh: Text file busy") in a CI run of commit 3889ec1, beside another sign-off run; the same check passed on the next run. The project does not work round it.
+- The sign-off command's mutants step sometimes fails to start its own bench script ("prlimit: failed to execute ... figures.sh: Text file busy"): once in a CI run of commit 3889ec1, and once in the ECO revision's run inside `make signoff` from a clean checkout of cf8d2d4. Each time the same step passed when run again. The project does not work round it.
 - Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode and fixed the one shift-mode miss of top F (-2.3 ps at FF on `xfer_in` paths) by a clock swap chosen from a probe, not by a shift-mode repair of its own. The shift-mode input budget counts from the register that sign-off picks nearest the mean of all registers, so any clock change can move that reference by a few picoseconds; the xfer_in paths keep +4.7 ps at FF.
 - The port registers' clock spread at FF sits near sign-off's 45.5 ps limit: the output skid's upper rows of the east strip are the latest registers of the tree (46.2 ps after the mean before the repair stage's clock swaps).
