@@ -138,6 +138,7 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - Every two-entry buffer of the collector and the output now clocks the entry under its write pointer in every cycle in which it is not full, so one entry of each idle buffer is clocked (R48). That clock power has not been measured.
 - On top B the tree repair left hold at +6.2 ps at FF against its 15 ps margin: scan paths between a collector hop's two entries, whose clock gate copies hang on the region buffers of two lane columns, 73 ps apart at FF. The global-route stages took hold to +14.4 ps.
 - `u_ingest.main_q` to `u_config`'s clock gate enables (the configuration beat's AND tree, then about 195 ps of repeated wire from the west strip to the gate copies) missed by 7.4 ps at global route on top B before the repair on the routes from scratch, which met it.
+- `flow/top/final.tcl` still writes the picture's boxes with its own copy of the listing that `flow/top/boxes.tcl` now holds for the ECO revision; the base's final stage was left as it is so that its signed-off database is not written again.
 - The sign-off command's mutants step sometimes fails to start its own bench script ("prlimit: failed to execute ... figures.sh: Text file busy"): once in a CI run of commit 3889ec1, and once in the ECO revision's run inside `make signoff` from a clean checkout of cf8d2d4. Each time the same step passed when run again. The project does not work round it.
 - Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode and fixed the one shift-mode miss of top F (-2.3 ps at FF on `xfer_in` paths) by a clock swap chosen from a probe, not by a shift-mode repair of its own. The shift-mode input budget counts from the register that sign-off picks nearest the mean of all registers, so any clock change can move that reference by a few picoseconds; the xfer_in paths keep +4.7 ps at FF.
 - The port registers' clock spread at FF sits near sign-off's 45.5 ps limit: the output skid's upper rows of the east strip are the latest registers of the tree (46.2 ps after the mean before the repair stage's clock swaps).
