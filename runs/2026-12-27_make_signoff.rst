@@ -24,7 +24,7 @@ after it read unchanged content.
    * - ``make lane-scan-sim``
      - PASS (4 chains shift, a broken chain is detected)
    * - ``make top-scan-sim``
-     - still running when this record was written; it passed on the same top and lane netlists earlier the same day
+     - PASS (40 chains shift, the broken chains are detected)
 
 The ECO revision's mutants step stopped before its first bench ran:
 
@@ -41,4 +41,4 @@ same database (``runs/signoff/dce_top_eco.txt``) passed the step, and
 ``--out`` in the same clone, started at once, passed it (``PASS mutants 2
 of 2 items passed, 374 s``, SIGNOFF PARTIAL as ``--only`` gives). Still,
 ``make signoff`` from a clean checkout has not yet given a full pass in one
-run. The release run repeats it.
+run. The target ended with ``make: *** [Makefile:27: signoff] Error 1`` for that step alone. The release run repeats it.

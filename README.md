@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Both levels and both top revisions are **signed off** (SIGNOFF PASS), each by its own `signoff run`: the lane at 343e515 (and every rebuild before it), the base top at ec4b878 on routed top F, and the ECO revision at b44e1f7 on that base. `make signoff` from a clean checkout of cf8d2d4 (record `runs/2026-12-27_make_signoff.rst`) gave SIGNOFF PASS at lane and top and passed `make checks` and `make lane-scan-sim`, but the ECO revision's run in it failed once more on the sign-off command's own mutants fault ("Text file busy", see Known weaknesses); that step passed on its own right after, so a single full pass of `make signoff` is still to come.
+Both levels and both top revisions are **signed off** (SIGNOFF PASS), each by its own `signoff run`: the lane at 343e515 (and every rebuild before it), the base top at ec4b878 on routed top F, and the ECO revision at b44e1f7 on that base. `make signoff` from a clean checkout of cf8d2d4 (record `runs/2026-12-27_make_signoff.rst`) gave SIGNOFF PASS at lane and top and passed `make checks`, `make lane-scan-sim` and `make top-scan-sim`, but the ECO revision's run in it failed once more on the sign-off command's own mutants fault ("Text file busy", see Known weaknesses); that step passed on its own right after, so a single full pass of `make signoff` is still to come.
 
 - The top, routed top F with the repair stage of ec4b878, is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 29 items passed and `signoff/pending` empty (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_top_signoff.rst`). Setup +11.9 ps at SS, hold +4.8 ps at FF in func mode and +4.7 ps in shift mode, port skew 43.97 ps against 45.45 ps, static IR drop 1.70%, DRC and router markers 0.
 - The one miss of the run before (hold -2.3 ps at FF in shift mode, `xfer_in` to the first pass-through stage) came from the xfer_clk tree sitting 58 ps after the shift-mode reference, the register nearest the mean of all the top's registers, nearly all on the core_clk tree. The repair on the routed database now swaps the xfer_clk tree's root multiplexer to LVT in place, which moves that whole tree a few picoseconds earlier and leaves every functional xfer_clk budget where it was; it needed no route.
