@@ -331,6 +331,7 @@ module dce_lane_drain #(
   ) u_packer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .word_valid         (word_valid),
     .word_final         (word_final),
     .word_a             (word_a),
@@ -448,18 +449,26 @@ module dce_lane_drain #(
       emitted_bits <= emitted_bits + 16'(counted_bits);
   end
 
-  // Check only after the first reset, since registers start random before it
-  bit reset_seen = 1'b0;
+  // Check from a reset on, and not from scan shift until the next reset
+  // Registers start random, and shift runs the logic with every clock gate
+  // open. A flop arms the checks, because a simulator that drops cover
+  // properties drops their action blocks too.
+  bit checking = 1'b0;
 
-  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+  always_ff @(posedge clk) begin
+    if (test_enable)
+      checking <= 1'b0;
+    else if (!rst_n)
+      checking <= 1'b1;
+  end
 
-  in_flight_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_flight <= 4'(MOST_IN_FLIGHT));
+  in_flight_bound: assert property (@(posedge clk) disable iff (!rst_n || !checking) in_flight <= 4'(MOST_IN_FLIGHT));
 
-  reserved_per_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  reserved_per_step: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     reserved_bits == 11'd130 * ({7'd0, in_flight} + 11'd2));
 
   payload_size_exact: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    @(posedge clk) disable iff (!rst_n || !checking)
     !counted_final || emitted_bits + 16'(counted_bits) == payload_bits + 16'd64
   );
 

@@ -5,6 +5,7 @@ module dce_lane_freq_table #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
 
   input  logic                     update_valid,
   input  logic                     page_first,
@@ -107,22 +108,30 @@ module dce_lane_freq_table #(
 
   assign table_slots = entry_slot;
 
-  // Check only after the first reset, since registers start random before it
-  bit reset_seen = 1'b0;
+  // Check from a reset on, and not from scan shift until the next reset
+  // Registers start random, and shift runs the logic with every clock gate
+  // open. A flop arms the checks, because a simulator that drops cover
+  // properties drops their action blocks too.
+  bit checking = 1'b0;
 
-  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+  always_ff @(posedge clk) begin
+    if (test_enable)
+      checking <= 1'b0;
+    else if (!rst_n)
+      checking <= 1'b1;
+  end
 
   for (genvar entry = 1; entry < FREQ_DEPTH; entry++) begin : g_order
-    count_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    count_order: assert property (@(posedge clk) disable iff (!rst_n || !checking)
       !occupied[entry] || (occupied[entry-1] && entry_count[entry-1] >= entry_count[entry]));
   end
 
   for (genvar entry = 0; entry < FREQ_DEPTH; entry++) begin : g_present
-    present_count: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    present_count: assert property (@(posedge clk) disable iff (!rst_n || !checking)
       !(update_valid && !page_first && holds[entry]) || entry_count[entry] + 10'd1 == count);
   end
 
-  entry_total: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  entry_total: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     occupied == '0 || {1'b0, occupied} == (FREQ_DEPTH+1)'((33'd1 << table_count) - 33'd1));
 
 endmodule

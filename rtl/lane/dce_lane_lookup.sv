@@ -3,6 +3,7 @@
 module dce_lane_lookup (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         value_valid,
   input  logic         page_start,
@@ -146,12 +147,20 @@ module dce_lane_lookup (
     l2_has_slot <= hit | allocate;
   end
 
-  // Check only after the first reset, since registers start random before it
-  bit reset_seen = 1'b0;
+  // Check from a reset on, and not from scan shift until the next reset
+  // Registers start random, and shift runs the logic with every clock gate
+  // open. A flop arms the checks, because a simulator that drops cover
+  // properties drops their action blocks too.
+  bit checking = 1'b0;
 
-  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+  always_ff @(posedge clk) begin
+    if (test_enable)
+      checking <= 1'b0;
+    else if (!rst_n)
+      checking <= 1'b1;
+  end
 
-  single_match: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  single_match: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !l1_valid || (match & (match - 4'd1)) == 4'd0);
 
 endmodule

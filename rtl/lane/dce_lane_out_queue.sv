@@ -106,23 +106,31 @@ module dce_lane_out_queue #(
   assign out_valid = filled[0];
   assign out_last  = entry_last[0];
 
-  // Check only after the first reset, since registers start random before it
-  bit reset_seen = 1'b0;
+  // Check from a reset on, and not from scan shift until the next reset
+  // Registers start random, and shift runs the logic with every clock gate
+  // open. A flop arms the checks, because a simulator that drops cover
+  // properties drops their action blocks too.
+  bit checking = 1'b0;
 
-  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+  always_ff @(posedge clk) begin
+    if (test_enable)
+      checking <= 1'b0;
+    else if (!rst_n)
+      checking <= 1'b1;
+  end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_check
-    select_copies: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    select_copies: assert property (@(posedge clk) disable iff (!rst_n || !checking)
       g_entry[i].load_above == {8{filled[i+1]}});
   end
 
-  marks_match_count: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  marks_match_count: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     filled[DEPTH-1:0] == DEPTH'((1 << occupancy) - 1));
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !take) || !filled[DEPTH-1]);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checking) !(push && !take) || !filled[DEPTH-1]);
 
-  write_below_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (write & filled[DEPTH:1]) == '0);
+  write_below_empty: assert property (@(posedge clk) disable iff (!rst_n || !checking) (write & filled[DEPTH:1]) == '0);
 
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !take || filled[0]);
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !checking) !take || filled[0]);
 
 endmodule

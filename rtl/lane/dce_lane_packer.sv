@@ -5,6 +5,7 @@ module dce_lane_packer #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  word_valid,
   input  logic                  word_final,
   input  logic [63:0]           word_a,
@@ -280,15 +281,30 @@ module dce_lane_packer #(
     open_beat <= (keep & open_beat) | (~keep & rotated);
   end
 
-  // Check only after the first reset, since registers start random before it
-  bit reset_seen = 1'b0;
+  // Check from a reset on, and not from scan shift until the next reset
+  // Registers start random, and shift runs the logic with every clock gate
+  // open. A flop arms the checks, because a simulator that drops cover
+  // properties drops their action blocks too.
+  bit checking = 1'b0;
 
-  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+  always_ff @(posedge clk) begin
+    if (test_enable)
+      checking <= 1'b0;
+    else if (!rst_n)
+      checking <= 1'b1;
+  end
 
-  fill_byte_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fill_byte == 8'd1 << fill[5:3]);
+  fill_byte_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !checking) fill_byte == 8'd1 << fill[5:3]);
 
-  keep_on_push: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) keep == (beat_push ? '0 : below));
+  // The merge masks have no reset, so they agree from the second edge after it
+  bit settled;
 
-  chunk_at_fill: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !chunk_valid || chunk_position == fill[2:0]);
+  always_ff @(posedge clk) begin
+    settled <= rst_n;
+  end
+
+  keep_on_push: assert property (@(posedge clk) disable iff (!rst_n || !checking || !settled) keep == (beat_push ? '0 : below));
+
+  chunk_at_fill: assert property (@(posedge clk) disable iff (!rst_n || !checking) !chunk_valid || chunk_position == fill[2:0]);
 
 endmodule

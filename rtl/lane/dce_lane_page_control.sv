@@ -3,6 +3,7 @@
 module dce_lane_page_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        value_valid,
   input  logic        value_last,
@@ -138,15 +139,23 @@ module dce_lane_page_control (
     end
   end
 
-  // Check only after the first reset, since registers start random before it
-  bit reset_seen = 1'b0;
+  // Check from a reset on, and not from scan shift until the next reset
+  // Registers start random, and shift runs the logic with every clock gate
+  // open. A flop arms the checks, because a simulator that drops cover
+  // properties drops their action blocks too.
+  bit checking = 1'b0;
 
-  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+  always_ff @(posedge clk) begin
+    if (test_enable)
+      checking <= 1'b0;
+    else if (!rst_n)
+      checking <= 1'b1;
+  end
 
-  handoff_when_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  handoff_when_free: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !handoff || !drain_busy);
 
-  next_page_after_handoff: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  next_page_after_handoff: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !(l2_valid && l2_first && page_done) || handoff);
 
 endmodule

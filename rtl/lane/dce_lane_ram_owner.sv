@@ -5,6 +5,7 @@ module dce_lane_ram_owner #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        drain_busy,
   input  logic        drain_pair,
@@ -44,12 +45,20 @@ module dce_lane_ram_owner #(
 
   assign slot_address = drain_owns ? slot_read_address : slot_write_address;
 
-  // Check only after the first reset, since registers start random before it
-  bit reset_seen = 1'b0;
+  // Check from a reset on, and not from scan shift until the next reset
+  // Registers start random, and shift runs the logic with every clock gate
+  // open. A flop arms the checks, because a simulator that drops cover
+  // properties drops their action blocks too.
+  bit checking = 1'b0;
 
-  reset_start: cover property (@(posedge clk) !rst_n) reset_seen = 1'b1;
+  always_ff @(posedge clk) begin
+    if (test_enable)
+      checking <= 1'b0;
+    else if (!rst_n)
+      checking <= 1'b1;
+  end
 
-  writer_keeps_out: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  writer_keeps_out: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !(page_write_even || page_write_odd || slot_write_enable) || !drain_owns);
 
 endmodule

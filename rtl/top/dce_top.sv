@@ -34,6 +34,7 @@ module dce_top (
 
   logic               core_tree_clk;
   logic               xfer_tree_clk;
+  logic               reset_pin_n;
   logic               reset_n;
 
   logic               head_valid;
@@ -93,6 +94,7 @@ module dce_top (
   dce_top_reset u_reset (
     .clk        (core_tree_clk),
     .core_rst_n (core_rst_n),
+    .pin_n      (reset_pin_n),
     .reset_n    (reset_n)
   );
 
@@ -436,6 +438,8 @@ module dce_top (
   dce_top_output u_output (
     .clk           (core_tree_clk),
     .core_rst_n    (reset_n),
+    .port_rst_n    (core_rst_n),
+    .pin_rst_n     (reset_pin_n),
     .scan_en       (scan_en),
     .up_valid      (collect_valid[4]),
     .up_beat       (collect_beat[4]),

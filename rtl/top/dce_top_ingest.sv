@@ -51,6 +51,10 @@ module dce_top_ingest (
 
   // Track entries and ready
   // A separate ready register keeps s_axis_tready low through reset, when the spill entry reads empty.
+  // It falls one edge ahead of the entries, at the edge at which the reset
+  // leaves the distribution register (core_rst_n here), so that no row moves
+  // at an edge at which rst_q resets the entries. It rises as before, at the
+  // first edge after rst_q has risen.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       ready_q <= 1'b0;
@@ -58,7 +62,7 @@ module dce_top_ingest (
       spill_valid_q <= 1'b0;
       landed_config_q <= 1'b0;
     end else begin
-      ready_q <= ~spill_next;
+      ready_q <= ~spill_next & core_rst_n;
       main_valid_q <= ~main_free | spill_valid_q | write;
       spill_valid_q <= spill_next;
       landed_config_q <= write & s_axis_tuser;

@@ -3,6 +3,8 @@
 module dce_top_output (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         port_rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
 
   input  logic         up_valid,
@@ -17,6 +19,7 @@ module dce_top_output (
 );
 
   logic         rst_q;
+  logic         skid_rst_n;
   logic         hop_valid;
   logic [515:0] hop_beat;
   logic         skid_space;
@@ -51,12 +54,22 @@ module dce_top_output (
     .out_ready (skid_space)
   );
 
+  // Hold the skid empty from the edge that samples core_rst_n low
+  // m_axis_tvalid must be low in every cycle of a reset, from the cycle after
+  // the first edge that samples core_rst_n low. The skid is therefore reset
+  // at that edge by the port itself, at the next two by the reset unit's pin
+  // and distribution registers (core_rst_n here), and from then on by this
+  // unit's own register, which resets the hop and the units upstream at the
+  // same edge. A reset of one cycle thus holds the skid empty at four edges
+  // in a row. Release is unchanged: the skid leaves reset with the hop.
+  assign skid_rst_n = port_rst_n & pin_rst_n & core_rst_n & rst_q;
+
   // Drive the stream from the skid registers
   dce_top_skid #(
     .WIDTH (516)
   ) u_skid (
     .clk       (clk),
-    .reset_n   (rst_q),
+    .reset_n   (skid_rst_n),
     .scan_en   (scan_en),
     .in_valid  (hop_valid & skid_space),
     .in_data   (hop_beat),

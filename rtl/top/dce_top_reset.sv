@@ -3,6 +3,7 @@
 module dce_top_reset (
   input  logic clk,
   input  logic core_rst_n,
+  output logic pin_n,
   output logic reset_n
 );
 
@@ -16,6 +17,7 @@ module dce_top_reset (
     distribution_q <= pin_q;
   end
 
+  assign pin_n = pin_q;
   assign reset_n = distribution_q;
 
 endmodule
