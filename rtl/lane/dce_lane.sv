@@ -146,7 +146,6 @@ module dce_lane #(
   dce_lane_page_control u_page_control (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .test_enable      (scan_en),
     .value_valid      (l0_valid),
     .value_last       (l0_last),
     .cfg_form_mask    (cfg_form_mask_q),
@@ -181,7 +180,6 @@ module dce_lane #(
   dce_lane_lookup u_lookup (
     .clk               (core_clk),
     .rst_n             (rst_n),
-    .test_enable       (scan_en),
     .value_valid       (l0_valid),
     .page_start        (page_start),
     .value             (l0_value),
@@ -209,7 +207,6 @@ module dce_lane #(
   dce_lane_count u_count (
     .clk               (core_clk),
     .rst_n             (rst_n),
-    .test_enable       (scan_en),
     .l1_valid          (l1_valid),
     .count_word        (count_word),
     .match             (match),
@@ -264,7 +261,6 @@ module dce_lane #(
   ) u_freq_table (
     .clk         (core_clk),
     .rst_n       (rst_n),
-    .test_enable (scan_en),
     .update_valid(l2_valid & l2_has_slot),
     .page_first  (l2_valid & l2_first),
     .value       (l2_value),
@@ -328,7 +324,6 @@ module dce_lane #(
     ) u_owner (
       .clk               (core_clk),
       .rst_n             (rst_n),
-      .test_enable       (scan_en),
       .drain_busy        (drain_busy),
       .drain_pair        (drain_pair),
       .page_write_even   (page_write_even[pair]),

@@ -5,7 +5,6 @@ module dce_lane_freq_table #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     test_enable,
 
   input  logic                     update_valid,
   input  logic                     page_first,
@@ -110,15 +109,16 @@ module dce_lane_freq_table #(
 
   // Check from a reset on, and not from scan shift until the next reset
   // Registers start random, and shift runs the logic with every clock gate
-  // open. A flop arms the checks, because a simulator that drops cover
-  // properties drops their action blocks too.
+  // open. The checks are armed in an assertion's action block, which every
+  // build that runs assertions keeps; a simulator that counts no user
+  // coverage drops a cover's action block.
   bit checking = 1'b0;
 
-  always_ff @(posedge clk) begin
-    if (test_enable)
-      checking <= 1'b0;
-    else if (!rst_n)
-      checking <= 1'b1;
+  arm_checks: assert property (@(posedge clk) 1'b1) begin
+    if ($sampled(dce_lane.scan_en))
+      checking = 1'b0;
+    else if (!$sampled(rst_n))
+      checking = 1'b1;
   end
 
   for (genvar entry = 1; entry < FREQ_DEPTH; entry++) begin : g_order

@@ -5,7 +5,6 @@ module dce_lane_packer #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  test_enable,
   input  logic                  word_valid,
   input  logic                  word_final,
   input  logic [63:0]           word_a,
@@ -283,27 +282,23 @@ module dce_lane_packer #(
 
   // Check from a reset on, and not from scan shift until the next reset
   // Registers start random, and shift runs the logic with every clock gate
-  // open. A flop arms the checks, because a simulator that drops cover
-  // properties drops their action blocks too.
+  // open. The checks are armed in an assertion's action block, which every
+  // build that runs assertions keeps; a simulator that counts no user
+  // coverage drops a cover's action block.
   bit checking = 1'b0;
 
-  always_ff @(posedge clk) begin
-    if (test_enable)
-      checking <= 1'b0;
-    else if (!rst_n)
-      checking <= 1'b1;
+  arm_checks: assert property (@(posedge clk) 1'b1) begin
+    if ($sampled(dce_lane.scan_en))
+      checking = 1'b0;
+    else if (!$sampled(rst_n))
+      checking = 1'b1;
   end
 
   fill_byte_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !checking) fill_byte == 8'd1 << fill[5:3]);
 
   // The merge masks have no reset, so they agree from the second edge after it
-  bit settled;
-
-  always_ff @(posedge clk) begin
-    settled <= rst_n;
-  end
-
-  keep_on_push: assert property (@(posedge clk) disable iff (!rst_n || !checking || !settled) keep == (beat_push ? '0 : below));
+  keep_on_push: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) |-> keep == (beat_push ? '0 : below));
 
   chunk_at_fill: assert property (@(posedge clk) disable iff (!rst_n || !checking) !chunk_valid || chunk_position == fill[2:0]);
 
