@@ -64,6 +64,7 @@ module dce_top_collect_stage #(
   ) u_hop (
     .clk       (clk),
     .reset_n   (rst_q),
+    .clear_n   (1'b1),
     .scan_en   (scan_en),
     .in_valid  (up_valid),
     .in_data   (up_beat),

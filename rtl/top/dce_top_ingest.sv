@@ -51,10 +51,9 @@ module dce_top_ingest (
 
   // Track entries and ready
   // A separate ready register keeps s_axis_tready low through reset, when the spill entry reads empty.
-  // It falls one edge ahead of the entries, at the edge at which the reset
-  // leaves the distribution register (core_rst_n here), so that no row moves
-  // at an edge at which rst_q resets the entries. It rises as before, at the
-  // first edge after rst_q has risen.
+  // It reads the distribution register (core_rst_n here), so it falls one
+  // edge ahead of the entries and no row moves at an edge at which rst_q
+  // resets them.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       ready_q <= 1'b0;

@@ -45,6 +45,7 @@ module dce_top_output (
   ) u_hop (
     .clk       (clk),
     .reset_n   (rst_q),
+    .clear_n   (1'b1),
     .scan_en   (scan_en),
     .in_valid  (up_valid),
     .in_data   (up_beat),
@@ -54,15 +55,14 @@ module dce_top_output (
     .out_ready (skid_space)
   );
 
-  // Hold the skid empty from the edge that samples core_rst_n low
+  // Empty the skid from the edge that samples core_rst_n low
   // m_axis_tvalid must be low in every cycle of a reset, from the cycle after
-  // the first edge that samples core_rst_n low. The skid is therefore reset
-  // at that edge by the port itself, at the next two by the reset unit's pin
-  // and distribution registers (core_rst_n here), and from then on by this
-  // unit's own register, which resets the hop and the units upstream at the
-  // same edge. A reset of one cycle thus holds the skid empty at four edges
-  // in a row. Release is unchanged: the skid leaves reset with the hop.
-  assign skid_rst_n = port_rst_n & pin_rst_n & core_rst_n & rst_q;
+  // the first edge that samples core_rst_n low. The port clears the skid's
+  // count at that edge; the reset unit's pin and distribution registers
+  // (core_rst_n here) reset the skid at the next two, and this unit's own
+  // register from then on. The port reaches the count register alone, since
+  // it arrives late from the south edge.
+  assign skid_rst_n = pin_rst_n & core_rst_n & rst_q;
 
   // Drive the stream from the skid registers
   dce_top_skid #(
@@ -70,6 +70,7 @@ module dce_top_output (
   ) u_skid (
     .clk       (clk),
     .reset_n   (skid_rst_n),
+    .clear_n   (port_rst_n),
     .scan_en   (scan_en),
     .in_valid  (hop_valid & skid_space),
     .in_data   (hop_beat),

@@ -5,6 +5,7 @@ module dce_top_skid #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             clear_n,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -31,6 +32,7 @@ module dce_top_skid #(
   // selects the entry that drives out_data.
 
   // main_valid_q: at least one entry is held; spill_valid_q: both are.
+  // clear_n empties the count alone, for one edge ahead of a reset.
   logic             main_valid_q;
   logic             spill_valid_q;
   logic             main_free;
@@ -52,7 +54,7 @@ module dce_top_skid #(
       write_q <= 1'b0;
       read_q <= 1'b0;
     end else begin
-      main_valid_q <= ~main_free | spill_valid_q | in_valid;
+      main_valid_q <= clear_n & (~main_free | spill_valid_q | in_valid);
       spill_valid_q <= ~main_free & (spill_valid_q | in_valid);
       write_q <= write_q ^ in_valid;
       read_q <= read_q ^ (main_valid_q & out_ready);
