@@ -10,17 +10,17 @@ Clocks and reset
 
 Drive ``core_clk`` at 1.1 GHz (909.09 ps) and ``xfer_clk`` at 1.0 GHz. The two clocks are unrelated, and no signal of the block crosses between them, so no constraint between them is needed. ``scan_clk`` runs at 100 MHz in scan shift only. Each functional clock passes one clock multiplexer at the root of its tree, selected by ``test_mode``, so hold ``test_mode`` low in functional operation.
 
-``core_rst_n`` is synchronous and active low. One cycle low at a rising edge of ``core_clk`` resets the core, three cycles later, at every register at once. After ``core_rst_n`` has been sampled low, ``s_axis_tready`` and ``m_axis_tvalid`` are low from the fourth cycle on until at least the fourth cycle after it has been sampled high again. Hold ``s_axis_tvalid`` low during reset, or expect the rows of the three cycles before the reset reaches the ingest logic to be lost. The pass-through has no reset and carries data from the first ``xfer_clk`` edges on.
+``core_rst_n`` is synchronous and active low. One cycle low at a rising edge of ``core_clk`` is enough, and the core's registers are reset three edges later, all at once, for as many edges as ``core_rst_n`` was sampled low. ``m_axis_tvalid`` is low in every cycle after the first edge that samples ``core_rst_n`` low, so no beat leaves during the reset, and the beats that waited at the output are discarded. ``s_axis_tready`` falls at the second edge after that sample at the latest and rises at the third edge after the first edge that samples ``core_rst_n`` high again, so the first row can move at the fourth. Rows taken before ``s_axis_tready`` falls are discarded with the page in progress, so drive ``s_axis_tvalid`` low together with ``core_rst_n``. The pass-through has no reset and carries data from the first ``xfer_clk`` edges on.
 
 Configuring the block
 ---------------------
 
-Configuration travels in band: send a beat with ``s_axis_tuser`` high. Every setting takes effect in each lane from the next page that starts after the beat, so you can send a configuration beat at any point of the stream without breaking a page. After reset every lane has all three forms enabled and numbers its pages from 0. Watch ``error_flag`` after configuration. It rises within 4 cycles of a beat with an unknown opcode, a reserved bit set or a zero form mask, and it stays high until an error clear beat or a reset.
+Configuration travels in band: send a beat with ``s_axis_tuser`` high. Every setting takes effect in each lane from the next page that starts after the beat, so you can send a configuration beat at any point of the stream without breaking a page. After reset every lane has all three forms enabled and numbers its pages from 0. Watch ``error_flag`` after configuration. It rises at the edge after the one at which the block accepts a beat with an unknown opcode, a reserved bit set or a zero form mask, and it stays high until an error clear beat or a reset.
 
 Sending rows and receiving pages
 --------------------------------
 
-Send one row of eight 64-bit fields a cycle. The block takes a row every cycle while every lane keeps up. Pages end every 512 rows, or at a row with ``s_axis_tlast``. After a ``tlast`` row the block holds the next row for at least 10 cycles, so end pages early only where the data needs it.
+Send one row of eight 64-bit fields a cycle. The block takes a row every cycle while every lane keeps up. Pages end every 512 rows, or at a row with ``s_axis_tlast``. When you offer rows back to back, the block takes two more rows after a ``tlast`` row and then holds ``s_axis_tready`` low for at least 13 cycles, exactly 13 when every lane's drain is free. End pages early only where the data needs it, and leave ``s_axis_tlast`` low on a page's 512th row, since a stream with ``tlast`` on every 512th row takes 525 cycles a page instead of 512.
 
 The output stream interleaves the pages of the eight lanes. ``m_axis_tid`` names the lane of each beat, and ``m_axis_tlast`` marks the last beat of one lane's page. Keep one reassembly buffer per lane, since beats of different lanes arrive interleaved while the beats of one lane keep their order. Each page starts with a 64-bit header that gives its form, value count, payload size, page sequence number and lane, so a decoder can check that no page is missing. When ``m_axis_tready`` is held low, the lanes stop in turn and ingest stops soon after, and no data is lost.
 

@@ -6,7 +6,7 @@ This document gives what is seen at the ports of ``dce_top`` and of the hardened
 Top-level ports
 ---------------
 
-All core-domain ports are sampled and driven on the rising edge of ``core_clk``, and the pass-through ports on the rising edge of ``xfer_clk``. Every output comes from a register, and no path runs from an input to an output within one cycle. The one exception to outputs coming straight from a flip-flop is the output stream, whose beat passes a 2:1 multiplexer selected by a register. Every functional input is captured at the next rising edge of its clock. Two inputs pass logic on the way: ``s_axis_tvalid`` reaches the enables of the ingest buffer's two clock gates, and ``m_axis_tready`` reaches the output skid's read pointer and its two entry-count registers. The edge column gives the base revision, and the ECO revision moves every ``m_axis_*`` port to the east half of the north edge.
+All core-domain ports are sampled and driven on the rising edge of ``core_clk``, and the pass-through ports on the rising edge of ``xfer_clk``. Every output comes from a register, and no path runs from an input to an output within one cycle. The one exception to outputs coming straight from a flip-flop is the output stream, whose beat passes a 2:1 multiplexer selected by a register. Every functional input is captured at the next rising edge of its clock. Three inputs pass logic on the way: ``s_axis_tvalid`` reaches the enables of the ingest buffer's two clock gates, ``m_axis_tready`` reaches the output skid's read pointer and its two entry-count registers, and ``core_rst_n`` clears the output skid's first count register (``m_axis_tvalid``) besides feeding the reset pipeline's pin register. The edge column gives the base revision, and the ECO revision moves every ``m_axis_*`` port to the east half of the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ Stream rules
 
 Both streams follow AXI4-Stream: a beat moves at a rising edge at which ``tvalid`` and ``tready`` are both high, and a source that raises ``tvalid`` holds the beat until it moves.
 
-On the ingest side, ``s_axis_tready`` comes from a register and never depends on ``s_axis_tvalid`` in the same cycle. It is high while the second entry of the two-entry ingest buffer is empty, so the block still accepts up to two beats after it stops issuing rows, and ``s_axis_tready`` falls at the edge that fills the second entry. Beats leave the buffer in stream order, at most one a cycle.
+On the ingest side, ``s_axis_tready`` comes from a register and never depends on ``s_axis_tvalid`` in the same cycle. Outside reset it is high while the second entry of the two-entry ingest buffer is empty, so the block still accepts up to two beats after it stops issuing rows, and ``s_axis_tready`` falls at the edge that fills the second entry. Beats leave the buffer in stream order, at most one a cycle.
 
 On the output side, ``m_axis_tvalid`` comes from the output skid's count register, and ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tid`` come from the older of its two entry registers through a 2:1 multiplexer selected by its read pointer. ``m_axis_tvalid`` never waits for ``m_axis_tready``, and the beat stays unchanged while ``m_axis_tvalid`` is high and ``m_axis_tready`` low. The skid writes its entries in turn from the output hop and reads them in turn, so ``m_axis_tready`` reaches no register beyond the output skid.
 
@@ -283,7 +283,7 @@ Outcomes where requests meet
    * - Case
      - Outcome
    * - Row after a row with ``s_axis_tlast``
-     - The top issues no row in the 10 cycles after it issued the ``tlast`` row, and then only when every lane's ``in_page_free`` is high. The row waits in the ingest buffer.
+     - The top issues no row in the 10 cycles after it issued the ``tlast`` row, and then only when every lane's ``in_page_free`` is high. The row waits in the ingest buffer. With every lane's drain free and rows offered back to back, the two rows after the ``tlast`` row are accepted at the next two edges and the third at the 16th edge after the one that accepts the ``tlast`` row, so ``s_axis_tready`` is low for 13 cycles.
    * - ``s_axis_tlast`` on the 512th row of a page
      - The page ends there as it would without ``tlast``, and the next row waits as after any row with ``tlast``
    * - Row 513 without ``s_axis_tlast``
@@ -301,7 +301,7 @@ Outcomes where requests meet
    * - Configuration beat in error (unknown opcode, reserved bit set, or a zero form mask for any lane)
      - The whole beat is ignored, every mask and sequence number stays as it was, and ``error_flag`` rises
    * - ``error_flag`` against rows that wait ahead of a configuration beat
-     - The flag follows each configuration beat in the order the beats were accepted on ``s_axis``, from the cycle after its acceptance, even while rows ahead of it still wait in the ingest buffer. The beat's settings apply when it leaves the buffer.
+     - The flag follows each configuration beat in the order the beats were accepted on ``s_axis``, even while rows ahead of it still wait in the ingest buffer. The beat's settings apply when it leaves the buffer.
    * - Error clear beat
      - A correct error clear beat lowers ``error_flag``. An error clear beat in error raises it, whatever its state before.
    * - ``s_axis_tlast`` on a configuration beat
@@ -309,16 +309,18 @@ Outcomes where requests meet
    * - Beats of several lanes ready at once
      - As in Output arbitration above
    * - ``m_axis_tready`` low
-     - The output skid, then the output hop, then each collector stage's two-entry buffer, then every lane's four-beat output queue fills, and each lane's drain stops. A lane whose drain is busy lowers ``in_room`` when 16 or fewer values of its current page remain, and ingest stops. No beat or row is lost.
+     - The output skid, then the output hop, then each collector stage's two-entry buffer, then every lane's four-beat output queue fills, and each lane's drain stops. A lane whose drain is busy lowers ``in_room`` near the end of the page being filled (Lane handshakes), and ingest stops. No beat or row is lost.
    * - ``core_rst_n`` during traffic
-     - Pages in progress and beats not yet delivered are lost, page numbering restarts at 0 and every form mask returns to 0b111
+     - Pages in progress, with every row taken up to the second edge after the one that samples ``core_rst_n`` low, and beats not yet delivered are lost. Page numbering restarts at 0 and every form mask returns to 0b111.
 
-``error_flag`` rises within 4 cycles after the edge that accepts an erroneous configuration beat, and falls within 4 cycles after the edge that accepts a correct error clear beat. After ``core_rst_n`` has been sampled low, ``s_axis_tready`` and ``m_axis_tvalid`` are low from the fourth cycle on until at least the fourth cycle after it has been sampled high again.
+``error_flag`` changes at the edge after the one that accepts a configuration beat on ``s_axis``. It rises after an erroneous beat and falls after a correct error clear beat.
+
+Let e be the first edge that samples ``core_rst_n`` low and r the first edge that samples it high again. ``m_axis_tvalid`` is low in every cycle after edge e and stays low through the reset, and afterwards it rises only with new data. ``s_axis_tready`` falls at edge e + 2 at the latest, so that no row moves at an edge at which the ingest is reset (e + 3 to r + 2). It rises at edge r + 3, so the first row can move at edge r + 4.
 
 Lane handshakes
 ~~~~~~~~~~~~~~~
 
-The lane takes one value a cycle and has no stall. The top keeps to the flow control of the specification (Flow control between top and lanes), so at most k = 9 values reach a lane after the edge at which it lowers ``in_room``.
+The lane takes one value a cycle and has no stall. The top keeps to the flow control of the specification (Flow control between top and lanes), so at most k = 9 values reach a lane after the edge at which it lowers ``in_room``. The drain is free from the edge at which the last codes of its page enter the bit packer (specification, Page hand-off and drain).
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +338,8 @@ The lane takes one value a cycle and has no stall. The top keeps to the flow con
    * - ``out_take`` high in cycle t
      - The beat stays through cycle t + 1, and from cycle t + 2 the lane shows its next beat or holds ``out_valid`` low. The top raises ``out_take`` only while ``out_valid`` is high, for one cycle a beat, and never in the two cycles after.
    * - ``in_room``
-     - Low only while the drain is busy and 16 or fewer of the current page's 512 values remain. It rises again as soon as the drain is free.
+     - Low while the drain is busy and 496 or more values of the page being filled have been received. It falls at the second edge after the one that receives the 496th value, so with a value every cycle 14 values remain, and it rises at the edge after the drain becomes free. A page that has ended with ``in_last`` is no longer being filled, so ``in_room`` is high while it waits for its hand-off, and ``in_page_free`` holds the next page back.
    * - ``in_page_free``
-     - Low from the receipt of a page's last value until the page's hand-off to the drain
+     - Falls at the edge after the one that receives a page's last value and rises at the page's hand-off to the drain. With the drain free, the hand-off takes place at the fourth edge after that receipt, so ``in_page_free`` is low for three cycles.
+   * - A value after a page that ended with ``in_last`` before its 512th value
+     - It may follow in the next cycle if the lane's drain is free when the page ends. Otherwise it must wait until ``in_page_free`` has fallen and risen again, which the top's hold after a ``tlast`` row provides.

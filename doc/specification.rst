@@ -199,7 +199,9 @@ A value read in L1 in the cycle after a write to its set sees the old contents o
 Page hand-off and drain
 -----------------------
 
-A finished page is handed to the drain when the drain is free. A page's form mask and sequence number are taken when its first value reaches the lane (``cfg_form_mask`` is sampled with that value). At the hand-off the frequency table is copied into the drain's snapshot, and the three sizes, n, W, K, the form mask and the page sequence number are latched with it. The page buffer pair and slot RAM of the page pass to the drain, and the next page uses the other pair. The next page's first value reaches L3 only after the hand-off. While the drain is busy and 16 or fewer of the page's 512 values remain, the lane holds ``in_room`` low. It raises it again as soon as the drain is free, since the page can only end once its remaining values arrive. From the receipt of a page's last value until its hand-off, the lane holds ``in_page_free`` low.
+A finished page is handed to the drain when the drain is free. A page's form mask and sequence number are taken when its first value reaches the lane (``cfg_form_mask`` is sampled with that value). At the hand-off the frequency table is copied into the drain's snapshot, and the three sizes, n, W, K, the form mask and the page sequence number are latched with it. The page buffer pair and slot RAM of the page pass to the drain, and the next page uses the other pair. The next page's first value reaches L3 only after the hand-off. The drain is busy from a hand-off until the edge at which the page's last codes enter the bit packer, and free from that edge on, while beats of the page may still be in the packer, in the output queue and on ``out_data``.
+
+While the drain is busy, the lane lowers ``in_room`` at the second edge after the one that receives the page's 496th value, so with a value every cycle 14 values remain. It raises ``in_room`` at the edge after the drain becomes free, since the page can only end once its remaining values arrive. The lane lowers ``in_page_free`` at the edge after the one that receives a page's last value and raises it at the page's hand-off. With the drain free, the hand-off takes place at the fourth edge after that receipt, so ``in_page_free`` is low for three cycles.
 
 The drain reads two values and two slot entries a cycle, forms up to two codes and packs them into 512-bit beats. The dictionary and count RAMs belong to the page being filled, and the drain never reads them.
 
@@ -208,9 +210,9 @@ Flow control between top and lanes
 
 The top registers each field once more in the central channel next to its lane column. Fields, configuration and the lanes' ``in_room`` and ``in_page_free`` are registered in the central channel at every column they pass. Column c (1 to 4, west to east) holds lanes c - 1 (north) and c + 3 (south).
 
-After the edge at which a lane lowers ``in_room``, at most k = 9 more values reach that lane's input: the row register in the west strip, four channel registers to column 4, and four rows issued while the lowered ``in_room`` travels back through four channel registers (k = 2c + 1 at column c). The lane withdraws room 16 values before a page's end, which covers k. The top stops issuing rows (and ``s_axis_tready`` falls) as soon as any lane's registered ``in_room`` is low.
+After the edge at which a lane lowers ``in_room``, at most k = 9 more values reach that lane's input: the row register in the west strip, four channel registers to column 4, and four rows issued while the lowered ``in_room`` travels back through four channel registers (k = 2c + 1 at column c). The lane withdraws room with at least 14 of a page's values still to come, which covers k. The top stops issuing rows as soon as any lane's registered ``in_room`` is low, and ``s_axis_tready`` falls once the ingest buffer's two entries are full.
 
-After it issues a row with ``s_axis_tlast``, the top issues no further row for 10 cycles, the round trip to column 4 and back (2 x 4 + 2), and then only when every lane's ``in_page_free`` is high. Pages that end at their 512th row without ``s_axis_tlast`` never pay this stall.
+After it issues a row with ``s_axis_tlast``, the top issues no further row for 10 cycles, the round trip to column 4 and back (2 x 4 + 2), and then only when every lane's ``in_page_free`` is high. With every lane's drain free, the next row is issued 14 cycles after the ``tlast`` row. Pages that end at their 512th row without ``s_axis_tlast`` never pay this stall.
 
 Output collection
 -----------------
@@ -227,14 +229,16 @@ Pass-through
 Reset
 -----
 
-``core_rst_n`` is synchronous and active low, and resets the core domain only. It reaches every core register through a pipeline of exactly three registers (the pin register near the south edge, a distribution register, and the unit's or lane's own input register), so every core register is reset at the same edge, three cycles after the pin is sampled low, and released at the same edge. One cycle low at a rising edge of ``core_clk`` is the minimum length, because the pipeline carries a one-cycle pulse to every register at once and no unit holds state across the reset.
+``core_rst_n`` is synchronous and active low, and resets the core domain only. It reaches every core register through a pipeline of exactly three registers (the pin register near the south edge, a distribution register, and the unit's or lane's own input register). If e is the first rising edge of ``core_clk`` that samples the pin low and r the first that samples it high again, every core register is reset at edge e + 3 and at every later edge up to r + 2, and all of them run again from edge r + 3. One cycle low (r = e + 1) is the minimum length, because the pipeline carries a one-cycle pulse to every register at once and no unit holds state across the reset.
 
-Reset clears every valid bit, the dictionary's valid flags and forwarding register, the frequency table, the page counters, the drain, every handshake of the collector, the configuration (form masks to 0b111, sequence bases unset) and ``error_flag``. The contents of the SRAMs are not cleared and are never read before they are written. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core logic is in reset. Rows accepted in the three cycles before the reset reaches the logic are discarded.
+Reset clears every valid bit, the dictionary's valid flags and forwarding register, the frequency table, the page counters, the drain, every handshake of the collector, the configuration (form masks to 0b111, sequence bases unset) and ``error_flag``. The contents of the SRAMs are not cleared and are never read before they are written.
+
+The stream handshakes act earlier, so that no transfer takes place at an edge at which the logic behind a port is reset. ``core_rst_n`` itself clears the output skid's first count register, which drives ``m_axis_tvalid``, at edge e, and the pin and distribution registers reset the whole skid at edges e + 1 and e + 2, so ``m_axis_tvalid`` is low in every cycle after edge e and stays low through the reset. Beats that were waiting at the output are discarded, and ``m_axis_tvalid`` rises only with new data. The ingest's ready register also reads the distribution register, so ``s_axis_tready`` falls at edge e + 2 at the latest and stays low through the reset, and rows taken at edges up to e + 2 are discarded with the page in progress. ``s_axis_tready`` rises at edge r + 3, so the first row can move at edge r + 4.
 
 Throughput
 ----------
 
-A lane takes one value a cycle. The drain takes 256 cycles plus its pipeline, so it ends well before the next page does (512 cycles) while the output keeps up. Eight incompressible lanes offer up to 528 beats in 512 cycles to a one-beat-a-cycle output, so a lane then completes a page about every 540 cycles, and every 512 cycles when the output keeps up, within the specification's 640-cycle bound on page completion. Latency from a page's first value to its last beat is not bounded by 640 cycles. Four single-port page buffer macros that also take one write a cycle need at least 171 cycles to read a page back after its last value.
+A lane takes one value a cycle. The drain takes 256 cycles plus its pipeline, so it ends well before the next page does (512 cycles) while the output keeps up. Eight incompressible lanes offer up to 528 beats in 512 cycles to a one-beat-a-cycle output, so a lane then completes a page about every 540 cycles, and every 512 cycles when the output keeps up, within the specification's 640-cycle bound on page completion. No bound is given on the time from a page's last value (lane) or last row (top) to its last beat beyond the page interval, even with ``m_axis_tready`` held high, because a page that ends while the drain is busy waits for it and the eight lanes share one output beat a cycle. Four single-port page buffer macros that also take one write a cycle need at least 171 cycles to read a page back after its last value.
 
 Floorplan
 ---------
