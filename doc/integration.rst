@@ -110,20 +110,20 @@ Every signal pin touches its die edge from inside, 0.12 um long, on a routing tr
      - M5
      - 143.6 to 146.0 um
    * - Channel 2, 275.616 um
-     - ``core_clk``, ``xfer_clk``, ``scan_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, chains 32 to 37, chains 8 to 11 (lane 2), chains 24 to 27 (lane 6)
-     - 34
+     - ``core_clk``, ``xfer_clk``, ``scan_clk``, ``scan_en``, ``test_mode``, chains 32 to 37, chains 8 to 11 (lane 2), chains 24 to 27 (lane 6)
+     - 33
      - M5
-     - 273.2 to 278.0 um
+     - 273.3 to 277.9 um
    * - Channel 3, 406.416 um
      - chain 39, chains 12 to 15 (lane 3), chains 28 to 31 (lane 7)
      - 18
      - M5
      - 405.2 to 407.6 um
    * - East strip, 541.224 um
-     - none
-     - 0
-     -
-     -
+     - ``core_rst_n``
+     - 1
+     - M5
+     - 541.2 um
 
 South pins are 0.144 um apart. Each chain gives its ``scan_in`` pin and then its ``scan_out`` pin. A lane's chains take the strip or channel nearest to the lane's scan input pins, which lie about 20 um east of the lane's west edge.
 

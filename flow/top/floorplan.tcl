@@ -210,12 +210,14 @@ puts [format "Pass-through pins from %.3f to %.3f um" [lindex $xfer_height 0] [l
 # Place clock, reset, scan and error pins on the south edge
 # The south lanes cover most of the edge, so these pins sit in the strips and
 # channels (gap 0 is the west strip, 1 to 3 the channels, 4 the east strip).
-# Clocks, reset and the top's own core chains go to the middle channel under
-# the clock multiplexers and the reset register, the error flag to the west
-# strip under the configuration decoder, and the pass-through chains to the
-# channels of their stages. Each lane chain takes the gap nearest to its scan
-# input pin on the lane.
-set south_pins [dict create 0 error_flag 1 {} 2 {core_clk xfer_clk scan_clk core_rst_n scan_en test_mode} 3 {} 4 {}]
+# Clocks and the top's own core chains go to the middle channel under the
+# clock multiplexers, the error flag to the west strip under the configuration
+# decoder, and the pass-through chains to the channels of their stages. The
+# reset goes to the east strip: besides the reset register it clears the
+# output skid's first count register within the cycle, and the strip leads
+# straight north to the skid. Each lane chain takes the gap nearest to its
+# scan input pin on the lane.
+set south_pins [dict create 0 error_flag 1 {} 2 {core_clk xfer_clk scan_clk scan_en test_mode} 3 {} 4 core_rst_n]
 proc add_chain {gap chain} {
   global south_pins
   dict lappend south_pins $gap scan_in\[$chain\] scan_out\[$chain\]
