@@ -59,7 +59,7 @@ vectors-check:
 	@echo "== test vectors against their generator"
 	rm -rf $(CI_BUILD)/vectors
 	python3 model/gen_cases.py --depth 8 --out $(CI_BUILD)/vectors
-	diff -r -q tests/cases $(CI_BUILD)/vectors
+	diff -r -q -x faults tests/cases $(CI_BUILD)/vectors
 
 function-lane function-top: function-%:
 	@echo "== sign-off function checks of dce_$*"

@@ -16,17 +16,17 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - Forwarding keyed on the set alone gives wrong hits and counts. Values A and B share a set, page 0 leaves B in way 0, and page 1 starts with A, B: B's read returns the stale B and hits falsely. A column alternating 0 and 0x81 lets each value take the other's forwarded count. A constant column across a page end carries count 512 into the next page and wraps at 1024. After reset a first value of 0 hits a zeroed forwarding register.
      - serious
      - Forwarding is per way (set and way). The match with the forwarded way comes from L1's compare with the previous value, and that way counts as occupied otherwise. Valid flags are read in L2 and cleared, with the forwarding register, at the edge that moves a page's first value into L2 (winning over the last allocation) and at reset.
-     - ``lane:r1`` (cases a to d, 0/0x81 alternation, constant column across a page end), ``lane:collide`` and ``top:random`` (forced set collisions), decoded against the reference model. RTL assertion that no count exceeds 512.
+     - ``lane:r1`` (cases a to d, 0/0x81 alternation, constant column across a page end), ``lane:collide`` and ``top:random`` (forced set collisions), decoded against the reference model. The RTL assertion that no count exceeds 512 (``count_limit``) checks every lane and top run from a reset on (R53).
    * - R2
      - One frequency snapshot per lane copied at every page end. With ``m_axis_tready`` low for 600 cycles, or eight incompressible frequency-form lanes, page N+1's end overwrites the snapshot that page N's drain still reads.
      - serious
-     - A page is handed to the drain only when the drain is free. Snapshot, sizes, n, W, K, mask and sequence are latched at the hand-off, and the lane withdraws ``in_room`` 16 values before the page's end while the drain is busy.
-     - ``top:backpressure`` and ``lane:lane_backpressure`` (output held off across two page ends on frequency-form pages). RTL assertion that no hand-off is given while the drain is busy.
+     - A page is handed to the drain only when the drain is free. Snapshot, sizes, n, W, K, mask and sequence are latched at the hand-off, and while the drain is busy the lane withdraws ``in_room`` with 14 of the page's values still to come.
+     - ``top:backpressure`` and ``lane:lane_backpressure`` (output held off across two page ends on frequency-form pages). The RTL assertion that no hand-off is given while the drain is busy (``handoff_when_free``) checks every lane and top run from a reset on (R53).
    * - R3
      - Short pages. Page N is draining, page N+1 ends after 100 rows, and the rows in flight for page N+2 find no free page buffer, slot RAM or table. One-row pages back to back fail the same way.
      - serious
      - Lanes drive a registered ``in_page_free``. After a row with ``tlast`` the top holds the next row for the 10-cycle round trip and then until every lane's ``in_page_free`` is high.
-     - ``top:short_pages`` and ``lane:lane_short_pages`` (a full page, a 100-row page, full pages; 20 one-row pages; ``tlast`` on every row for 64 rows with the output held off for 1000 cycles). RTL assertion that the writer never touches a pair or slot RAM that the drain owns.
+     - ``top:short_pages`` and ``lane:lane_short_pages`` (a full page, a 100-row page, full pages; 20 one-row pages; ``tlast`` on every row for 64 rows with the output held off for 1000 cycles). The RTL assertion that the writer never touches a pair or slot RAM that the drain owns (``writer_keeps_out``) checks every lane and top run from a reset on (R53).
    * - R4
      - The plan made pass-through bit 528 a valid strobe. With bit 528 low and bit 0 toggling, ``xfer_out[0]`` holds stale data, and the requirements define no bit of the bus.
      - serious
@@ -55,17 +55,17 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
    * - R9
      - ``in_room`` of the far lanes, ``cfg_*`` and the splitter's fields cross up to 480 um to and from the west strip, and the registers added to cover that change the in-flight count k.
      - minor
-     - Registered in the central channel at every column. k = 2c + 1 at column c, 9 at most, and the lane withdraws room 16 values ahead.
+     - Registered in the central channel at every column. k = 2c + 1 at column c, 9 at most, and the lane withdraws room with 14 values still to come.
      - Flat timing after the top's global placement, ``top:room`` (one lane withdraws room mid-page while the others run) and ``lane:lane_room`` (top emulated with exactly k values in flight), checking that no value is lost or repeated.
    * - R10
      - Page A is in the drain behind a low ``m_axis_tready`` when page B ends at row 100 with ``tlast``. Every ``in_page_free`` is still high from A's hand-off, so a stale level could release page C's first row into a lane whose two page buffers are both taken.
      - none (the design holds)
      - No change. The issue stage waits 10 cycles, the round trip to column 4, before it reads the combined ``in_page_free``. Each column also lowers its own level for at least three cycles after the last value, one column after the other, so the combined level is low from the fourth cycle on. A wait of 4 to 9 cycles passes the same test, and a wait of 3 fails it.
-     - ``top:corners`` (only lanes 3 and 7 keep a busy drain, lane 3 frees it at each cycle from 3 before to 10 after B's last value arrives and once far later, and C's rows wait in the ingest buffer). The lane assertion that the writer never touches a pair owned by the drain fires in lane 3 when the wait is cut to 3.
+     - ``top:corners`` (only lanes 3 and 7 keep a busy drain, lane 3 frees it at each cycle from 3 before to 10 after B's last value arrives and once far later, and C's rows wait in the ingest buffer). With the wait cut to 3, the lane assertion that the writer never touches a pair owned by the drain (``writer_keeps_out``) stops ``top:corners`` in lane 0, as well as ``top:short_pages``, ``top:config`` and both ``top:random`` runs. With a wait of 4 every top run passes (run record "Lane assertions armed in every sign-off build").
    * - R11
      - A one-cycle ``core_rst_n`` in mid-traffic while the collector holds beats. A collector column reset one cycle before its upstream neighbour would take a beat from it and send a fragment of a discarded page after the reset, and ``s_axis_tready`` could rise while a lane or collector stage is still in reset.
      - none (the design holds)
-     - No change. Every unit and lane has exactly one reset register of its own behind the pin and distribution registers, so every core register is reset and released at the same edge.
+     - No change. Every unit and lane has exactly one reset register of its own behind the pin and distribution registers, so every core register is reset and released at the same edge. The two stream handshakes act earlier (R54).
      - ``top:corners`` (one-cycle pulses with the output released from 12 cycles before the pin falls to 4 cycles after it, and once held well past it), which checks that no beat from before a reset leaves after it and that ``s_axis_tready`` and ``m_axis_tvalid`` stay low while the core is in reset. A collector stage with one reset register more, or the output or ingest stage with one fewer, fails it.
    * - R12
      - A form mask or sequence base beat arrives after row 300 of page P, or after P's last row while P waits for a busy drain. P must keep the settings it took with its first value.
@@ -110,8 +110,8 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
    * - R20
      - Every gate-level run of the top stopped at time 0 on the lane drain's ``in_flight_bound`` assertion: the top's reset synchronizer starts random, so a lane could see ``rst_n`` high before any reset.
      - minor
-     - Lane assertions check only after the first reset.
-     - ``signoff run`` gatesim: 24 of 24 runs pass on the routed top of 2026-12-24 with the corrected lane RTL.
+     - Lane assertions check from a reset on (R53).
+     - ``signoff run`` gatesim of the top, whose lanes run as RTL with their assertions: 12 of 12 runs pass on the synthesized top of commit ec1804a from three random starts and from all ones (run record "Lane assertions armed in every sign-off build"). The final netlist is not yet run.
    * - R21
      - The rebuilt top's global route did not converge (stopped after 19 to 31 extra iterations). Its congestion reports show two causes: routing cells over the lanes that hold an M6 strap keep three tracks, and rows of them across all four lane columns overflowed by one, since each pass-through bit runs straight across; and the output skid's cells packed at 69 to 76% in the east strip where the collector's bus turns north.
      - serious
@@ -272,3 +272,8 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - minor
      - The repair on the routed database swaps the xfer_clk tree's root multiplexer (``u_xfer_clock_mux.u_mux``) to LVT in place, which moves the whole xfer_clk tree a few picoseconds earlier; the functional xfer_clk ports count from that tree's own mean, and no path joins the two functional clocks.
      - Run record "Top F signed off": sign-off's constraints on its own database and parasitics, with and without the swap, at FF, TT and SS in both modes (shift FF hold -2.33 to +4.70 ps, every other worst path unchanged or positive); the full ``signoff run`` after the change gives SIGNOFF PASS with shift-mode hold +4.7 ps at FF.
+   * - R53
+     - The lane assertions were armed by the action block of a cover property, which Verilator drops unless it counts user coverage, and sign-off builds its bench, coverage and gate-level runs without it, so none of the 19 lane assertions checked any run. Armed by a register instead, ``keep_on_push`` fired at the first edge after a reset of one cycle that met the packer pushing a beat, because the packer's merge masks have no reset, and ``no_underflow`` and ``marks_match_count`` fired in scan shift, which runs the logic with every clock gate open. The lane's outputs were correct in both.
+     - moderate
+     - Each lane module with assertions arms them in the pass action of an assertion that always holds. It sets the guard when ``rst_n`` is sampled low and clears it while the lane's ``scan_en`` is sampled high, so nothing is checked in scan shift or after it until a reset. ``keep_on_push`` holds from the second edge after a reset (``$past(rst_n)``). Synthesis ignores assertions, so the guard adds nothing to the netlist.
+     - The lane bench's start sequence, in every run but the one that gives the figures: one-row pages cut by a reset of one cycle 1 to 6 cycles before the beat shows, and four scan shifts with every input random, each followed by a reset of one cycle. Without the wait of one edge, ``keep_on_push`` stops 11 of the 12 lane runs, and without the clear in shift, ``no_underflow`` does. With ``no_underflow`` made to fail at every take, every lane and top run stops on it, and so does every gate-level run of the top, whose lanes run as RTL. The lane's own gate-level runs hold no assertion (run record "Lane assertions armed in every sign-off build").

@@ -546,3 +546,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 0 markers
      - 
      - ``2026-12-27_make_signoff.rst``
+   * - 2026-12-27 lane assertions armed by an assertion's action block, lane bench with resets and scan shifts
+     - lane, top
+     - RTL benches, coverage, mutants, faults; synthesis of the lane compared
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-27_lane_assertions.rst``

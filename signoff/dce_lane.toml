@@ -60,3 +60,9 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 against = "mean"
+
+# Broken checks and mended faults that the benches must catch
+[[fault]]
+name = "lane_assertions_armed"
+patch = "tests/cases/faults/lane_no_underflow.patch"
+fails = "bench"

@@ -77,3 +77,19 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "test_mode"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# Broken checks and mended faults that the benches must catch
+[[fault]]
+name = "lane_assertions_armed"
+patch = "tests/cases/faults/lane_no_underflow.patch"
+fails = "bench"
+
+[[fault]]
+name = "tvalid_in_reset"
+patch = "tests/cases/faults/top_tvalid_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "tready_in_reset"
+patch = "tests/cases/faults/top_tready_in_reset.patch"
+fails = "bench"

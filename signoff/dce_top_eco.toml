@@ -123,3 +123,19 @@ driver = "BUFx2_ASAP7_75t_R"
 figure = "cells_moved_pct"
 value = "100.0 * cells_moved / (placed_cells - cells_added + cells_removed)"
 max = 5.0
+
+# Broken checks and mended faults that the benches must catch
+[[fault]]
+name = "lane_assertions_armed"
+patch = "tests/cases/faults/lane_no_underflow.patch"
+fails = "bench"
+
+[[fault]]
+name = "tvalid_in_reset"
+patch = "tests/cases/faults/top_tvalid_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "tready_in_reset"
+patch = "tests/cases/faults/top_tready_in_reset.patch"
+fails = "bench"

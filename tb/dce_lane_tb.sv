@@ -36,7 +36,7 @@ module dce_lane_tb;
 
   // Design ports
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic [2:0] lane_id = 3'd0;
   logic [63:0] in_value = '0;
   logic in_valid = 1'b0;
@@ -97,6 +97,9 @@ module dce_lane_tb;
   int timeout = 200000;
   int idle_limit = 20000;
   bit print_figures = 1'b0;
+  int page_trials = 6;
+  int shift_rounds = 4;
+  int shift_cycles = 32;
 
   // Random source
   logic [63:0] random_state = 64'h0;
@@ -108,6 +111,17 @@ module dce_lane_tb;
     return int'(random_state[62:32] % limit);
   endfunction
 
+  // Random source of the start sequence
+  // It is kept apart from the one above, so that every run keeps its take pattern.
+  logic [63:0] start_state = 64'h0;
+
+  function automatic logic [63:0] start_random();
+    start_state = start_state ^ (start_state << 13);
+    start_state = start_state ^ (start_state >> 7);
+    start_state = start_state ^ (start_state << 17);
+    return start_state;
+  endfunction
+
   // Bench state
   bit failed = 1'b0;
   string stimulus_error = "";
@@ -115,8 +129,24 @@ module dce_lane_tb;
   int last_event_tick = 0;
   bit started = 1'b0;
 
+  // Start sequence state
+  typedef enum {START_RESET, START_SETTLE, START_PAGE, START_WAIT, START_SHIFT, START_GAP, START_DONE} start_step_t;
+
+  localparam int SHIFT_GAP = 2;
+  localparam int SETTLE_CYCLES = 8;
+  localparam int BEAT_WAIT_LIMIT = 200;
+
+  start_step_t start_step = START_RESET;
+  int step_left = 0;
+  int trial = 0;
+  int page_tick = 0;
+  int beat_delay = 0;
+  int rounds_done = 0;
+  int start_reset_tick = -10;
+  int start_take_tick = -100;
+
   int reset_start = 1;
-  int reset_length = 8;
+  int reset_length = 1;
   bit reset_counts = 1'b0;
   int reset_total = 0;
   int quiet_count = 0;
@@ -185,6 +215,7 @@ module dce_lane_tb;
   // Load vectors and options
   task automatic load_case();
     string path;
+    string run_text;
     int file;
     bit found;
 
@@ -200,6 +231,9 @@ module dce_lane_tb;
     void'($value$plusargs("stall_repeat=%d", stall_repeat));
     void'($value$plusargs("timeout=%d", timeout));
     void'($value$plusargs("idle_limit=%d", idle_limit));
+    void'($value$plusargs("page_trials=%d", page_trials));
+    void'($value$plusargs("shift_rounds=%d", shift_rounds));
+    void'($value$plusargs("shift_cycles=%d", shift_cycles));
     if ($test$plusargs("figures"))
       print_figures = 1'b1;
     if (case_name == "") begin
@@ -216,6 +250,23 @@ module dce_lane_tb;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ {32'h0, seed};
     repeat (4)
       void'(random_below(2));
+
+    // Run the case alone after a reset of eight cycles where figures are printed
+    // That run also gives the workload's power, which the start sequence's shifting would raise.
+    if (print_figures) begin
+      start_step = START_DONE;
+      reset_length = 8;
+      core_rst_n = 1'b0;
+    end
+
+    // Seed the start sequence from every run option, so that runs of one case differ
+    run_text = $sformatf("%s %s %0d %0d %0d %0d %0d", case_name, take_mode, seed, throttle, stall_after, stall_at,
+                         stall_repeat);
+    start_state = 64'hd1b5_4a32_d192_ed03;
+    foreach (run_text[index])
+      start_state = (start_state << 5) ^ (start_state >> 59) ^ 64'(run_text[index]);
+    repeat (4)
+      void'(start_random());
 
     for (int index = 0; index < MAX_STIMULUS; index++)
       stimulus[index] = {4'hf, 80'h0};
@@ -600,11 +651,144 @@ module dce_lane_tb;
     $finish;
   endtask
 
+  // Drive the lane's inputs at rest, taking any beat that is shown
+  task automatic start_rest();
+    in_valid = 1'b0;
+    in_last = 1'b0;
+    in_value = '0;
+    cfg_form_mask = 3'b111;
+    cfg_seq_load = 1'b0;
+    cfg_seq_base = '0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    core_rst_n = 1'b1;
+    out_take = out_valid === 1'b1 && tick - start_take_tick >= TAKE_SPACING && tick - start_reset_tick > 2;
+    if (out_take)
+      start_take_tick = tick;
+  endtask
+
+  // Drive every input at random, as the top's registers drive them while they shift
+  task automatic start_shift();
+    logic [63:0] word;
+
+    word = start_random();
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    core_rst_n = word[63:60] != 4'h0;
+    in_valid = word[0];
+    in_last = word[5:1] == 5'd0;
+    cfg_form_mask = word[8:6];
+    cfg_seq_load = word[11:9] == 3'd0;
+    cfg_seq_base = word[27:12];
+    out_take = word[28];
+    scan_in = word[32:29];
+    in_value = start_random();
+  endtask
+
+  // Reset the lane for one cycle, the specification's minimum
+  task automatic start_reset(string reason);
+    $display("tick %0d: reset of one cycle %s", tick, reason);
+    core_rst_n = 1'b0;
+    start_reset_tick = tick;
+    start_step = START_SETTLE;
+    step_left = SETTLE_CYCLES;
+  endtask
+
+  // Choose the step after a reset has settled
+  task automatic start_next();
+    if (trial <= page_trials) begin
+      start_step = START_PAGE;
+    end else if (rounds_done < shift_rounds) begin
+      start_step = START_SHIFT;
+      step_left = shift_cycles;
+      $display("tick %0d: scan shift %0d of %0d, %0d cycles", tick + 1, rounds_done + 1, shift_rounds, shift_cycles);
+    end else begin
+      start_step = START_DONE;
+      reset_start = tick + 1;
+    end
+  endtask
+
+  // Drive the start sequence
+  //
+  // One-row pages follow the first reset. The first measures when its beat shows, and each later
+  // one is cut by a reset of one cycle 1, 2, 3 and more cycles before that, so that one of these
+  // resets meets the packer pushing the beat. Each scan round then shifts with every input random,
+  // core_rst_n included, which leaves the registers in arbitrary states, and a reset follows two
+  // cycles after the shift. The last round's reset is the case's own.
+  task automatic step_start();
+    if (start_step == START_SHIFT)
+      start_shift();
+    else
+      start_rest();
+    if (tick == start_reset_tick + 2 && out_valid !== 1'b0)
+      fail("out_valid is high while the lane is in reset");
+
+    case (start_step)
+      START_RESET:
+        start_reset(rounds_done > 0 ? "after the shift" : "at power-up");
+      START_SETTLE: begin
+        step_left--;
+        if (step_left == 0)
+          start_next();
+      end
+      START_PAGE: begin
+        in_valid = 1'b1;
+        in_last = 1'b1;
+        in_value = start_random();
+        page_tick = tick;
+        trial++;
+        start_step = START_WAIT;
+      end
+      START_WAIT: begin
+        if (trial == 1) begin
+          if (out_valid === 1'b1) begin
+            beat_delay = tick - page_tick;
+            $display("tick %0d: the beat of a one-row page shows %0d cycles after its value", tick, beat_delay);
+            if (beat_delay <= page_trials)
+              fail("the beat shows too early to be cut by every reset");
+            start_step = START_SETTLE;
+            step_left = SETTLE_CYCLES;
+          end else if (tick - page_tick > BEAT_WAIT_LIMIT) begin
+            fail($sformatf("no beat within %0d cycles of a one-row page", BEAT_WAIT_LIMIT));
+          end
+        end else if (tick == page_tick + beat_delay - (trial - 1)) begin
+          start_reset($sformatf("%0d cycles ahead of a one-row page's beat", trial - 1));
+        end
+      end
+      START_SHIFT: begin
+        step_left--;
+        if (step_left == 0) begin
+          start_step = START_GAP;
+          step_left = SHIFT_GAP;
+        end
+      end
+      START_GAP: begin
+        step_left--;
+        if (step_left == 0) begin
+          rounds_done++;
+          if (rounds_done < shift_rounds) begin
+            start_step = START_RESET;
+          end else begin
+            $display("tick %0d: reset of one cycle after the shift, then the case", tick + 1);
+            start_next();
+          end
+        end
+      end
+      default: ;
+    endcase
+    last_event_tick = tick;
+  endtask
+
   // Step the bench once a cycle
   task automatic step_core();
     if (failed)
       return;
     tick++;
+    if (start_step != START_DONE) begin
+      step_start();
+      return;
+    end
     step_reset();
     step_issue();
     step_output();
