@@ -277,3 +277,8 @@ The plan was checked against concrete cases, one kind of fault at a time, and ro
      - moderate
      - Each lane module with assertions arms them in the pass action of an assertion that always holds. It sets the guard when ``rst_n`` is sampled low and clears it while the lane's ``scan_en`` is sampled high, so nothing is checked in scan shift or after it until a reset. ``keep_on_push`` holds from the second edge after a reset (``$past(rst_n)``). Synthesis ignores assertions, so the guard adds nothing to the netlist.
      - The lane bench's start sequence, in every run but the one that gives the figures: one-row pages cut by a reset of one cycle 1 to 6 cycles before the beat shows, and four scan shifts with every input random, each followed by a reset of one cycle. Without the wait of one edge, ``keep_on_push`` stops 11 of the 12 lane runs, and without the clear in shift, ``no_underflow`` does. With ``no_underflow`` made to fail at every take, every lane and top run stops on it, and so does every gate-level run of the top, whose lanes run as RTL. The lane's own gate-level runs hold no assertion (run record "Lane assertions armed in every sign-off build").
+   * - R54
+     - A beat waits at the output with ``m_axis_tready`` low when ``core_rst_n`` falls for one cycle. The output skid was reset by the output unit's own register, the third stage behind the pin, so ``m_axis_tvalid`` stayed high after the first three edges that followed the low sample, and a sink with ``m_axis_tready`` high took up to three beats while the reset was asserted (AMBA 4 AXI4-Stream Protocol Specification, Reset: TVALID low during reset). Likewise ``s_axis_tready`` was still high in the cycle before the edge that resets the ingest buffer, so a row moved at that edge and was lost.
+     - serious
+     - The ``core_rst_n`` port clears the skid's first count register (``m_axis_tvalid``) at the edge that samples it low, and the reset unit's pin and distribution registers reset the whole skid at the next two edges, ahead of the unit's own register. The ingest's ready register reads the distribution register, so it falls at the second edge and no row moves at an edge that resets the ingest. Release is as for every core register. The reset pin moves to the east strip's gap of the south edge, from which the wire runs north to the skid.
+     - A monitor in every top run: ``m_axis_tvalid`` low after every edge from the first low sample to the second edge after the last, ``s_axis_tready`` low before every edge that resets the ingest and high again at exactly the third edge after release. A drill at the end of every run: beats held at the output with ``m_axis_tready`` then high through resets of 1 to 4 cycles, and rows offered back to back through resets of 1 and 2 cycles. The bench fails on the RTL before the fix in every run, and sign-off's faults check plants each of the two old forms (``tvalid_in_reset``, ``tready_in_reset``) in every run of the top and of the ECO revision (run record "Stream handshakes while core_rst_n takes effect").

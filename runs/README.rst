@@ -556,3 +556,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 
      - ``2026-12-27_lane_assertions.rst``
+   * - 2026-12-27 stream handshakes while core_rst_n takes effect: RTL, bench and faults
+     - top
+     - RTL benches, coverage, mutants, faults; placement timing of the reset path
+     - +9.0 (core_rst_n path, placement, before the pin move)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-27_stream_reset.rst``

@@ -10,9 +10,14 @@ module dce_top_tb;
   localparam int MAX_EXPECTED = 4096;
   localparam int POWER_ON_RESET = 8;
   localparam int RESET_DELAY = 4;
+  localparam int READY_DELAY = 3;
   localparam int FLAG_DELAY = 5;
   localparam int QUIET_CYCLES = 16;
   localparam int DRAIN_CYCLES = 64;
+  localparam int DRILL_PAGE_ROWS = 8;
+  localparam int DRILL_FLOW_ROWS = 8;
+  localparam int OUTPUT_DRILLS = 4;
+  localparam int INPUT_DRILLS = 2;
 
   localparam logic [3:0] IN_BEAT = 4'd0;
   localparam logic [3:0] IN_RESET = 4'd1;
@@ -26,6 +31,13 @@ module dce_top_tb;
   localparam logic [3:0] OUT_LAST = 4'd2;
   localparam logic [3:0] OUT_END = 4'd3;
   localparam logic [3:0] OUT_NONE = 4'hf;
+
+  localparam logic [2:0] DRILL_OFF = 3'd0;
+  localparam logic [2:0] DRILL_PAGE = 3'd1;
+  localparam logic [2:0] DRILL_WAIT = 3'd2;
+  localparam logic [2:0] DRILL_FLOW = 3'd3;
+  localparam logic [2:0] DRILL_RESET = 3'd4;
+  localparam logic [2:0] DRILL_END = 3'd5;
 
   // Design ports
   logic core_clk = 1'b0;
@@ -95,6 +107,7 @@ module dce_top_tb;
   int timeout = 200000;
   int idle_limit = 20000;
   bit print_figures = 1'b0;
+  string drill_parts = "both";
 
   // Random sources
   logic [63:0] core_random = 64'h0;
@@ -158,6 +171,16 @@ module dce_top_tb;
   int flag_settle_tick = 0;
   int flag_checks = 0;
 
+  logic [2:0] drill_state = DRILL_OFF;
+  int drill_lengths [$];
+  int drill_output_steps = 0;
+  int drill_step = 0;
+  int drill_rows = 0;
+  int drill_moved = 0;
+  int drill_left = DRAIN_CYCLES;
+  bit drill_row_taken = 1'b0;
+  bit drill_page_closed = 1'b0;
+
   int xfer_count = 0;
   logic [XFER_WIDTH-1:0] xfer_history [4];
 
@@ -181,9 +204,14 @@ module dce_top_tb;
     return text;
   endfunction
 
-  // Check outputs low from the fourth cycle after the first low sample to the third after the last
-  function automatic bit in_reset_quiet(int at);
-    return at >= reset_start + RESET_DELAY && at < reset_start + reset_length + RESET_DELAY;
+  // Check m_axis_tvalid low after every edge from the first low sample until the core is reset
+  function automatic bit output_quiet(int at);
+    return at > reset_start && at < reset_start + reset_length + RESET_DELAY;
+  endfunction
+
+  // Check s_axis_tready low before every edge that resets the ingest, and before the release edge
+  function automatic bit input_quiet(int at);
+    return at >= reset_start + READY_DELAY && at < reset_start + reset_length + RESET_DELAY;
   endfunction
 
   function automatic logic [3:0] expected_kind(int lane);
@@ -217,6 +245,11 @@ module dce_top_tb;
     end
     if (ready_mode != "high" && ready_mode != "random" && ready_mode != "throttle" && ready_mode != "stall") begin
       fail({"unknown ready mode ", ready_mode});
+      return;
+    end
+    void'($value$plusargs("drill=%s", drill_parts));
+    if (drill_parts != "both" && drill_parts != "output" && drill_parts != "input") begin
+      fail({"unknown drill ", drill_parts});
       return;
     end
     if (throttle < 1)
@@ -358,12 +391,21 @@ module dce_top_tb;
       end
     end
 
-    if (in_reset_quiet(tick)) begin
-      if (s_axis_tready !== 1'b0)
-        fail("s_axis_tready is high while the core is in reset");
-      if (m_axis_tvalid !== 1'b0)
-        fail("m_axis_tvalid is high while the core is in reset");
+    // Check both streams while core_rst_n takes effect
+    // Edge e is the first that samples core_rst_n low, and r the first that samples it high again. A tick
+    // sees what the edge before it left, so tick - reset_start - 1 names that edge.
+    if (output_quiet(tick) && m_axis_tvalid !== 1'b0)
+      fail($sformatf("m_axis_tvalid is high after edge e+%0d of a %0d-cycle reset", tick - reset_start - 1,
+                     reset_length));
+    if (input_quiet(tick) && s_axis_tready !== 1'b0) begin
+      if (tick < reset_start + reset_length + READY_DELAY)
+        fail($sformatf("s_axis_tready is high before edge e+%0d of a %0d-cycle reset, at which the ingest is reset",
+                       tick - reset_start, reset_length));
+      else
+        fail($sformatf("s_axis_tready is high before edge r+3 of a %0d-cycle reset", reset_length));
     end
+    if (tick == reset_start + reset_length + RESET_DELAY && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready is low after edge r+3 of a %0d-cycle reset", reset_length));
 
     if (tick >= reset_start && tick < reset_start + reset_length + RESET_DELAY)
       last_event_tick = tick;
@@ -375,8 +417,9 @@ module dce_top_tb;
     reset_length = length;
     reset_counts = 1'b1;
     reset_total++;
-    // Offer the next beat once rows can no longer be discarded, while s_axis_tready must still be low
-    input_resume_tick = (length > RESET_DELAY) ? tick + length : tick + RESET_DELAY;
+    // Offer the next beat from the first cycle in which s_axis_tready must be low, so that every
+    // mid-traffic reset tries a row at each edge that resets the ingest
+    input_resume_tick = tick + READY_DELAY;
     beat_active = 1'b0;
     gap_drawn = 1'b0;
     quiet_count = 0;
@@ -475,18 +518,18 @@ module dce_top_tb;
     if (!ready && m_axis_tvalid)
       last_event_tick = tick;
 
-    if (hold_pending && !in_reset_quiet(tick)) begin
+    if (hold_pending && !output_quiet(tick)) begin
       if (m_axis_tvalid !== 1'b1)
         fail("m_axis_tvalid fell before the beat was taken");
       if (m_axis_tdata != held_data || m_axis_tlast != held_last || m_axis_tid != held_id)
         fail("m_axis beat changed while m_axis_tready was low");
     end
-    hold_pending = m_axis_tvalid && !ready && !in_reset_quiet(tick);
+    hold_pending = m_axis_tvalid && !ready && !output_quiet(tick);
     held_data = m_axis_tdata;
     held_last = m_axis_tlast;
     held_id = m_axis_tid;
 
-    if (m_axis_tvalid && ready && !in_reset_quiet(tick))
+    if (m_axis_tvalid && ready && !output_quiet(tick))
       take_beat();
   endtask
 
@@ -639,8 +682,140 @@ module dce_top_tb;
       $display("FIGURE ingest_stall_cycles %0d", ingest_stall_cycles);
       $display("FIGURE page_interval_cycles %0d", page_interval_cycles);
     end
-    $display("BENCH PASS");
-    $finish;
+    start_drill();
+  endtask
+
+  // Queue the drill resets, those with a beat waiting first
+  task automatic start_drill();
+    if (drill_parts != "input")
+      for (int length = 1; length <= OUTPUT_DRILLS; length++)
+        drill_lengths.push_back(length);
+    drill_output_steps = drill_lengths.size();
+    if (drill_parts != "output")
+      for (int length = 1; length <= INPUT_DRILLS; length++)
+        drill_lengths.push_back(length);
+    drill_step = 0;
+    drill_rows = 0;
+    drill_page_closed = 1'b0;
+    drill_state = (drill_output_steps > 0) ? DRILL_PAGE : DRILL_FLOW;
+    last_event_tick = tick;
+    $display("tick %0d: reset drill, %0d resets with a beat waiting, %0d with rows held through", tick,
+             drill_output_steps, drill_lengths.size() - drill_output_steps);
+  endtask
+
+  // Offer the next drill row, or keep the one not yet taken
+  task automatic offer_drill_row(logic last);
+    if (!s_axis_tvalid) begin
+      for (int part = 0; part < 8; part++)
+        s_axis_tdata[part * 64 +: 64] = step_random(core_random);
+      s_axis_tlast = last;
+      s_axis_tuser = 1'b0;
+    end
+    s_axis_tvalid = 1'b1;
+  endtask
+
+  // Start a drill reset
+  task automatic begin_drill_reset();
+    reset_start = tick;
+    reset_length = drill_lengths[drill_step];
+    reset_counts = 1'b0;
+    drill_moved = 0;
+    drill_page_closed = 1'b0;
+    core_rst_n = 1'b0;
+    drill_state = DRILL_RESET;
+    if (drill_step < drill_output_steps)
+      $display("tick %0d: drill reset %0d, %0d cycles with a beat waiting, m_axis_tready high from the next cycle",
+               tick, drill_step + 1, reset_length);
+    else
+      $display("tick %0d: drill reset %0d, %0d cycles with rows held through", tick, drill_step + 1, reset_length);
+  endtask
+
+  // Drive both streams through the drill
+  task automatic step_drill();
+    bit sink;
+
+    // Present a new row once the last one was taken
+    if (drill_row_taken)
+      s_axis_tvalid = 1'b0;
+    drill_row_taken = 1'b0;
+    sink = 1'b0;
+
+    // Check the output empty from a reset until a drill page has ended
+    if (m_axis_tvalid !== 1'b0 && !drill_page_closed && !output_quiet(tick))
+      fail("m_axis_tvalid rose after a drill reset before a new page had ended");
+
+    case (drill_state)
+      DRILL_PAGE:
+        offer_drill_row(drill_rows == DRILL_PAGE_ROWS - 1);
+      DRILL_WAIT:
+        if (m_axis_tvalid === 1'b1)
+          begin_drill_reset();
+      DRILL_FLOW: begin
+        sink = 1'b1;
+        if (drill_rows >= DRILL_FLOW_ROWS && drill_step == drill_lengths.size() && !s_axis_tvalid)
+          drill_state = DRILL_END;
+        else begin
+          offer_drill_row(1'b0);
+          if (drill_rows >= DRILL_FLOW_ROWS && drill_step < drill_lengths.size() && s_axis_tready === 1'b1)
+            begin_drill_reset();
+        end
+      end
+      DRILL_RESET: begin
+        if (tick == reset_start + reset_length + RESET_DELAY) begin
+          if (drill_step < drill_output_steps)
+            $display("tick %0d: drill reset %0d released, no beat given", tick, drill_step + 1);
+          else
+            $display("tick %0d: drill reset %0d released, %0d rows moved at edges e to e+2 and were discarded",
+                     tick, drill_step + 1, drill_moved);
+          drill_step++;
+          drill_rows = 0;
+          if (drill_step < drill_output_steps) begin
+            drill_state = DRILL_PAGE;
+            offer_drill_row(1'b0);
+          end else begin
+            drill_state = DRILL_FLOW;
+            sink = 1'b1;
+            offer_drill_row(1'b0);
+          end
+        end else begin
+          if (drill_step >= drill_output_steps)
+            offer_drill_row(1'b0);
+
+          // Hold m_axis_tready high while a beat must not be given
+          sink = output_quiet(tick) || drill_step >= drill_output_steps;
+          if (sink && m_axis_tvalid === 1'b1 && output_quiet(tick))
+            fail("an m_axis transfer completes while core_rst_n takes effect");
+        end
+      end
+      DRILL_END: begin
+        sink = 1'b1;
+        if (drill_left > 0)
+          drill_left--;
+        else begin
+          $display("tick %0d: reset drill done, output empty after %0d resets", tick, drill_lengths.size());
+          $display("BENCH PASS");
+          $finish;
+        end
+      end
+      default: ;
+    endcase
+    m_axis_tready = sink;
+
+    // Account for the row that moves at the next edge
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      drill_row_taken = 1'b1;
+      last_event_tick = tick;
+      if (drill_state != DRILL_RESET) begin
+        drill_rows++;
+        if (s_axis_tlast)
+          drill_page_closed = 1'b1;
+        if (drill_state == DRILL_PAGE && s_axis_tlast)
+          drill_state = DRILL_WAIT;
+      end else if (input_quiet(tick))
+        fail("an s_axis row moves at an edge at which the ingest is reset");
+      else
+        drill_moved++;
+    end
   endtask
 
   // Step the bench once a core cycle
@@ -649,10 +824,14 @@ module dce_top_tb;
       return;
     tick++;
     step_reset();
-    step_input();
-    step_output();
+    if (drill_state == DRILL_OFF) begin
+      step_input();
+      step_output();
+    end else
+      step_drill();
     step_error_flag();
-    step_finish();
+    if (drill_state == DRILL_OFF)
+      step_finish();
 
     if (tick % 2000 == 0)
       $display("tick %0d: %0d rows in, beats per lane:%s", tick, rows_accepted, lane_counts());
