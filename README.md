@@ -44,7 +44,7 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 
 | Target | Goal | Result | Run | Commit |
 |---|---|---|---|---|
-| Ingest stall, sustained workload | 0 cycles | 0 (lane and top) | `signoff run` (bench) | e21d416 (lane), acb139e (top) |
+| Ingest stall, sustained workload (512-row pages without `tlast`) | 0 cycles | 0 (lane and top); with `tlast` on every 512th row, which the interface allows, `s_axis_tready` is low 13 cycles a page and a page takes 525 cycles (probe simulation of 76b41da, not a sign-off figure) | `signoff run` (bench) | e21d416 (lane), acb139e (top) |
 | Page interval | at most 640 cycles | 516 lane, 517 top workload; 528 top incompressible | `signoff run` (bench) | e21d416 (lane), acb139e (top) |
 | Coverage, lines and branches | 90% | 100% at both levels | `signoff run` (coverage) | e21d416 (lane), 2f03a08 (top) |
 | Mutants caught | 85% all, 70% control | lane 93.3% all, 100% control (survivors 18 and 20, proved equivalent by `make mutant-proofs`); top 30/30, 20/20 | `signoff run` (mutants) | e21d416 (lane), acb139e (top) |
@@ -122,7 +122,7 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - The four-state simulation runs the lane from its synthesized netlist, because Icarus rejects the output queue's vector that is driven partly by an assign and partly by a register.
 - Cell counts exceed the plan's estimates (lane about 28,000, top about 23,000, about 247,000 in all against 224,000). The specification's Size section gives the corrected sizes and their causes.
 - The lane's `test_mode` input is read by nothing inside the lane, since the top selects the scan clock ahead of it. It is listed under `[[allow]]` in the lane's sign-off configuration and should leave the lane's port list at the next lane RTL change.
-- The 10-cycle hold after a short page's last row has 6 cycles of margin: `top:corners` first fails with a hold of 3, because every column lowers its own `in_page_free` for at least three cycles.
+- The 10-cycle hold after a short page's last row has 6 cycles of margin: with a hold of 3, the lane assertion `writer_keeps_out` stops `top:corners` in lane 0, and `top:short_pages`, `top:config` and both `top:random` runs too, because every column lowers its own `in_page_free` for at least three cycles; a hold of 4 passes every top run. Holds of 5 to 9 were not run again since the lane assertions were armed (run record "Lane assertions armed in every sign-off build").
 - `top:corners` places its timing windows by lengths measured on the current pipelines. A change of lane or collector latency keeps every check but may move a case out of its intended window. The top bench is at the sign-off command's limit of 12 runs.
 - The lane's repair on the routed database stopped on a scan register's scan enable pin (DRT-1231) in every run that added cells, and its route then reworked the whole lane. The flow now leaves it nothing to do (slew repaired before the route), so that path is not exercised; it is untested whether it would end clean (`runs/2026-12-24_lane_rebuild.rst`).
 - The lane's hold at FF is +3.9 ps alone. Flat timing of the routed top (8ad34b8 flow) reads its worst hold inside a lane at +5.7 ps at FF, so it holds in the top; the margin is thin.
@@ -142,3 +142,7 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - The sign-off command's mutants step sometimes fails to start its own bench script ("prlimit: failed to execute ... figures.sh: Text file busy"): once in a CI run of commit 3889ec1, and once in the ECO revision's run inside `make signoff` from a clean checkout of cf8d2d4. Each time the same step passed when run again. The project does not work round it.
 - Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode and fixed the one shift-mode miss of top F (-2.3 ps at FF on `xfer_in` paths) by a clock swap chosen from a probe, not by a shift-mode repair of its own. The shift-mode input budget counts from the register that sign-off picks nearest the mean of all registers, so any clock change can move that reference by a few picoseconds; the xfer_in paths keep +4.7 ps at FF.
 - The port registers' clock spread at FF sits near sign-off's 45.5 ps limit: the output skid's upper rows of the east strip are the latest registers of the tree (46.2 ps after the mean before the repair stage's clock swaps).
+- The lane's assertions are armed in the pass action of an assertion that always holds (`arm_checks`), which reads the lane's `scan_en` by the upward name `dce_lane.scan_en`. Synthesis ignores it with every other assertion, so the lane synthesizes to the same netlist as before; a register guard with `test_enable` ports changed the netlist and moved the lane's outline by one grid step (run record "Lane assertions armed in every sign-off build"). A simulator that runs no assertions runs no guard either.
+- The lane's own gate-level runs hold no assertion, since the netlist has none; the lane assertions run in the lane and top RTL benches and in the top's gate-level runs, whose lanes run as RTL. No top run shifts (`no run toggles the clock scan_clk`), so the assertions through scan shift are checked in the lane bench alone, at the functional clock period.
+- `core_rst_n` reaches the output skid's first count register within the cycle, with 410 ps outside, so the reset pin stands in the east strip's gap of the south edge and its wire runs north along the strip. At global route of the rebuilt base the path had +92.0 ps at SS (probe on `7_1_grt_repair.odb`).
+- The top bench times its reset windows from tick 1 at power-on, while `core_rst_n` is already sampled low at the edge before, so the first window is one cycle looser than every later one.
