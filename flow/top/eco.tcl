@@ -220,6 +220,11 @@ if {[dict size $slow_nets] > 300} {
 # buffer. On routed top F (flow of commit 343e515) the buffers' route of
 # this stage reworked the whole die and stopped on DRT-1231 at a scan input
 # in its third iteration, 45 minutes in.
+# The buffer stands halfway to the net's farthest load, in LVT. The slow
+# nets are single wires of 120 to 140 um along the central channel, whose
+# own resistance sets the far pin's slew: with an RVT BUFx4f at the driver
+# the rebuilt top of commit 4800932 still read 344.6 and 338.1 ps there, and
+# 328.3 and 322.9 ps with the same buffers in LVT.
 set_max_transition 304 [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
@@ -252,10 +257,22 @@ set dbu [$block getDbUnitsPerMicron]
 dict for {name entry} $slow_nets {
   lassign $entry sta_net driver slew
   lassign [$driver getLocation] x y
-  insert_buffer -net $sta_net -buffer_cell BUFx4f_ASAP7_75t_R \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  set far_x $x
+  set far_y $y
+  foreach iterm [[sta::sta_to_db_net $sta_net] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > abs($far_x - $x) + abs($far_y - $y)} {
+      set far_x $load_x
+      set far_y $load_y
+    }
+  }
+  set mid_x [expr {($x + $far_x) / 2.0 / $dbu}]
+  set mid_y [expr {($y + $far_y) / 2.0 / $dbu}]
+  insert_buffer -net $sta_net -buffer_cell BUFx4f_ASAP7_75t_L -location [list $mid_x $mid_y] \
     -buffer_name eco_slew_buffer -net_name eco_slew_net
-  puts [format "net %s (%.1f ps): BUFx4f at its driver %s" $name $slew [$driver getName]]
+  puts [format "net %s (%.1f ps): BUFx4f at (%.1f, %.1f), halfway from its driver %s to its farthest load" \
+    $name $slew $mid_x $mid_y [$driver getName]]
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -7,6 +7,53 @@ open_stage 7_4_eco.odb
 set block [ord::get_db_block]
 set final $::env(TOP_BUILD)/8_final
 
+# Extract and time at both corners with the lanes' views
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final.spef
+read_spef $final.spef
+read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
+set_propagated_clock [all_clocks]
+report_clock_tree "routed, extracted"
+report_corners "routed (extracted parasitics, propagated clocks)"
+
+# Swap the launching registers of thin hold paths at FF from LVT to RVT
+# Sign-off reads hold about 3 ps below this timing: on the rebuilt top of
+# commit 4800932 it read -1.3 ps from u_output.u_hop.entry1_q[506] and
+# entry0_q[504] to the output skid, where this stage read +1.7 ps, and the
+# data path between them holds two RVT gates already. A register's LVT and
+# RVT cells share outline and pins, so the swap keeps every wire and the
+# extracted parasitics, and the slower clock-to-output adds a few
+# picoseconds. Registers whose setup slack at SS would fall under 50 ps stay.
+set candidates [dict create]
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -slack_max 5] {
+  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {[llength $cell]} {
+    dict set candidates [get_full_name $cell] $cell
+  }
+}
+set swaps {}
+dict for {name cell} $candidates {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^(SDFH\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
+  set setup_paths [find_timing_paths -path_delay max -scenes slow -from $cell -group_path_count 1]
+  if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 50} continue
+  lappend swaps [list $inst $base $name]
+}
+
+# Swap only once every path is read, since a swap ends the paths found
+foreach swap $swaps {
+  lassign $swap inst base name
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  puts "hold: $name from LVT to RVT"
+}
+set hold_swaps [llength $swaps]
+puts "hold: launching registers swapped from LVT to RVT in place: $hold_swaps"
+report_corners "after the hold swaps"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # Write the DEF and the netlist without physical cells
 check_supplies
 write_def $final.def
@@ -20,19 +67,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $final.v
 save_stage 8_final.odb
-
-# Extract and time at both corners with the lanes' views
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final.spef
-read_spef $final.spef
-read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
-set_propagated_clock [all_clocks]
-report_clock_tree "routed, extracted"
-report_corners "routed (extracted parasitics, propagated clocks)"
-report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # List the placed objects by kind for the layout picture
 set boxes [open $final.boxes w]
