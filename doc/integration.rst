@@ -226,7 +226,7 @@ The setup uncertainty is 27.3 ps on ``core_clk``, 30 ps on ``xfer_clk`` and 300 
      - +63.7 ps
      - +25.5 ps
 
-The figures of the base revision come from sign-off of the top at commit ec4b878, in functional mode unless noted, on the routed and extracted database. The ECO revision's stream figures come from its final stage's timing with its own constraints (run record "ECO revision on the signed-off base"), and its sign-off at commit b44e1f7 reads a worst setup of +14.8 ps at SS and a worst hold of +5.6 ps (+4.0 ps in scan shift mode) at FF over the whole top. None of these paths passes through a lane, and none rests on the memories' typical-only models. The flow times both streams with 455 ps outside, and its own timing of the same database read a worst setup of +11.9 ps at SS over the whole top, on a collector path, so every stream path of the base also meets 455 ps with at least that margin (run record "Top F signed off: shift-mode hold on the xfer_in paths"). The thinnest margin is the hold of the ``xfer_in`` paths at FF in scan shift mode. There the input budget counts from the mean ``scan_clk`` arrival of all the top's registers, nearly all of which sit on the ``core_clk`` tree, while the first pass-through stage is clocked through the ``xfer_clk`` tree.
+The figures of both revisions describe the layouts before the change of the streams' reset behaviour and of the reset pin's place, which the rebuilt top has not yet replaced with sign-off figures of its own. The figures of the base revision come from sign-off of the top at commit ec4b878, in functional mode unless noted, on the routed and extracted database. The ECO revision's stream figures come from its final stage's timing with its own constraints (run record "ECO revision on the signed-off base"), and its sign-off at commit b44e1f7 reads a worst setup of +14.8 ps at SS and a worst hold of +5.6 ps (+4.0 ps in scan shift mode) at FF over the whole top. None of these paths passes through a lane, and none rests on the memories' typical-only models. The flow times both streams with 455 ps outside, and its own timing of the same database read a worst setup of +11.9 ps at SS over the whole top, on a collector path, so every stream path of the base also meets 455 ps with at least that margin (run record "Top F signed off: shift-mode hold on the xfer_in paths"). The thinnest margin is the hold of the ``xfer_in`` paths at FF in scan shift mode. There the input budget counts from the mean ``scan_clk`` arrival of all the top's registers, nearly all of which sit on the ``core_clk`` tree, while the first pass-through stage is clocked through the ``xfer_clk`` tree.
 
 Clock insertion
 ---------------

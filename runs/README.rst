@@ -566,3 +566,13 @@ Every run that decided something has a record in this folder. The table lists th
      - 
      - 
      - ``2026-12-27_stream_reset.rst``
+   * - 2026-12-27 lane and top rebuilt for the stream reset: reset pin in the east strip, repair with slew buffers halfway, hold swaps in the final stage
+     - lane, top
+     - lane SIGNOFF PASS; top routed (0 markers), sign-off unfinished: setup -2.5 ps at one clock gate enable, 7 wires missing from the GDS
+     - -2.5 (SS, top)
+     - -2.5
+     - met (FF, top)
+     - 0
+     - 0 markers
+     - 
+     - ``2026-12-27_reset_rebuild.rst``

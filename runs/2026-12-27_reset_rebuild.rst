@@ -1,0 +1,152 @@
+Lane and top rebuilt for the stream reset and the armed lane checks
+==================================================================
+
+The build folder did not survive from the landing before, so both levels
+were built again from the committed files on this machine: the lane on 6
+threads, the top on 7 threads up to its fill and 14 for the routes.
+
+Lane
+----
+
+The lane's RTL of commit 1e9eeb8 differs from 6fb6f96 only in its
+assertions, and synthesizes to the same netlist (md5 ``0ead0dbd...`` of
+``1_synth.v``; run record "Lane assertions armed in every sign-off
+build"). Its rebuild repeated the committed views exactly (``make
+lane-views-compare``: no difference in any file), and its full ``signoff
+run`` gave SIGNOFF PASS with 30 items passed, the same figures as
+``runs/signoff.csv`` (``runs/signoff/dce_lane.txt``). ``make lane-scan-sim``
+and ``make four-state-sim`` passed.
+
+Top: the reset path
+-------------------
+
+``core_rst_n`` now clears the output skid's first count register within the
+cycle (run record "Stream handshakes while core_rst_n takes effect"). Three
+builds of the top took it to the tree's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Reset logic at the skid
+     - Reset pin
+     - ``core_rst_n`` path at SS after the tree's repair
+   * - 76b41da
+     - four skid registers reset by the port, pin and distribution terms
+     - middle channel
+     - -25.2 ps (stopped at global route)
+   * - ec1804a
+     - port on the count register alone
+     - middle channel
+     - +9.0 ps (stopped after the tree's repair)
+   * - 4800932
+     - port on the count register alone
+     - east strip's gap
+     - not the worst path; +92.0 ps at global route after its repair
+
+Top: routes and repair
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (flow's own timing, 455 ps on the streams)
+     - Setup at SS
+     - Hold at FF
+   * - After the tree's repair, placement parasitics
+     - -0.3 ps (``s_axis_tdata[142]``)
+     - +3.2 ps
+   * - End of the global-route stages
+     - +18.9 ps
+     - +14.5 ps
+   * - Routed, extracted, before the repair
+     - +8.9 ps (``u_reset.reset_n`` to ``u_ingest.s_axis_tready``)
+     - +2.9 ps
+   * - Final database
+     - +8.6 ps
+     - +1.7 ps
+
+Global route ended with overflow 0 (1,328 s, and 645 s for the repair on
+the routes from scratch). Detailed route: 26,573 markers after the first
+iteration, 0 at the end, 6,081 s on 14 threads (the first 30 minutes shared
+the machine with a second copy of the same stage, started by mistake and
+stopped, which also mixed both copies' lines in the first part of
+``route.log``).
+
+The worst setup path is new: the reset unit's distribution register now
+stands by the reset pin in the south-east corner, and the ingest's ready
+register in the west strip reads it (R54), about 720 ps of repeated wire.
+
+The repair on the routed database swapped 162 cells in threshold and found
+8 nets within 5% of the slew limit, single wires of 120 to 140 um along the
+central channel. It put an RVT BUFx4f at each driver and routed them (0
+markers, 3,436 s with the whole die's detailed route), but two pins still
+read 344.6 and 338.1 ps at SS against 320 ps, since the wire's own
+resistance sets the far pin's slew. With those buffers in LVT a probe read
+328.3 and 322.9 ps. The stage now puts an LVT BUFx4f halfway to each net's
+farthest load.
+
+Sign-off of that top
+--------------------
+
+``signoff run signoff/dce_top.toml --record -j 12`` on the top of 4800932
+was stopped after 26 minutes, once its misses were known, to give the
+repair's new route the machine; drc, goals, faults, levels and record had
+not reported. Every other check passed (clocks 13 of 13 with the port skew,
+ir, lvs, routing, bench 17 of 17, gatesim 24 of 24, mutants, coverage,
+equiv, crossings) except two:
+
+- ``electrical``: ``slew/func/SS`` and ``slew/shift/SS``, 2 pins over,
+  ``place10648/A`` 0.3446 ns and ``_31470_/B1`` 0.3381 ns (at most 0.32),
+  the same figures as the flow's own timing.
+- ``slack``: hold -1.3 ps at FF in both modes over 4 endpoints,
+``u_output.u_hop.entry1_q[506]`` and ``entry0_q[504]`` to both output skid
+entries, where the flow read +1.7 ps; the data path between them holds an
+RVT inverter and an RVT OA21 already. The final stage now swaps the
+launching register of every path within 5 ps of failing hold at FF from
+LVT to RVT in place, unless its setup slack at SS would fall under 50 ps.
+On the same database the flow then read +5.7 ps (4 registers swapped),
+with setup unchanged.
+
+Sign-off of the repaired top
+----------------------------
+
+The repair and final stages of b61ba9b ran on the routed database of
+4800932 (the eco stage 57 minutes, its route of the whole die ending with
+0 markers), and ``signoff run signoff/dce_top.toml --record -j 15`` started
+at once on the result. By the time this record was written, 35 minutes
+before the landing, it had reported:
+
+- PASS: lock, size, structure, bench (17 of 17), equiv, design, crossings,
+  coverage, placement, gatesim (24 of 24), rtl, mutants, grid, parasitics,
+  corners, and ``electrical`` 13 of 13: both slew misses are gone.
+- ``slack``: hold is met in both modes (the four registers in RVT), and one
+  setup endpoint misses::
+
+     fail setup/func/SS: -0.002515 ns (at least 0), u_ingest.main_q[456]$_DFF_P_/QN to u_config.u_base_gate.u_icg_copy_4/ENA; 1 of 20120 endpoints miss
+
+  The slew buffer of ``net10649`` stands halfway to that net's far load
+  (``place10648`` near x = 151 um), so the near load, the configuration
+  beat's AND tree at x = 17 um, now reaches its clock gates through 66 um of
+  wire out and back and one more buffer (+74.7 ps). The flow's own timing
+  of the final stage read the same -2.5 ps. The buffer should take the far
+  loads alone and leave the near ones on the driver.
+- ``lvs``: 6 of 7, ``gds/wires``: 7 wires, vias or pins of the database are
+  missing from the GDS, on M2 at (361.956, 162.693), (224.574, 170.487),
+  (74.676, 175.347), (344.274, 176.427), (122.556, 179.667) um and 2 more,
+  in the central channel near the new buffers. The run of 4800932, whose
+  repair route had the buffers at the drivers, passed this check. The
+  cause was not looked into.
+
+The run was still going (drc, power, ir, clocks and the checks after them)
+when the session landed, so it has no verdict here. The top is not signed
+off on the current RTL.
+
+Not run
+-------
+
+- The ECO revision on the rebuilt base (its build was started once and
+  stopped, since its base changed with the repair).
+- ``make cell-report``, ``make channel-check``, ``make flat-timing`` and
+  ``make top-scan-sim`` on the rebuilt top.
+- A full pass of ``make signoff``.

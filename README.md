@@ -2,34 +2,33 @@
 
 Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-series database appliance, in ASAP7 at 1.1 GHz. Rows of eight 64-bit fields arrive on a 512-bit AXI4-Stream. Each field goes to its own lane, which collects a page of up to 512 values, builds a 4-way, 128-set hash dictionary with counts, keeps the most referenced entries in count order and tracks zigzag deltas. Three exact estimators size the page in delta, dictionary and frequency form, and the cheapest enabled form leaves through the lane's bit packer. The top merges the eight lane streams onto one 512-bit output stream and carries a 529-bit pass-through bus across the block. The lane (`dce_lane`, eleven SRAMs) is hardened once and placed eight times under the top (`dce_top`).
 
-<img src="runs/dce_top_routed.png" width="440" alt="Routed top F: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
+<img src="runs/dce_top_routed.png" width="440" alt="Routed top: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
 
-The top picture is routed top F as signed off at ec4b878 (`flow/top/image.py` on its final database): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, and the pass-through stages stand in the middle columns' channels. The ECO revision's picture is `runs/dce_top_eco_routed.png`, with the output stream's pins along the east part of the north edge. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
+The top picture is the routed top rebuilt on the current RTL (`flow/top/image.py` on its final database, flow of b61ba9b, not signed off): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, the pass-through stages stand in the middle columns' channels, and the reset pin sits at the east end of the south edge. The ECO revision's picture, `runs/dce_top_eco_routed.png`, is of the revision on the base before the stream change (b44e1f7), with the output stream's pins along the east part of the north edge. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Both levels and both top revisions are **signed off** (SIGNOFF PASS), each by its own `signoff run`: the lane at 343e515 (and every rebuild before it), the base top at ec4b878 on routed top F, and the ECO revision at b44e1f7 on that base. `make signoff` from a clean checkout of cf8d2d4 (record `runs/2026-12-27_make_signoff.rst`) gave SIGNOFF PASS at lane and top and passed `make checks`, `make lane-scan-sim` and `make top-scan-sim`, but the ECO revision's run in it failed once more on the sign-off command's own mutants fault ("Text file busy", see Known weaknesses); that step passed on its own right after, so a single full pass of `make signoff` is still to come.
+Figures on this page name the commit of the run that made them.
 
-- The top, routed top F with the repair stage of ec4b878, is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 29 items passed and `signoff/pending` empty (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_top_signoff.rst`). Setup +11.9 ps at SS, hold +4.8 ps at FF in func mode and +4.7 ps in shift mode, port skew 43.97 ps against 45.45 ps, static IR drop 1.70%, DRC and router markers 0.
-- The one miss of the run before (hold -2.3 ps at FF in shift mode, `xfer_in` to the first pass-through stage) came from the xfer_clk tree sitting 58 ps after the shift-mode reference, the register nearest the mean of all the top's registers, nearly all on the core_clk tree. The repair on the routed database now swaps the xfer_clk tree's root multiplexer to LVT in place, which moves that whole tree a few picoseconds earlier and leaves every functional xfer_clk budget where it was; it needed no route.
-- The lane was rebuilt on this machine in the landing before and gave `signoff run signoff/dce_lane.toml --record -j 2` **SIGNOFF PASS** (28 passed) at commit 343e515 (`runs/signoff/dce_lane.txt`); its inputs have not changed since.
-- Top F (record `runs/2026-12-26_flow_f.rst`) is the current flow: the core_clk trunk's 14 nets get twice the spacing on M5 to M7 (R50), and the output hop's entry branches are clocked one stage late (R51). Global route overflow 0; detailed route 0 markers in 4,626 s on 14 threads. The repair on the routed database swaps cells between RVT and LVT in place (the kit's LVT and RVT cells share outline and pins), so that no wire is lost and no route runs.
-- The ECO revision (record `runs/2026-12-27_top_eco_rev.rst`) is **signed off**: `signoff run signoff/dce_top_eco.toml --record -j 12` gave **SIGNOFF PASS** with 30 items passed, the frozen check (ports, clock tree, logic, outline against the base database) among them (`runs/signoff/dce_top_eco.txt`). It moves the 518 output stream pins to every other free M7 track at the east end of the north edge (451.1 to 549.7 um), resizes 1,049 cells (697 of them RVT to LVT in place), adds none and moves 304 (0.61% against 5%). Routed from the guides in 4,087 s with 0 markers; setup +14.8 ps at SS with 455 ps outside on both streams, hold +5.6 ps (func) and +4.0 ps (shift) at FF. Its netlist is proved equivalent to the base's (311,646 points).
-- Open: one full pass of `make signoff` from a clean checkout on the release commit, and then release 1.0 with its tag. No release has been named yet.
+- Both stream handshakes act as soon as a reset is sampled (review row R54): `m_axis_tvalid` is low from the cycle after the first edge that samples `core_rst_n` low, and `s_axis_tready` is low before every edge that resets the ingest. The top bench checks both reset windows in every run and ends each run with a reset drill (record `runs/2026-12-27_stream_reset.rst`).
+- The lane's 19 assertions are armed in every sign-off build, idle in scan shift until a reset, and hold through one-cycle resets in mid-traffic (R53, record `runs/2026-12-27_lane_assertions.rst`). Sign-off's faults check plants a broken lane assertion and the two old stream forms (`tests/cases/faults`) in every run of lane, top and ECO revision.
+- The lane synthesizes to the same netlist as before its assertion change. Rebuilt from synthesis at 70884d5, its views equal the committed copy, and its full `signoff run` gave **SIGNOFF PASS** with 30 items passed (`runs/signoff/dce_lane.txt`).
+- The top was rebuilt from synthesis on the new RTL, with the reset pin moved to the east strip's gap of the south edge (record `runs/2026-12-27_reset_rebuild.rst`). Its first full `signoff run` (4800932) was stopped once its two misses were known, with every other reported check passed: slew over the limit on two central-channel wires (344.6 and 338.1 ps against 320 ps at SS) and hold -1.3 ps at FF on four output hop to skid paths. The repair stage now puts its slew buffers halfway to the farthest load in LVT, and the final stage swaps the launching registers of thin hold paths to RVT in place (b61ba9b). Its second `signoff run`, on the repaired top, had by the landing passed every check it reported but two (hold and slew are met): setup -2.5 ps at SS at one clock gate enable of the configuration decoder, because the slew buffer halfway along one net now also feeds that net's near load, and `lvs` `gds/wires`, seven M2 wires near the new buffers missing from the GDS; drc and the checks after it had not reported. The top is therefore **not signed off** on the current RTL. Next: slew buffers that take only a net's far loads, the cause of the missing GDS wires, then a full `signoff run`; both misses stand in `signoff/pending`.
+- The ECO revision has not been rebuilt on the new base. Its flow, its constraint patch and its sign-off configuration stand, but its figures below come from the base before the stream change (b44e1f7) and are not true of the current RTL. It is open, as is a full pass of `make signoff` on the current commit.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes for both revisions, design review table (R1 to R52) | done |
+| Specification, interface, integration notes for both revisions, design review table (R1 to R54) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
-| RTL of lane and top | changed after freeze with reasons: lane assertions (R20), output skid (R16), collector beat selection (R40, routed), output hop (R44), output skid read by pointer (R45), two-entry buffers clocked by their write pointer (R48); R45 routed as top A (study), R48 not yet routed |
-| Top and lane benches, coverage, mutants | pass on the current RTL (lane: full sign-off at e21d416 and on the rebuild of 99c5e58; top: `--only lock,design,bench,coverage,mutants` at cd3c2dd; both levels: CI); the two lane survivors are proved equivalent by `make mutant-proofs` |
-| Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL at e21d416, and again on each rebuild since, the last at 343e515 on the machine of this landing (same figures) |
-| Top floorplan, grid, placement, scan, clock trees, repair | top F (current flow and RTL) built from synthesis on this machine (`runs/2026-12-26_flow_f.rst`) |
-| Top global and detailed route, GDS, full `signoff run` | top F routed with 0 markers; full `signoff run` on it: **SIGNOFF PASS**, 29 passed (`runs/signoff/dce_top.txt`) |
-| Top repair on the routed database | threshold swaps in place, no route: met setup, slew, port skew and shift-mode hold on top F; the buffering path still reroutes the whole die and stopped on DRT-1231 on every routed top that took it |
-| ECO revision | built on the signed-off base (`flow/top_eco`, `eco/`, `doc/eco_revision.rst`), routed with 0 markers, equivalent to the base, hand-off views written; full `signoff run signoff/dce_top_eco.toml`: **SIGNOFF PASS**, 30 passed (`runs/signoff/dce_top_eco.txt`) |
+| RTL of lane and top | changed after freeze with reasons: lane assertions (R20, armed in every build R53), output skid (R16), collector beat selection (R40, routed), output hop (R44), output skid read by pointer (R45), two-entry buffers clocked by their write pointer (R48), both streams in reset (R54) |
+| Top and lane benches, coverage, mutants, faults | pass on the current RTL: lane at 70884d5 (full sign-off), top `--only lock,design,bench,coverage,mutants` at ec1804a and in the top's full runs of this page; both levels in CI |
+| Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL, rebuilt from synthesis at 70884d5 (same netlist and views as every rebuild since e21d416) |
+| Top floorplan, grid, placement, scan, clock trees, repair | rebuilt from synthesis on the current RTL with the reset pin in the east strip (`runs/2026-12-27_reset_rebuild.rst`) |
+| Top global and detailed route, GDS, full `signoff run` | rebuilt top routed with 0 markers (6,081 s) and repaired (0 markers); full `signoff run` of 4800932 stopped with two misses (slew, FF hold), fixed in the flow at b61ba9b; second full run on the repaired top unfinished at the landing: setup -2.5 ps (1 endpoint) and 7 wires missing from the GDS, every other reported check passed (`runs/2026-12-27_reset_rebuild.rst`) |
+| Top repair on the routed database | threshold swaps in place; buffers halfway along the nets still near the slew limit, with a route of the whole die (0 markers); launching registers of thin hold paths to RVT in the final stage |
+| ECO revision | built and signed off on the base before the stream change (b44e1f7, `runs/signoff/dce_top_eco.txt`); not rebuilt on the current base: open |
 
 ## RTL freeze
 
@@ -69,6 +68,8 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | ECO revision: equivalent to the base, lanes and clock trees frozen | equivalent | proved (311,646 points, `scripts/eco_equiv.py`); sign-off's frozen check 4 of 4 | `make top-eco-rev` and the same run | b44e1f7 |
 | ECO revision: IR drop, power at SS | 2.0% top | 1.70%; 716.8 mW, an estimate | same | b44e1f7 |
 
+The top's rows that name ec4b878 and the ECO revision's rows that name b44e1f7 describe the layouts before the stream change (R54), which the current RTL no longer builds; the rebuilt top's own sign-off figures are still to come (see Status). The lane's rows hold for the current RTL, whose lane netlist is unchanged.
+
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
 ## Layout
@@ -79,7 +80,7 @@ Paths through the SRAMs rest on their typical-only views, so every timing figure
 | `rtl/lane`, `rtl/top` | Lane and top RTL, one module a file |
 | `tb` | Top and lane benches, behavioural models of the three SRAMs |
 | `model` | Reference model and vector generator |
-| `tests/cases` | Generated vectors (regenerate with `python3 model/gen_cases.py --depth 8 --out tests/cases`) |
+| `tests/cases` | Generated vectors (regenerate with `python3 model/gen_cases.py --depth 8 --out tests/cases`), and in `tests/cases/faults` the patches that sign-off's faults check plants (written here, not generated) |
 | `flow/sdc` | Sign-off constraints by level and mode |
 | `flow/lane`, `flow/top` | Synthesis settings and the layout stages of each level |
 | `signoff` | Sign-off configurations, the specification's limits and `pending`, the list of open misses with their figures |
@@ -96,7 +97,7 @@ The project needs the tools of the `chip` machine, used where they are installed
 make ci
 ```
 
-`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It passed in a clean clone of commit b44e1f7 in 17 minutes on 6 cores beside a sign-off run. In a clean clone of commit 3889ec1 it passed at its second try: the first stopped in the sign-off command's mutants step, which could not start a bench script that it had just written ("Text file busy"), a transient of the command itself (see Known weaknesses).
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It passed in a clean clone of commit 70884d5 in about 23 minutes on 3 cores beside the top's detailed route, and in a clean clone of b44e1f7 in 17 minutes on 6 cores. In a clean clone of commit 3889ec1 it passed at its second try: the first stopped in the sign-off command's mutants step, which could not start a bench script that it had just written ("Text file busy"), a transient of the command itself (see Known weaknesses).
 
 Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutants, from the RTL alone, about 7 minutes on 2 cores), `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed and extracted database, which the final stage reads), `make top-eco-rev` (the ECO revision on the routed base: database, GDS, equivalence proof and picture) and `make top-eco-rev-views` (its hand-off views).
 
@@ -106,11 +107,11 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 
 | Check | What it holds | Last result |
 |---|---|---|
-| `make four-state-sim` | Icarus four-state simulation of top (RTL, lane from its synthesized netlist) and lane: no control output unknown after a one-cycle `core_rst_n` | PASS on ec4b878 |
+| `make four-state-sim` | Icarus four-state simulation of top (RTL, lane from its synthesized netlist) and lane: no control output unknown after a one-cycle `core_rst_n` | PASS at 751b592 (top RTL of ec1804a, lane netlist unchanged) |
 | `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases of ec4b878: lane 27,849, top 24,127, total 246,919, SLVT 6.2% |
 | `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the final top F (ec4b878) |
 | `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF; prints the worst hold inside one lane | PASS on routed top F (ec4b878): SS setup +11.1 ps, insertion 553.5 ps, skew 76.4 ps; FF hold +4.8 ps, insertion 377.9 ps, skew 73.4 ps; worst hold inside a lane +5.7 ps at FF (u_lane7, packer), so the lane's +3.9 ps alone holds in the top |
-| `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the rebuilt lane's netlist (lane of 343e515, unchanged since) |
+| `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the lane rebuilt at 70884d5 (same netlist as every rebuild since 343e515) |
 | `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the final top F (ec4b878) and lane netlists: all 40 chains shift, broken chains are detected |
 
 
@@ -146,3 +147,5 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - The lane's own gate-level runs hold no assertion, since the netlist has none; the lane assertions run in the lane and top RTL benches and in the top's gate-level runs, whose lanes run as RTL. No top run shifts (`no run toggles the clock scan_clk`), so the assertions through scan shift are checked in the lane bench alone, at the functional clock period.
 - `core_rst_n` reaches the output skid's first count register within the cycle, with 410 ps outside, so the reset pin stands in the east strip's gap of the south edge and its wire runs north along the strip. At global route of the rebuilt base the path had +92.0 ps at SS (probe on `7_1_grt_repair.odb`).
 - The top bench times its reset windows from tick 1 at power-on, while `core_rst_n` is already sampled low at the edge before, so the first window is one cycle looser than every later one.
+- Sign-off reads hold about 3 ps below the flow's own timing on the output hop to skid paths (-1.3 ps against +1.7 ps on the rebuilt top of 4800932). The final stage swaps the launching registers of paths within 5 ps at FF to RVT; the flow's margin is that guess, not a measured bound.
+- The repair stage's slew buffers need a detailed route of the whole die (44 to 57 minutes on 14 threads); on the rebuilt top it ended with 0 markers, unlike the buffering routes of top F, which stopped on DRT-1231.
