@@ -134,9 +134,15 @@ before the landing, it had reported:
 - ``lvs``: 6 of 7, ``gds/wires``: 7 wires, vias or pins of the database are
   missing from the GDS, on M2 at (361.956, 162.693), (224.574, 170.487),
   (74.676, 175.347), (344.274, 176.427), (122.556, 179.667) um and 2 more,
-  in the central channel near the new buffers. The run of 4800932, whose
-  repair route had the buffers at the drivers, passed this check. The
-  cause was not looked into.
+  in the central channel near the new buffers. Cause: the final stage of
+  b61ba9b extracted in the session that then wrote the DEF, netlist and
+  database after that, but ``extract_parasitics`` drops the router's
+  patches from the database in memory (the reason ``flow/top/extract.tcl``
+  exists). The DEF of that final stage held 2,224 ``RECT`` entries against
+  80,273 in the final stage before it. The final stage now extracts in a
+  session of its own, as the repair stage does; run on the same repaired
+  database in a scratch folder it wrote a DEF with 80,289 ``RECT`` entries
+  and the same timing and swaps. It has not yet been through sign-off.
 
 The run was still going (drc, power, ir, clocks and the checks after them)
 when the session landed, so it has no verdict here. The top is not signed

@@ -7,10 +7,11 @@ open_stage 7_4_eco.odb
 set block [ord::get_db_block]
 set final $::env(TOP_BUILD)/8_final
 
-# Extract and time at both corners with the lanes' views
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final.spef
+# Extract in a session of its own and time at both corners with the lanes' views
+# extract_parasitics drops the router's patches from the database in memory,
+# and this stage writes the database, DEF and netlist after its swaps.
+exec env TOP_EXTRACT_INPUT=$::env(TOP_BUILD)/7_4_eco.odb TOP_EXTRACT_OUTPUT=$final.spef \
+  openroad -no_init -no_splash -exit $::env(PROJECT_ROOT)/flow/top/extract.tcl >@ stdout 2>@ stderr
 read_spef $final.spef
 read_sdc $::env(PROJECT_ROOT)/flow/top/dce_top_flow.sdc
 set_propagated_clock [all_clocks]
