@@ -144,9 +144,18 @@ before the landing, it had reported:
   database in a scratch folder it wrote a DEF with 80,289 ``RECT`` entries
   and the same timing and swaps. It has not yet been through sign-off.
 
-The run was still going (drc, power, ir, clocks and the checks after them)
-when the session landed, so it has no verdict here. The top is not signed
-off on the current RTL.
+Later in the same run: power, macros, exceptions, clocks (13 of 13, the
+port skew among them), constrained, sdc, ir, levels, goals and faults (3 of
+3) passed. ``routing`` (5 of 21) and ``drc`` (2 of 9) failed on the marks
+that the lost patches leave, for example::
+
+   fail rules/Corner_Spacing/M3: 4109 in .../routing/violations.txt
+   fail rule/V1.M2.EN.2: 33416 of 'enclosure of V1 by M2 on one side : 5nm'
+
+with the same seven missing wires as ``lvs``. The run had not printed its
+verdict (record check) when the session landed. The top is not signed off
+on the current RTL; routing, drc and lvs need the final stage of d51c5bd
+and a new run.
 
 Not run
 -------

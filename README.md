@@ -15,7 +15,7 @@ Figures on this page name the commit of the run that made them.
 - Both stream handshakes act as soon as a reset is sampled (review row R54): `m_axis_tvalid` is low from the cycle after the first edge that samples `core_rst_n` low, and `s_axis_tready` is low before every edge that resets the ingest. The top bench checks both reset windows in every run and ends each run with a reset drill (record `runs/2026-12-27_stream_reset.rst`).
 - The lane's 19 assertions are armed in every sign-off build, idle in scan shift until a reset, and hold through one-cycle resets in mid-traffic (R53, record `runs/2026-12-27_lane_assertions.rst`). Sign-off's faults check plants a broken lane assertion and the two old stream forms (`tests/cases/faults`) in every run of lane, top and ECO revision.
 - The lane synthesizes to the same netlist as before its assertion change. Rebuilt from synthesis at 70884d5, its views equal the committed copy, and its full `signoff run` gave **SIGNOFF PASS** with 30 items passed (`runs/signoff/dce_lane.txt`).
-- The top was rebuilt from synthesis on the new RTL, with the reset pin moved to the east strip's gap of the south edge (record `runs/2026-12-27_reset_rebuild.rst`). Its first full `signoff run` (4800932) was stopped once its two misses were known, with every other reported check passed: slew over the limit on two central-channel wires (344.6 and 338.1 ps against 320 ps at SS) and hold -1.3 ps at FF on four output hop to skid paths. The repair stage now puts its slew buffers halfway to the farthest load in LVT, and the final stage swaps the launching registers of thin hold paths to RVT in place (b61ba9b). Its second `signoff run`, on the repaired top, had by the landing passed every check it reported but two (hold and slew are met): setup -2.5 ps at SS at one clock gate enable of the configuration decoder, because the slew buffer halfway along one net now also feeds that net's near load, and `lvs` `gds/wires`, seven M2 wires near the new buffers missing from the GDS, because the final stage then extracted in the session that writes the database (fixed in the flow since, not yet through sign-off); drc and the checks after it had not reported. The top is therefore **not signed off** on the current RTL. Next: slew buffers that take only a net's far loads, then the final stage again and a full `signoff run`; both misses stand in `signoff/pending`.
+- The top was rebuilt from synthesis on the new RTL, with the reset pin moved to the east strip's gap of the south edge (record `runs/2026-12-27_reset_rebuild.rst`). Its first full `signoff run` (4800932) was stopped once its two misses were known, with every other reported check passed: slew over the limit on two central-channel wires (344.6 and 338.1 ps against 320 ps at SS) and hold -1.3 ps at FF on four output hop to skid paths. The repair stage now puts its slew buffers halfway to the farthest load in LVT, and the final stage swaps the launching registers of thin hold paths to RVT in place (b61ba9b). Its second `signoff run`, on the repaired top, met hold and slew and failed on two causes: setup -2.5 ps at SS at one clock gate enable of the configuration decoder, because the slew buffer halfway along one net now also feeds that net's near load, and `lvs` `gds/wires`, seven M2 wires near the new buffers missing from the GDS, because the final stage then extracted in the session that writes the database (fixed in the flow since, not yet through sign-off), which also failed `routing` and `drc` on the marks the lost patches leave; clocks, ir, power, goals and faults passed. The top is therefore **not signed off** on the current RTL. Next: slew buffers that take only a net's far loads, then the final stage again and a full `signoff run`; both misses stand in `signoff/pending`.
 - The ECO revision has not been rebuilt on the new base. Its flow, its constraint patch and its sign-off configuration stand, but its figures below come from the base before the stream change (b44e1f7) and are not true of the current RTL. It is open, as is a full pass of `make signoff` on the current commit.
 
 | Item | State |
