@@ -220,7 +220,10 @@ if {[dict size $slow_nets] > 300} {
 # buffer. On routed top F (flow of commit 343e515) the buffers' route of
 # this stage reworked the whole die and stopped on DRT-1231 at a scan input
 # in its third iteration, 45 minutes in.
-# The buffer stands halfway to the net's farthest load, in LVT. The slow
+# The buffer stands halfway to the net's farthest load, in LVT, and drives
+# only the loads beyond it: on the rebuilt top of commit b61ba9b a buffer
+# that took every load of net10649 put its delay on the path to the near
+# load, 66 um back, and sign-off read setup -2.5 ps at SS there. The slow
 # nets are single wires of 120 to 140 um along the central channel, whose
 # own resistance sets the far pin's slew: with an RVT BUFx4f at the driver
 # the rebuilt top of commit 4800932 still read 344.6 and 338.1 ps there, and
@@ -259,20 +262,37 @@ dict for {name entry} $slow_nets {
   lassign [$driver getLocation] x y
   set far_x $x
   set far_y $y
-  foreach iterm [[sta::sta_to_db_net $sta_net] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] load_x load_y
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] load_x load_y
+    lappend loads [list $pin $load_x $load_y]
     if {abs($load_x - $x) + abs($load_y - $y) > abs($far_x - $x) + abs($far_y - $y)} {
       set far_x $load_x
       set far_y $load_y
     }
   }
-  set mid_x [expr {($x + $far_x) / 2.0 / $dbu}]
-  set mid_y [expr {($y + $far_y) / 2.0 / $dbu}]
-  insert_buffer -net $sta_net -buffer_cell BUFx4f_ASAP7_75t_L -location [list $mid_x $mid_y] \
+  set mid_x [expr {($x + $far_x) / 2.0}]
+  set mid_y [expr {($y + $far_y) / 2.0}]
+  # The buffer takes the loads nearer to it than to the driver; the others
+  # stay on the driver, which then sees only their wire and the buffer's pin.
+  set far_pins {}
+  set near 0
+  foreach load $loads {
+    lassign $load pin load_x load_y
+    if {abs($load_x - $mid_x) + abs($load_y - $mid_y) < abs($load_x - $x) + abs($load_y - $y)} {
+      lappend far_pins $pin
+    } else {
+      incr near
+    }
+  }
+  if {![llength $far_pins]} {
+    error "eco: net $name has no load beyond the middle of its span"
+  }
+  insert_buffer -load_pins $far_pins -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}]] \
     -buffer_name eco_slew_buffer -net_name eco_slew_net
-  puts [format "net %s (%.1f ps): BUFx4f at (%.1f, %.1f), halfway from its driver %s to its farthest load" \
-    $name $slew $mid_x $mid_y [$driver getName]]
+  puts [format "net %s (%.1f ps): BUFx4f at (%.1f, %.1f), halfway from its driver %s to its farthest load, takes %d loads, %d stay on the driver" \
+    $name $slew [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}] [$driver getName] [llength $far_pins] $near]
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -152,7 +152,7 @@ $(eval $(call top_stamp,route,flow/top/route.tcl $(TOP_ROUTE_TCL),$(TOP_ROUTE_TH
 # Repair of setup and hold on the routed and extracted top (7_4_eco.odb),
 # which the final stage reads
 $(eval $(call top_stamp,eco,flow/top/eco.tcl flow/top/extract.tcl $(TOP_ROUTE_TCL),$(TOP_ROUTE_THREADS) $(TOP_DONT_USE),$(TOP_BUILD)/7_3_route.odb))
-$(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_ROUTE_TCL),$(TOP_ROUTE_THREADS),$(TOP_BUILD)/7_4_eco.odb))
+$(eval $(call top_stamp,final,flow/top/final.tcl flow/top/extract.tcl $(TOP_ROUTE_TCL),$(TOP_ROUTE_THREADS),$(TOP_BUILD)/7_4_eco.odb))
 
 $(eval $(call top_route_stage,global_route,7_1_grt.odb))
 $(eval $(call top_route_stage,grt_repair,7_1_grt_repair.odb))
