@@ -269,8 +269,18 @@ puts "cells new or resized by the repair: [llength $changed], besides $vt_swaps 
 # where fill is taken out. Three times its width in its own row served the
 # base whose output skid stood in the middle of the east strip; with the
 # skid's registers in their pins' rows the legaliser found no room for the
-# larger port drivers there (DPL-0036), so fill is cleared for 3 um or twice
-# the cell's width on each side, in its row and the four rows above and below.
+# larger port drivers there (DPL-0036), so fill was cleared for 3 um or
+# twice the cell's width on each side, in its row and the four rows above
+# and below. On the base rebuilt with the reset pin in the east strip the
+# rows of y = 200 to 260 um east of x = 500 um are 83% cells and 17% fill
+# (the 17 by 12 um box around the drivers of y = 225 to 229 um holds
+# 160.7 um2 of cells, 445 BUFx2 port drivers among them, and 27.8 um2 of
+# fill), and 39 of the 333 changed cells, all port drivers near x = 544 um,
+# found no room in that window; with 5 um and twelve rows, 7 still found
+# none. The window now spans 10 um or three times the cell's width on each
+# side and forty rows (10.8 um) above and below, so the legaliser can take
+# a driver up to about 10 um from where it stood, on nets that run about
+# 250 um to the north edge.
 set fill_rows [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
@@ -283,10 +293,10 @@ set cleared 0
 foreach inst $changed {
   set box [$inst getBBox]
   set width [expr {[$box xMax] - [$box xMin]}]
-  set margin [expr {max(2 * $width, [ord::microns_to_dbu 3.0])}]
+  set margin [expr {max(3 * $width, [ord::microns_to_dbu 10.0])}]
   set x1 [expr {[$box xMin] - $margin}]
   set x2 [expr {[$box xMax] + $margin}]
-  for {set row -4} {$row <= 4} {incr row} {
+  for {set row -40} {$row <= 40} {incr row} {
     set y [expr {[$box yMin] + $row * $row_height}]
     if {![dict exists $fill_rows $y]} continue
     set kept {}
