@@ -157,11 +157,56 @@ verdict (record check) when the session landed. The top is not signed off
 on the current RTL; routing, drc and lvs need the final stage of d51c5bd
 and a new run.
 
+Third repair and sign-off
+-------------------------
+
+Commit be20505 lets each slew buffer drive only the loads nearer to its
+place than to the driver; the others stay on the driver. A probe on the
+routed database of 4800932 with its extraction timed the path of the
+previous miss at +96.6 ps with ``_29189_`` back on ``place10649``, and the
+repair stage then wrote, for all eight buffered nets::
+
+   net net10649 (349.2 ps): BUFx4f at (83.1, 188.6), halfway from its driver place10649 to its farthest load, takes 1 loads, 1 stay on the driver
+
+The other seven nets have a single load. The stage ran in 3,098 s (its
+route of the whole die ended with 0 markers and 0 antenna violations),
+the final stage in 91 s, and the final DEF holds 80,298 ``RECT`` entries.
+The flow's own timing on the extracted result::
+
+   slow  setup WNS     8.5 ps  TNS       0.0 ps  hold WNS    18.9 ps  TNS       0.0 ps
+   fast  setup WNS   175.9 ps  TNS       0.0 ps  hold WNS     5.7 ps  TNS       0.0 ps
+
+(hold at FF after the final stage's 4 swaps to RVT).
+
+``signoff run signoff/dce_top.toml --record -j 6`` on that top passed every
+check but four, and those four failed only because their rows in
+``signoff/pending`` no longer had anything under them ("nothing fails under
+the pending row ...: remove the row"): slack, lvs, routing and drc. Its
+figures: setup +8.469 ps at SS, hold +1.246 ps at FF (``u_output.u_hop``
+to ``u_output.u_skid`` and the shift mode's equivalent), 25,944 cells after
+synthesis, 716.19 mW at SS (an estimate), 1.0009e6 um of wire. ``drc`` ran
+its deck on 392 of the die's 1,960 windows in 2,843 s. The rows were
+removed and the run repeated (next section).
+
+Sign-off of the rebuilt top
+---------------------------
+
+With ``signoff/pending`` empty, ``signoff run signoff/dce_top.toml --record
+-j 6`` on the same database gave **SIGNOFF PASS** with 30 items passed
+(``runs/signoff/dce_top.txt``; 54 minutes beside the ECO revision's route)
+and the same figures as the run before, which ``--record`` wrote to
+``runs/signoff.csv``. ``drc`` ran on 392 of 1,960 windows (2,906 s).
+
+``make cell-report`` on the final databases: lane 27,849 logic cells, top
+24,647 (the eight slew buffers, the reset path's cells and the repair's
+hold buffers beside 24,127 on top F), 247,439 in all, SLVT 6.1%: PASS.
+``make channel-check`` on the final top: PASS.
+
 Not run
 -------
 
 - The ECO revision on the rebuilt base (its build was started once and
   stopped, since its base changed with the repair).
-- ``make cell-report``, ``make channel-check``, ``make flat-timing`` and
-  ``make top-scan-sim`` on the rebuilt top.
+- ``make flat-timing`` and ``make top-scan-sim`` on the rebuilt top (see
+  below if run later in this record).
 - A full pass of ``make signoff``.

@@ -15,18 +15,18 @@ dce_lane,timed_endpoints,28542
 dce_lane,wire_length_um,241224
 dce_top,bench_ingest_stall_cycles,0
 dce_top,bench_page_interval_cycles,517
-dce_top,cell_area_um2,7390.31
+dce_top,cell_area_um2,7492.88
 dce_top,core_area_um2,188573
 dce_top,die_area_um2,189613
 dce_top,excepted_endpoints,0
 dce_top,exceptions,4
-dce_top,hold_slack_ns,0.004702
+dce_top,hold_slack_ns,0.001246
 dce_top,period_ns,0.90909
-dce_top,power_mw,716.539
-dce_top,setup_slack_ns,0.011857
-dce_top,synth_cells,25424
+dce_top,power_mw,716.195
+dce_top,setup_slack_ns,0.008469
+dce_top,synth_cells,25944
 dce_top,timed_endpoints,42416
-dce_top,wire_length_um,1.00189e+06
+dce_top,wire_length_um,1.00087e+06
 dce_top_eco,bench_ingest_stall_cycles,0
 dce_top_eco,bench_page_interval_cycles,517
 dce_top_eco,cell_area_um2,7404.48
