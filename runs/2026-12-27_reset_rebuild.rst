@@ -198,8 +198,8 @@ and the same figures as the run before, which ``--record`` wrote to
 ``runs/signoff.csv``. ``drc`` ran on 392 of 1,960 windows (2,906 s).
 
 ``make cell-report`` on the final databases: lane 27,849 logic cells, top
-24,647 (the eight slew buffers, the reset path's cells and the repair's
-hold buffers beside 24,127 on top F), 247,439 in all, SLVT 6.1%: PASS.
+24,647 (24,127 on top F; the difference was not broken down), 247,439 in
+all, SLVT 6.1%: PASS.
 ``make channel-check`` on the final top: PASS.
 
 Not run

@@ -8,6 +8,52 @@ open_stage 2_route.odb $eco_sdc
 set block [ord::get_db_block]
 set final $::env(TOP_BUILD)/8_final
 
+# Threshold swaps in place on the routed revision
+# The revision's route rebuilds every wire, so long paths come out a little
+# different from the base's: on the base rebuilt at 4800932 (repair of
+# be20505) the path from u_reset.reset_n across the die to
+# u_ingest.s_axis_tready had +8.5 ps at SS, and 25 ps more after the
+# revision's route (-17.3 ps, 14 ps of it in one inverter's wire), through
+# six RVT buffers. The routed revision is extracted in a session of its own
+# (extraction drops the router's patches from the database in memory), and
+# every RVT cell other than a register, clock gate, tie or clock buffer on a
+# path within 10 ps of failing setup at SS goes to LVT in place, up to five
+# rounds. The kit's LVT and RVT cells share outline and pins, so every wire
+# stays, and the extraction after the save holds for the swapped cells too.
+exec env TOP_EXTRACT_INPUT=$::env(TOP_BUILD)/2_route.odb TOP_EXTRACT_OUTPUT=$::env(TOP_BUILD)/2_route.spef \
+  openroad -no_init -no_splash -exit $::env(PROJECT_ROOT)/flow/top/extract.tcl >@ stdout 2>@ stderr
+read_spef $::env(TOP_BUILD)/2_route.spef
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
+report_corners "ECO revision, routed, before the swaps (extracted parasitics)"
+set vt_swaps 0
+for {set round 1} {$round <= 5} {incr round} {
+  set round_swaps 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {![llength $cell]} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match clkbuf* [$inst getName]]} continue
+      if {![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} continue
+      if {[regexp {^(DFF|SDF|ICG|TIE)} $base]} continue
+      set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+      if {$lvt eq "NULL"} continue
+      set dont_touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $lvt
+      $inst setDoNotTouch $dont_touch
+      incr round_swaps
+      puts "swap: [$inst getName] to ${base}_ASAP7_75t_L"
+    }
+  }
+  puts "setup round $round: $round_swaps cells swapped from RVT to LVT in place"
+  incr vt_swaps $round_swaps
+  if {!$round_swaps} break
+}
+puts "cells swapped from RVT to LVT in place: $vt_swaps"
+report_corners "ECO revision, routed, after the swaps (extracted parasitics, before the final extraction)"
+
 # Check the output stream's pins against the base's order
 # north_pins.txt lists the ports in the base's order, south to north on the
 # east edge; each must lie on M7 at the north edge, in its east half, and
