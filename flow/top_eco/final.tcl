@@ -52,6 +52,41 @@ for {set round 1} {$round <= 5} {incr round} {
   if {!$round_swaps} break
 }
 puts "cells swapped from RVT to LVT in place: $vt_swaps"
+
+# The drivers of nets with a pin within 10% of the slew limit go to LVT too
+# The revision's route took xfer_out[335]'s output buffer from under 272 ps
+# in the base to 344.5 ps at SS (revision of b608ecb): the net runs 137 um
+# east through the rows where the moved ports' nets now run west on M6.
+# scan_en and test_mode are freed for the check, as sign-off reads them.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition 288 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set_max_transition 1000000 [current_design]
+set slew_swaps 0
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match clkbuf* [$inst getName]]} continue
+      if {![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} continue
+      if {[regexp {^(DFF|SDF|ICG|TIE)} $base]} continue
+      set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+      if {$lvt eq "NULL"} continue
+      set dont_touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $lvt
+      $inst setDoNotTouch $dont_touch
+      incr slew_swaps
+      puts [format "slew: %s (%.1f ps at %s) driver %s to %s_ASAP7_75t_L" [get_full_name [get_nets -of_objects [get_pins $pin]]] $slew $pin [$inst getName] $base]
+    }
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "final: unread slew line '$line'"
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "slew: drivers swapped from RVT to LVT in place: $slew_swaps"
 report_corners "ECO revision, routed, after the swaps (extracted parasitics, before the final extraction)"
 
 # Check the output stream's pins against the base's order

@@ -20,6 +20,33 @@ report_checks -path_delay max -scenes slow -from [get_ports m_axis_tready] -form
 report_checks -path_delay max -scenes slow -from [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser}] -digits 1
 report_checks -path_delay max -scenes slow -to [get_ports s_axis_tready] -digits 1
 
+# Drivers of nets whose slew is thin in the base
+# The revision routes the whole die again, and on the base rebuilt at
+# 4800932 (repair of be20505) that route took the pin xfer_out[335]'s
+# buffer from under the 320 ps limit to 344.5 ps at SS (sign-off of the
+# revision of b608ecb), driven by an RVT INVx2. Every inverter or buffer that
+# drives a net with a pin at 85% of the limit or more in the base's
+# extraction (272 ps at SS, scan_en and test_mode free as sign-off reads
+# them) is sized one step up below.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition 272 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set_max_transition 1000000 [current_design]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set thin_slew_drivers [dict create]
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      dict set thin_slew_drivers [get_full_name [get_cells -of_objects $driver]] $slew
+    }
+  } elseif {[regexp {VIOLATED} $line]} {
+    error "move: unread slew line '$line'"
+  }
+}
+puts "drivers of nets with a pin at 272 ps or more in the base: [dict size $thin_slew_drivers]"
+
 # Note every cell's place and master
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -154,8 +181,11 @@ puts "cells on the moved ports' nets: [llength $port_cells]"
 
 # Estimate the new wires on M6 and M7
 # They run west on M6 and north on M7, whose resistance is about half the
-# average of the top's signal wires.
-set_wire_rc -signal -layer M6
+# average of the top's signal wires. With M6's own values the estimate came
+# out 1.5 times faster than the extraction of the routed revision (51.4 ps
+# against 78.3 ps in the wire to m_axis_tdata[32], revision of b608ecb), so
+# the estimate takes M6's capacitance and 1.5 times its resistance.
+set_wire_rc -signal -resistance 1.71E-02 -capacitance 1.44E-01
 estimate_parasitics -placement
 report_corners "pins moved, before repair (placement parasitics)"
 
@@ -192,6 +222,26 @@ for {set round 1} {$round <= [llength $sizes]} {incr round} {
   if {!$upsized} break
 }
 set_max_transition 1000000 [current_design]
+set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set thin_sized 0
+dict for {name slew} $thin_slew_drivers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match clkbuf* $name]} continue
+  if {![regexp {^((BUF|INV)x\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size family flavour]} {
+    puts "thin slew: $name ([[$inst getMaster] getName]) is not a buffer or inverter, left as it is"
+    continue
+  }
+  set family_sizes [expr {$family eq "INV" ? $inverter_sizes : $sizes}]
+  set next [lsearch -exact $family_sizes $size]
+  if {$next < 0 || $next + 1 >= [llength $family_sizes]} continue
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $name [lindex $family_sizes [expr {$next + 1}]]_ASAP7_75t_$flavour
+  $inst setDoNotTouch $dont_touch
+  incr thin_sized
+  puts [format "thin slew: %s sized up to %s (%.1f ps in the base)" $name [lindex $family_sizes [expr {$next + 1}]] $slew]
+}
+puts "drivers of thin-slew nets sized one step up: $thin_sized"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
@@ -241,6 +291,27 @@ for {set round 1} {$round <= 5} {incr round} {
   if {!$round_swaps} break
 }
 
+# The sizing also takes the cells between the skid and the ports' drivers
+# With the ports' drivers alone open to it, the sizing left +1.4 ps at SS on
+# the rebuilt base with M6's resistance, and the routed revision read
+# -13.8 ps at m_axis_tdata[70]; with the estimate below, which that route
+# showed to be right, the same sizing left -17.0 ps over many ports, the
+# read pointer's fanout buffers and the multiplexers being dont_touch. Open
+# to the sizing as well, they took a probe of this stage to +5.9 ps.
+set sizable 0
+foreach path [find_timing_paths -path_delay max -scenes slow -to $output_beats -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max 40] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {![llength $cell]} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![$inst isDoNotTouch]} continue
+    if {[regexp {^(DFF|SDF|ICG|TIE)} [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    incr sizable
+  }
+}
+puts "cells on the output stream's paths within 40 ps opened to the sizing: $sizable"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 40 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
