@@ -568,11 +568,21 @@ Every run that decided something has a record in this folder. The table lists th
      - ``2026-12-27_stream_reset.rst``
    * - 2026-12-27 lane and top rebuilt for the stream reset: reset pin in the east strip, repair with slew buffers halfway, hold swaps in the final stage
      - lane, top
-     - lane SIGNOFF PASS; top routed (0 markers), sign-off unfinished: setup -2.5 ps at one clock gate enable, 7 wires missing from the GDS
-     - -2.5 (SS, top)
-     - -2.5
-     - met (FF, top)
+     - lane SIGNOFF PASS; top SIGNOFF PASS (30 items) after slew buffers on far loads only and the final stage's extraction in a session of its own
+     - +8.5 (SS, top)
+     - 0
+     - +1.2 (FF, top, shift)
      - 0
      - 0 markers
      - 
      - ``2026-12-27_reset_rebuild.rst``
+   * - 2026-12-27 ECO revision rebuilt on the signed-off base
+     - ECO revision
+     - routed (0 markers), equivalence proved; sign-off fails on setup at one output port and slew at one buffer input
+     - -13.6 (SS, m_axis_tdata[70])
+     - -13.6
+     - +6.5 (FF, flow)
+     - 0
+     - 0 markers
+     - 
+     - ``2026-12-27_top_eco_rebuild.rst``

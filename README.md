@@ -4,7 +4,7 @@ Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-se
 
 <img src="runs/dce_top_routed.png" width="440" alt="Routed top: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
 
-The top picture is the routed top rebuilt on the current RTL (`flow/top/image.py` on its final database, flow of b61ba9b, not signed off): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, the pass-through stages stand in the middle columns' channels, and the reset pin sits at the east end of the south edge. The ECO revision's picture, `runs/dce_top_eco_routed.png`, is of the revision on the base before the stream change (b44e1f7), with the output stream's pins along the east part of the north edge. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
+The top picture is the signed-off top rebuilt on the current RTL (`flow/top/image.py` on its final database, flow of be20505): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, the pass-through stages stand in the middle columns' channels, and the reset pin sits at the east end of the south edge. The ECO revision's picture, `runs/dce_top_eco_routed.png`, is of the revision rebuilt on that base (b608ecb, not signed off), with the output stream's pins along the east part of the north edge. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
@@ -15,20 +15,20 @@ Figures on this page name the commit of the run that made them.
 - Both stream handshakes act as soon as a reset is sampled (review row R54): `m_axis_tvalid` is low from the cycle after the first edge that samples `core_rst_n` low, and `s_axis_tready` is low before every edge that resets the ingest. The top bench checks both reset windows in every run and ends each run with a reset drill (record `runs/2026-12-27_stream_reset.rst`).
 - The lane's 19 assertions are armed in every sign-off build, idle in scan shift until a reset, and hold through one-cycle resets in mid-traffic (R53, record `runs/2026-12-27_lane_assertions.rst`). Sign-off's faults check plants a broken lane assertion and the two old stream forms (`tests/cases/faults`) in every run of lane, top and ECO revision.
 - The lane synthesizes to the same netlist as before its assertion change. Rebuilt from synthesis at 70884d5, its views equal the committed copy, and its full `signoff run` gave **SIGNOFF PASS** with 30 items passed (`runs/signoff/dce_lane.txt`).
-- The top was rebuilt from synthesis on the new RTL, with the reset pin moved to the east strip's gap of the south edge (record `runs/2026-12-27_reset_rebuild.rst`). Its first full `signoff run` (4800932) was stopped once its two misses were known, with every other reported check passed: slew over the limit on two central-channel wires (344.6 and 338.1 ps against 320 ps at SS) and hold -1.3 ps at FF on four output hop to skid paths. The repair stage now puts its slew buffers halfway to the farthest load in LVT, and the final stage swaps the launching registers of thin hold paths to RVT in place (b61ba9b). Its second `signoff run`, on the repaired top, met hold and slew and failed on two causes: setup -2.5 ps at SS at one clock gate enable of the configuration decoder, because the slew buffer halfway along one net now also feeds that net's near load, and `lvs` `gds/wires`, seven M2 wires near the new buffers missing from the GDS, because the final stage then extracted in the session that writes the database (fixed in the flow since, not yet through sign-off), which also failed `routing` and `drc` on the marks the lost patches leave; clocks, ir, power, goals and faults passed. The top is therefore **not signed off** on the current RTL. Next: slew buffers that take only a net's far loads, then the final stage again and a full `signoff run`; both misses stand in `signoff/pending`.
-- The ECO revision has not been rebuilt on the new base. Its flow, its constraint patch and its sign-off configuration stand, but its figures below come from the base before the stream change (b44e1f7) and are not true of the current RTL. It is open, as is a full pass of `make signoff` on the current commit.
+- The top was rebuilt from synthesis on the new RTL, with the reset pin moved to the east strip's gap of the south edge, and is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 30 items passed on the database of the be20505 flow (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_reset_rebuild.rst`). Two runs before it failed: the first on slew and FF hold, the second on setup (-2.5 ps, a slew buffer that also fed its net's near load) and on the router's patches that the final stage lost; the repair stage's slew buffers now drive only the loads beyond them, and the final stage extracts in a session of its own.
+- The ECO revision was rebuilt on the signed-off base (b608ecb) and is **not signed off** (record `runs/2026-12-27_top_eco_rebuild.rst`): its `signoff run` failed `slack`, setup -13.6 ps at SS at one output port, `m_axis_tdata[70]` (85 ps in its 200 um wire to the north edge behind the output skid's read-pointer fanout, with the revision's 455 ps stream budgets), and `electrical`, slew 344.5 ps at `xfer_out[335]`'s output buffer, whose net the revision's route of the whole die made slower; every other check passed (frozen, lvs, clocks, ir among them). Commit 5445995 sizes the read-pointer fanout on a wire estimate that the route measured, and swaps the drivers of slow nets to LVT after the route; its revision build was not through sign-off at this landing. Both misses stand in `signoff/pending`; the revision's figures in the table below come from the base before the stream change (b44e1f7). A full pass of `make signoff` on the current commit is open.
 
 | Item | State |
 |---|---|
 | Specification, interface, integration notes for both revisions, design review table (R1 to R54) | done |
 | Reference model (encoder and decoder) and generated vectors | done |
 | RTL of lane and top | changed after freeze with reasons: lane assertions (R20, armed in every build R53), output skid (R16), collector beat selection (R40, routed), output hop (R44), output skid read by pointer (R45), two-entry buffers clocked by their write pointer (R48), both streams in reset (R54) |
-| Top and lane benches, coverage, mutants, faults | pass on the current RTL: lane at 70884d5 (full sign-off), top `--only lock,design,bench,coverage,mutants` at ec1804a and in the top's full runs of this page; both levels in CI |
+| Top and lane benches, coverage, mutants, faults | pass on the current RTL: lane at 70884d5 and top at c1e2e30 (full sign-off runs); both levels in CI |
 | Lane layout, hand-off views, full `signoff run` | **SIGNOFF PASS** on the current RTL, rebuilt from synthesis at 70884d5 (same netlist and views as every rebuild since e21d416) |
 | Top floorplan, grid, placement, scan, clock trees, repair | rebuilt from synthesis on the current RTL with the reset pin in the east strip (`runs/2026-12-27_reset_rebuild.rst`) |
-| Top global and detailed route, GDS, full `signoff run` | rebuilt top routed with 0 markers (6,081 s) and repaired (0 markers); full `signoff run` of 4800932 stopped with two misses (slew, FF hold), fixed in the flow at b61ba9b; second full run on the repaired top unfinished at the landing: setup -2.5 ps (1 endpoint) and 7 wires missing from the GDS, every other reported check passed (`runs/2026-12-27_reset_rebuild.rst`) |
-| Top repair on the routed database | threshold swaps in place; buffers halfway along the nets still near the slew limit, with a route of the whole die (0 markers); launching registers of thin hold paths to RVT in the final stage |
-| ECO revision | built and signed off on the base before the stream change (b44e1f7, `runs/signoff/dce_top_eco.txt`); not rebuilt on the current base: open |
+| Top global and detailed route, GDS, full `signoff run` | routed with 0 markers (6,081 s), repaired on the routed database (0 markers, 3,098 s); **SIGNOFF PASS**, 30 items, at c1e2e30 on the database of the be20505 flow (`runs/signoff/dce_top.txt`) |
+| Top repair on the routed database | threshold swaps in place; LVT buffers halfway along the nets still near the slew limit, driving only the loads beyond them, with a route of the whole die (0 markers); launching registers of thin hold paths to RVT in the final stage |
+| ECO revision | rebuilt on the signed-off base (move 184 s, route of the whole die 4,642 s, 0 markers, equivalence proved): `signoff run` fails `slack` (-13.6 ps at `m_axis_tdata[70]`) and `electrical` (one pin at 344.5 ps), both in `signoff/pending`; the move and final stages of 5445995 aim at both, not yet through sign-off. The revision on the base before the stream change was signed off (b44e1f7, `runs/signoff/dce_top_eco.txt`) |
 
 ## RTL freeze
 
@@ -54,21 +54,21 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | Lane static IR drop | at most 1.0% | 0.93% (5.85 mV), an estimate since the memories' power is Liberty's | same | e21d416 |
 | Lane power at SS | | 86.2 mW, an estimate | same | e21d416 |
 | Top outline | 1.6:1 from the lane | 551.232 x 343.980 um (1.603:1) | runs/dce_top_place.rst | 8f33ab1 |
-| Top cells | about 16,000 | 25,424 after synthesis (sign-off's count; ceiling 32,000), 24,127 logic cells | full `signoff run` of routed top F (`runs/signoff/dce_top.txt`) | ec4b878 |
-| SLVT share | at most 35% | lane 7.3%, top 0.0%, 6.2% over all logic cells | `make cell-report` on the final databases of ec4b878 | ec4b878 |
-| Placed cells in total | about 224,000 | 246,919 (8 x 27,849 + 24,127, no buffers, ties or taps); top 24,127 against 16,000 | `make cell-report` on the final databases of ec4b878 | ec4b878 |
-| Top setup and hold, extracted, 5% OCV | met | met: setup +11.9 ps (SS, func); hold +4.8 ps (FF, func), +4.7 ps (FF, shift) | full `signoff run` of routed top F with the repair stage of ec4b878 | ec4b878 |
-| Top slew, extracted | 320 ps | met: no pin over at any corner; clock slew 32.8 ps, port skew 43.97 ps against 45.45 ps (`clocks` 13 of 13) | same | ec4b878 |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | met, routed and extracted: 553.5 ps and 76.4 ps at SS, 377.9 ps and 73.4 ps at FF (lanes' figures from their views, which rest on the memories' typical-only timing: estimates) | `make flat-timing` on the final netlists of ec4b878 | ec4b878 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.70% (worse supply) | `signoff run` (ir) | e21d416 (lane), ec4b878 (top) |
-| Top power at SS | | 716.5 mW with the eight lanes, an estimate | full `signoff run` of routed top F | ec4b878 |
+| Top cells | about 16,000 | 25,944 after synthesis (sign-off's count; ceiling 32,000), 24,647 logic cells | full `signoff run` of the rebuilt top (`runs/signoff/dce_top.txt`), `make cell-report` | c1e2e30 |
+| SLVT share | at most 35% | lane 7.3%, top 0.0%, 6.1% over all logic cells | `make cell-report` on the final databases | c1e2e30 |
+| Placed cells in total | about 224,000 | 247,439 (8 x 27,849 + 24,647, no buffers, ties or taps); top 24,647 against 16,000 | `make cell-report` on the final databases | c1e2e30 |
+| Top setup and hold, extracted, 5% OCV | met | met: setup +8.5 ps (SS, func); hold +1.9 ps (FF, func), +1.2 ps (FF, shift) | full `signoff run` of the rebuilt top | c1e2e30 |
+| Top slew, extracted | 320 ps | met: no pin over at any corner; clock slew 42.8 ps, port skew 44.5 ps against 45.45 ps (`clocks` 13 of 13) | same | c1e2e30 |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | met, routed and extracted: 549.2 ps and 69.5 ps at SS, 372.7 ps and 72.4 ps at FF (lanes' figures from their views, which rest on the memories' typical-only timing: estimates) | `make flat-timing` on the final netlists | c1e2e30 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.70% (VSS; VDD 1.57%) | `signoff run` (ir) | e21d416 (lane), c1e2e30 (top) |
+| Top power at SS | | 716.2 mW with the eight lanes, an estimate | full `signoff run` of the rebuilt top | c1e2e30 |
 | ECO revision: output stream on the north edge's east half, same order | every `m_axis_*` port | 518 pins on M7 from 451.1 to 549.7 um, west to east in the base's south-to-north order (checked by the final stage) | `make top-eco-rev-views` | b44e1f7 |
 | ECO revision: instances moved | at most 5% of the top's | 304 (0.61% of 49,469); 0 added, 0 removed, 1,049 resized | full `signoff run signoff/dce_top_eco.toml` (goals, frozen) | b44e1f7 |
 | ECO revision: setup and hold, extracted, 5% OCV, 455 ps on the streams | met | setup +14.8 ps (SS); hold +5.6 ps (FF, func), +4.0 ps (FF, shift) | same | b44e1f7 |
 | ECO revision: equivalent to the base, lanes and clock trees frozen | equivalent | proved (311,646 points, `scripts/eco_equiv.py`); sign-off's frozen check 4 of 4 | `make top-eco-rev` and the same run | b44e1f7 |
 | ECO revision: IR drop, power at SS | 2.0% top | 1.70%; 716.8 mW, an estimate | same | b44e1f7 |
 
-The top's rows that name ec4b878 and the ECO revision's rows that name b44e1f7 describe the layouts before the stream change (R54), which the current RTL no longer builds; the rebuilt top's own sign-off figures are still to come (see Status). The lane's rows hold for the current RTL, whose lane netlist is unchanged.
+The ECO revision's rows that name b44e1f7 describe the revision on the base before the stream change (R54), which the current RTL no longer builds; the revision rebuilt on the current base misses setup (see Status). The lane's rows hold for the current RTL, whose lane netlist is unchanged.
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
@@ -108,11 +108,11 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 | Check | What it holds | Last result |
 |---|---|---|
 | `make four-state-sim` | Icarus four-state simulation of top (RTL, lane from its synthesized netlist) and lane: no control output unknown after a one-cycle `core_rst_n` | PASS at 751b592 (top RTL of ec1804a, lane netlist unchanged) |
-| `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases of ec4b878: lane 27,849, top 24,127, total 246,919, SLVT 6.2% |
-| `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the final top F (ec4b878) |
-| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF; prints the worst hold inside one lane | PASS on routed top F (ec4b878): SS setup +11.1 ps, insertion 553.5 ps, skew 76.4 ps; FF hold +4.8 ps, insertion 377.9 ps, skew 73.4 ps; worst hold inside a lane +5.7 ps at FF (u_lane7, packer), so the lane's +3.9 ps alone holds in the top |
+| `make cell-report` | placed cells per level and in total against 26,000, 16,000 and 224,000, utilisation, SLVT at most 35% | PASS on the final databases of c1e2e30: lane 27,849, top 24,647, total 247,439, SLVT 6.1% |
+| `make channel-check` | the top against its floorplan: lane rows, channels, aspect ratio, pin edges | PASS on the signed-off top (c1e2e30) |
+| `make flat-timing` | both levels flat in sta from the final netlists and SPEFs, every register of top and lanes, at SS and FF; prints the worst hold inside one lane | PASS on the signed-off top (c1e2e30): SS setup +8.5 ps, insertion 549.2 ps, skew 69.5 ps; FF hold +1.9 ps, insertion 372.7 ps, skew 72.4 ps; worst hold inside a lane +5.7 ps at FF (u_lane2, packer), so the lane's +3.9 ps alone holds in the top |
 | `make lane-scan-sim` | shift through the lane's 4 chains, and detection of a broken chain | PASS on the lane rebuilt at 70884d5 (same netlist as every rebuild since 343e515) |
-| `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the final top F (ec4b878) and lane netlists: all 40 chains shift, broken chains are detected |
+| `make top-scan-sim` | shift through the top's 40 chains (32 of them through the lanes) | PASS on the signed-off top (c1e2e30) and lane netlists: all 40 chains shift, broken chains are detected |
 
 
 ## Known weaknesses
@@ -142,10 +142,12 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - `flow/top/final.tcl` still writes the picture's boxes with its own copy of the listing that `flow/top/boxes.tcl` now holds for the ECO revision; the base's final stage was left as it is so that its signed-off database is not written again.
 - The sign-off command's mutants step sometimes fails to start its own bench script ("prlimit: failed to execute ... figures.sh: Text file busy"): once in a CI run of commit 3889ec1, and once in the ECO revision's run inside `make signoff` from a clean checkout of cf8d2d4. Each time the same step passed when run again. The project does not work round it.
 - Shift-mode hold is repaired before the global route only (stage `shift_repair`); the repair on the routed database works in functional mode and fixed the one shift-mode miss of top F (-2.3 ps at FF on `xfer_in` paths) by a clock swap chosen from a probe, not by a shift-mode repair of its own. The shift-mode input budget counts from the register that sign-off picks nearest the mean of all registers, so any clock change can move that reference by a few picoseconds; the xfer_in paths keep +4.7 ps at FF.
-- The port registers' clock spread at FF sits near sign-off's 45.5 ps limit: the output skid's upper rows of the east strip are the latest registers of the tree (46.2 ps after the mean before the repair stage's clock swaps).
+- The port registers' clock spread at FF sits near sign-off's 45.5 ps limit: the output skid's upper rows of the east strip are the latest registers of the tree (46.2 ps after the mean before the repair stage's clock swaps). On the signed-off top sign-off read 44.5 ps against 45.45 ps.
 - The lane's assertions are armed in the pass action of an assertion that always holds (`arm_checks`), which reads the lane's `scan_en` by the upward name `dce_lane.scan_en`. Synthesis ignores it with every other assertion, so the lane synthesizes to the same netlist as before; a register guard with `test_enable` ports changed the netlist and moved the lane's outline by one grid step (run record "Lane assertions armed in every sign-off build"). A simulator that runs no assertions runs no guard either.
 - The lane's own gate-level runs hold no assertion, since the netlist has none; the lane assertions run in the lane and top RTL benches and in the top's gate-level runs, whose lanes run as RTL. No top run shifts (`no run toggles the clock scan_clk`), so the assertions through scan shift are checked in the lane bench alone, at the functional clock period.
 - `core_rst_n` reaches the output skid's first count register within the cycle, with 410 ps outside, so the reset pin stands in the east strip's gap of the south edge and its wire runs north along the strip. At global route of the rebuilt base the path had +92.0 ps at SS (probe on `7_1_grt_repair.odb`).
 - The top bench times its reset windows from tick 1 at power-on, while `core_rst_n` is already sampled low at the edge before, so the first window is one cycle looser than every later one.
-- Sign-off reads hold about 3 ps below the flow's own timing on the output hop to skid paths (-1.3 ps against +1.7 ps on the rebuilt top of 4800932). The final stage swaps the launching registers of paths within 5 ps at FF to RVT; the flow's margin is that guess, not a measured bound.
+- Sign-off reads hold a few picoseconds below the flow's own timing: on the signed-off top the flow read +5.7 ps at FF and sign-off +1.9 ps (func, output hop to skid) and +1.2 ps (shift, `xfer_in[134]`). The final stage swaps the launching registers of paths within 5 ps at FF to RVT; the flow's margin is that guess, not a measured bound, and the shift-mode margin is thin.
 - The repair stage's slew buffers need a detailed route of the whole die (44 to 57 minutes on 14 threads); on the rebuilt top it ended with 0 markers, unlike the buffering routes of top F, which stopped on DRT-1231.
+- The ECO revision's output ports are marginal on the rebuilt base: at the move stage, on placement parasitics with M6's resistance, the worst port read +1.4 ps (+30.8 ps on top F), and after the route `m_axis_tdata[70]` read -13.8 ps at SS, its 200 um wire 85 ps against 51 to 60 ps estimated for such wires (extraction about 1.5 times the estimate). The sizing of the move stage adds no repeater on the ports' nets, and the output skid's read-pointer fanout (five buffers before the 518 multiplexers) is the base's.
+- The ECO revision's move stage clears fill 10 um and forty rows around each changed cell, so the legaliser may take a port driver up to about 10 um from where it stood (`output14434` went 7.7 um west).
