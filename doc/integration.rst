@@ -3,7 +3,7 @@ Majalengka-DCE integration notes
 
 ``dce_top`` is a hard block of 551.232 x 343.980 um in ASAP7 that encodes eight table columns at once. It takes rows on a 512-bit AXI4-Stream, returns the encoded pages of its eight lanes on a second 512-bit stream, and carries a 529-bit pass-through bus across the die. These notes are for the chip team that places it in the appliance chip. The ports and stream rules are in the interface document (Majalengka-DCE interface), and the behaviour, floorplan and budgets are derived in the specification (Majalengka-DCE specification).
 
-The block comes in two revisions with the same RTL. The base revision has the output stream on the east edge. The ECO revision moves every ``m_axis_*`` port to the east half of the north edge, in the same pin order, for a floorplan that places the page writer north of the block, and gives ``s_axis_*`` and ``m_axis_*`` 455 ps outside the block instead of 364 ps. Every other pin, budget and supply is the same in both. Both revisions are signed off, the base at commit ec4b878 and the ECO revision at commit b44e1f7, and the tables give the figures of each.
+The block comes in two revisions with the same RTL. The base revision has the output stream on the east edge. The ECO revision moves every ``m_axis_*`` port to the east half of the north edge, in the same pin order, for a floorplan that places the page writer north of the block, and gives ``s_axis_*`` and ``m_axis_*`` 455 ps outside the block instead of 364 ps. Every other pin, budget and supply is the same in both. The base revision is signed off on the current RTL (sign-off of the top at commit c1e2e30). The ECO revision was signed off at commit b44e1f7 on the base before the change of the streams' reset behaviour, and is not yet signed off on the current base (its open misses are listed in the project's README). The tables give the base revision's figures on the current RTL and the ECO revision's of b44e1f7.
 
 Clocks and reset
 ----------------
@@ -88,7 +88,7 @@ Every signal pin touches its die edge from inside, 0.12 um long, on a routing tr
    * - ECO revision: the ``m_axis_*`` group in the base revision's order
      - 518
      - M7
-     - 451.1 to 549.7 um on routed top F
+     - 451.1 to 549.7 um (both bases)
      - every other free M7 track
 
 .. list-table:: South edge (both revisions)
@@ -127,7 +127,7 @@ Every signal pin touches its die edge from inside, 0.12 um long, on a routing tr
 
 South pins are 0.144 um apart. Each chain gives its ``scan_in`` pin and then its ``scan_out`` pin. A lane's chains take the strip or channel nearest to the lane's scan input pins, which lie about 20 um east of the lane's west edge.
 
-The ECO revision may only resize and buffer, so its output skid's registers stay where the base revision places them, in the east strip in the rows of the base revision's pins (196 to 320 um). The east half of the north edge is covered by lanes 2 and 3 except over channel 3 and the east strip, and over a lane the top can route only on M6 and M7, so a north pin there needs the vertical M7. The ECO revision's note (Majalengka-DCE ECO revision, section Pins) describes how its flow places them. The pins take every other free M7 track, packed against the east end of the north edge's east half, and on routed top F they run from 451.1 um to 549.7 um.
+The ECO revision may only resize and buffer, so its output skid's registers stay where the base revision places them, in the east strip in the rows of the base revision's pins (196 to 320 um). The east half of the north edge is covered by lanes 2 and 3 except over channel 3 and the east strip, and over a lane the top can route only on M6 and M7, so a north pin there needs the vertical M7. The ECO revision's note (Majalengka-DCE ECO revision, section Pins) describes how its flow places them. The pins take every other free M7 track, packed against the east end of the north edge's east half, and on both bases they run from 451.1 um to 549.7 um.
 
 Port budgets
 ------------
@@ -178,7 +178,7 @@ Each budget is the part of the clock period that lies outside the block, counted
 
 The setup uncertainty is 27.3 ps on ``core_clk``, 30 ps on ``xfer_clk`` and 300 ps on ``scan_clk``, and the hold uncertainty 8 ps on each. The block's flow already times ``s_axis_*`` and ``m_axis_*`` with 455 ps outside in both revisions, so that the ECO revision needs only resizing and buffering. Sign-off of the base revision reads 364 ps.
 
-.. list-table:: Port timing of routed top F
+.. list-table:: Port timing of the base revision on the current RTL, and of the ECO revision of b44e1f7
    :header-rows: 1
 
    * - Ports
@@ -187,28 +187,28 @@ The setup uncertainty is 27.3 ps on ``core_clk``, 30 ps on ``xfer_clk`` and 300 
      - Worst hold at FF
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` (in)
      - 364 ps
-     - +109.2 ps, ``s_axis_tdata[152]`` to ``u_ingest.main_q[152]``
-     - +28.1 ps, ``s_axis_tdata[264]`` to ``u_ingest.spill_q[264]``
+     - +122.9 ps, ``s_axis_tdata[58]`` to ``u_ingest.main_q[58]``
+     - +18.8 ps, ``s_axis_tdata[257]`` to ``u_ingest.spill_q[257]``
    * - ``s_axis_tready`` (out)
      - 364 ps
-     - +327.8 ps
-     - +68.7 ps
+     - +334.5 ps
+     - +66.6 ps
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tid`` (out)
      - 364 ps
-     - +129.2 ps, ``u_output.u_skid.read_q`` to ``m_axis_tdata[483]``
-     - +51.7 ps, ``u_output.u_skid.entry0_q[31]`` to ``m_axis_tdata[31]``
+     - +102.0 ps, ``u_output.u_skid.read_q`` to ``m_axis_tdata[261]``
+     - +51.3 ps, ``u_output.u_skid.entry1_q[97]`` to ``m_axis_tdata[97]``
    * - ``m_axis_tready`` (in)
      - 364 ps
-     - +158.8 ps, to ``u_output.u_skid.read_q``
-     - +22.8 ps, to ``u_output.u_skid.spill_valid_q``
+     - +148.1 ps, to ``u_output.u_skid.out_valid``
+     - +35.5 ps, to ``u_output.u_skid.spill_valid_q``
    * - ``xfer_in`` (in)
      - 450 ps
-     - +143.9 ps, ``xfer_in[380]`` to ``u_xfer_stage1.data_out[380]``
-     - +9.0 ps, ``xfer_in[134]`` to ``u_xfer_stage1.data_out[134]`` (+4.7 ps in scan shift mode, same path)
+     - +147.7 ps, ``xfer_in[368]`` to ``u_xfer_stage1.data_out[368]``
+     - +6.6 ps, ``xfer_in[134]`` to ``u_xfer_stage1.data_out[134]`` (+1.4 ps in scan shift mode, same path; sign-off +1.2 ps)
    * - ``xfer_out`` (out)
      - 450 ps
-     - +193.9 ps
-     - +71.6 ps
+     - +154.1 ps
+     - +75.0 ps
    * - ECO revision: ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` (in)
      - 455 ps
      - +16.8 ps
@@ -226,7 +226,7 @@ The setup uncertainty is 27.3 ps on ``core_clk``, 30 ps on ``xfer_clk`` and 300 
      - +63.7 ps
      - +25.5 ps
 
-The figures of both revisions describe the layouts before the change of the streams' reset behaviour and of the reset pin's place, which the rebuilt top has not yet replaced with sign-off figures of its own. The figures of the base revision come from sign-off of the top at commit ec4b878, in functional mode unless noted, on the routed and extracted database. The ECO revision's stream figures come from its final stage's timing with its own constraints (run record "ECO revision on the signed-off base"), and its sign-off at commit b44e1f7 reads a worst setup of +14.8 ps at SS and a worst hold of +5.6 ps (+4.0 ps in scan shift mode) at FF over the whole top. None of these paths passes through a lane, and none rests on the memories' typical-only models. The flow times both streams with 455 ps outside, and its own timing of the same database read a worst setup of +11.9 ps at SS over the whole top, on a collector path, so every stream path of the base also meets 455 ps with at least that margin (run record "Top F signed off: shift-mode hold on the xfer_in paths"). The thinnest margin is the hold of the ``xfer_in`` paths at FF in scan shift mode. There the input budget counts from the mean ``scan_clk`` arrival of all the top's registers, nearly all of which sit on the ``core_clk`` tree, while the first pass-through stage is clocked through the ``xfer_clk`` tree.
+The base revision's figures come from ``make top-port-timing`` at commit c1e2e30, the flow's timing in OpenROAD of the signed-off database and SPEF with the sign-off constraints of each mode, functional unless noted; sign-off of the top at that commit reads a worst setup of +8.5 ps at SS and a worst hold of +1.9 ps (+1.2 ps in scan shift mode) at FF over the whole top. The ECO revision's figures describe its layout on the base before the change of the streams' reset behaviour: its stream figures come from its final stage's timing with its own constraints (run record "ECO revision on the signed-off base"), and its sign-off at commit b44e1f7 reads a worst setup of +14.8 ps at SS and a worst hold of +5.6 ps (+4.0 ps in scan shift mode) at FF over the whole top. None of these paths passes through a lane, and none rests on the memories' typical-only models. The flow times both streams with 455 ps outside, and its own timing of the signed-off base read a worst setup of +8.5 ps at SS over the whole top, on the reset distribution path to ``s_axis_tready``, so every stream path of the base also meets 455 ps with at least that margin (run record "Lane and top rebuilt for the stream reset and the armed lane checks"). The thinnest margin is the hold of the ``xfer_in`` paths at FF in scan shift mode. There the input budget counts from the mean ``scan_clk`` arrival of all the top's registers, nearly all of which sit on the ``core_clk`` tree, while the first pass-through stage is clocked through the ``xfer_clk`` tree.
 
 Clock insertion
 ---------------
@@ -237,27 +237,27 @@ Clock the chip's registers that face the block at about the block's mean registe
    :header-rows: 1
 
    * - Figure
-     - Base revision, routed top F
+     - Base revision, signed off at c1e2e30
      - ECO revision
    * - ``core_clk`` at the lane clock pins
-     - 315.3 to 321.6 ps (200.1 to 205.0 ps)
+     - 307.5 to 313.0 ps (192.8 to 197.1 ps)
      - 315.3 to 321.9 ps (200.1 to 205.3 ps)
    * - ``core_clk`` at the top's registers, earliest to latest (mean)
-     - 477.1 to 553.5 ps, mean 510.9 ps (294.1 to 356.4 ps, mean 315.2 ps)
+     - 479.7 to 549.2 ps, mean 505.8 ps (288.7 to 353.5 ps, mean 309.3 ps)
      - 477.2 to 552.3 ps, mean 510.5 ps (293.7 to 355.5 ps, mean 314.8 ps)
    * - Flat ``core_clk`` insertion and skew, top and lanes (estimate)
-     - 553.5 ps and 76.4 ps (377.9 ps and 73.4 ps)
+     - 549.2 ps and 69.5 ps (372.7 ps and 72.4 ps)
      - 552.3 ps and 75.2 ps (365.2 ps and 71.5 ps), by the final stage's clock report
    * - ``xfer_clk`` at the pass-through registers, insertion and skew
-     - 505.0 ps and 23.9 ps (322.6 ps and 19.3 ps)
+     - 502.3 ps and 20.2 ps (320.4 ps and 16.4 ps)
      - 504.8 ps and 23.9 ps (322.4 ps and 19.3 ps)
    * - Mean arrival at the top's registers in sign-off, ``core_clk`` and ``xfer_clk``
-     - 473.1 ps and 460.4 ps (304.9 ps and 300.8 ps)
+     - at the port registers: 468.3 ps and 458.6 ps (299.4 ps and 299.1 ps)
      - 472.7 ps and 460.1 ps (304.6 ps and 300.6 ps)
 
-The figures at the lane pins, the top's registers and the pass-through registers come from the clock report of the top's final stage at commit ec4b878, on the routed and extracted database after the repair on the routed database. The lane pins read the same before that repair (run record "Top F: double spacing on the core_clk trunk, and the output hop clocked one stage late"). The report takes each register's late arrival. Sign-off takes each register's arrival midway between its early and late arrivals, and its means therefore lie below the report's. The port budgets count from sign-off's means (sign-off of the top at commit ec4b878).
+The base revision's figures at the lane pins, the top's registers and the pass-through registers come from the clock report of the top's final stage of the database signed off at commit c1e2e30, routed and extracted after the repair on the routed database. The report takes each register's late arrival. Sign-off takes each register's arrival midway between its early and late arrivals, and its means therefore lie below the report's. The port budgets count from sign-off's means over the port registers, which the table gives for the base (sign-off of the top at commit c1e2e30).
 
-The ECO revision's figures come from the clock report of its final stage and from its sign-off at commit b44e1f7. Its route laid the clock wires anew, and its figures lie within 1.2 ps of the base's. The flat figures come from ``make flat-timing`` at commit ec4b878, which times top and lanes as one design from their final netlists and parasitics. It has not been run on the ECO revision. At FF it reads the output skid's latest register at 377.9 ps, later than the final stage's report (356.4 ps), and the limits are checked against the flat figures. The flat figures include the lanes' registers, whose arrivals come from the lane views, and those views rest on the memories' typical-only timing models, so the flat figures are estimates. Inside a lane the registers lie on average 191 ps (128 ps at FF) after the lane's clock pin.
+The ECO revision's figures come from the clock report of its final stage and from its sign-off at commit b44e1f7, on the base before the change of the streams' reset behaviour, whose figures they matched within 1.2 ps. The base revision's flat figures come from ``make flat-timing`` at commit c1e2e30, which times top and lanes as one design from their final netlists and parasitics. It has not been run on the ECO revision. At FF it reads the latest register at 372.7 ps, later than the final stage's report (353.5 ps for the top's registers), and the limits are checked against the flat figures. The flat figures include the lanes' registers, whose arrivals come from the lane views, and those views rest on the memories' typical-only timing models, so the flat figures are estimates. Inside a lane the registers lie on average 191 ps (128 ps at FF) after the lane's clock pin.
 
 Supplies and IR drop
 --------------------
@@ -279,11 +279,11 @@ The static IR drop is budgeted at 3% of the supply in all, 1.0% inside each lane
      - the base revision's lane
    * - Drop in the top (share 2.0%)
      - 1.70% VSS (10.72 mV), 1.57% VDD (9.89 mV)
-     - sign-off of the top at commit ec4b878
+     - sign-off of the top at commit c1e2e30
      - 1.70% VSS (10.72 mV), 1.57% VDD (9.89 mV), sign-off at commit b44e1f7
    * - Power with the eight lanes
-     - 716.5 mW (86.22 mW a lane)
-     - sign-off of the top at commit ec4b878, with each lane's power from sign-off of the lane at commit 343e515
+     - 716.2 mW (86.22 mW a lane)
+     - sign-off of the top at commit c1e2e30, with each lane's power from sign-off of the lane
      - 716.8 mW, sign-off at commit b44e1f7
 
 The top's worst points lie in lane 2 on VSS and in lane 7 on VDD. As the grid's note explains (Top power grid, Widths and pitches), the lanes' pins sit closer to the VDD straps than to the VSS straps, which leaves VSS the larger drop.
@@ -327,4 +327,4 @@ Scan is full scan with 40 chains (``scan_in``, ``scan_out``). To shift, raise ``
      - 529
      - inverted
 
-The lengths are those that the scan stages stitched in routed top F and in the lane signed off at commit 343e515. ``make top-scan-sim`` passed on routed top F. It shifts all 40 chains through the final top and lane netlists and detects a broken chain. The ECO revision adds no register and keeps the base revision's chains.
+The lengths are those that the scan stages stitched in the top signed off at commit c1e2e30 (the same as in routed top F) and in the lane signed off at commit 343e515, whose netlist every rebuild since has repeated. ``make top-scan-sim`` passed on the top signed off at commit c1e2e30. It shifts all 40 chains through the final top and lane netlists and detects a broken chain. The ECO revision adds no register and keeps the base revision's chains.

@@ -217,6 +217,21 @@ top-scan-sim: $(TOP_SCAN_NETLIST) $(TOP_BUILD)/reports/scan_chains.txt $(LANE_SC
 	  --lane-chains $(LANE_BUILD)/reports/scan_chains.txt --work $(TOP_BUILD)/scan_sim \
 	  --liberty "$(call asap7_libs,TT)" --models "$(wildcard tb/models/*.v)" --threads $(TOP_SCAN_THREADS)
 
+# Worst setup and hold of each port group of the final top, in each mode
+# (a report for the integration notes; it reads what the build has made and
+# fails when the database, SPEF or a group's path is missing)
+top-port-timing:
+	@mkdir -p $(TOP_BUILD)/reports
+	@for mode in func shift; do \
+	  test -f $(TOP_BUILD)/8_final.odb -a -f $(TOP_BUILD)/8_final.spef || { echo "top-port-timing: no final database or SPEF in $(TOP_BUILD)"; exit 1; }; \
+	  env $(TOP_ROUTE_ENV) PORT_TIMING_SDC=$(CURDIR)/flow/sdc/dce_top_$$mode.sdc PORT_TIMING_MODE=$$mode \
+	    PORT_TIMING_OUTPUT=$(abspath $(TOP_BUILD))/reports/port_timing_$$mode.txt \
+	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) scripts/port_timing.tcl \
+	    > $(TOP_BUILD)/logs/port_timing_$$mode.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/port_timing_$$mode.log; exit 1; }; \
+	  cat $(TOP_BUILD)/reports/port_timing_$$mode.txt; \
+	done
+
+.PHONY: top-port-timing
 .PHONY: top-scan top-cts top-grt top-grt-repair top-route top-eco top-gds top-scan-sim top-final-views
 top-final-views: $(TOP_FINAL_VIEW_FILES)
 top-route: $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/reports/8_final.png
