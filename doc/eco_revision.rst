@@ -57,12 +57,12 @@ The pin order is counted along each edge from its lower coordinate: the base's o
 
 The pins lie on M7, since over the lanes the top may use only M6 and M7 and a north pin needs the vertical layer. They take every other free M7 track, packed against the east end of the stretch from the die's middle to 1.5 um short of its east edge, where a free track keeps 0.1 um from every M7 supply strap; the track left free between two pins keeps their wires apart. On base F the group runs from 451.1 um to the east end, about 100 um. The first version of the stage spread the group over the whole stretch at every fifth free track, which put ``m_axis_tdata[0]`` 259 um west and 151 um north of its driver at the output skid's south end, and 159 ports missed setup at SS by up to 75.5 ps with the ECO budgets (placement parasitics, base F). ``reports/north_pins.txt`` lists each port with its old and new place.
 
-Each moved port's net runs west on M6 along its driver's row and north on M7 to its pin. The move stage writes these routing guides itself, since the incremental global route of the 518 long nets had not finished after 13 minutes, and the route stage routes only the nets that the move stage unrouted.
+Each moved port's net runs west on M6 along its driver's row and north on M7 to its pin. The move stage writes these routing guides itself, since the incremental global route of the 518 long nets had not finished after 13 minutes. The route stage then routes every signal net of the top from its guides, since a route that kept the base's wires stopped on a pin without access point far from every change.
 
 Limits on change
 ----------------
 
-The revision moves pins, resizes the cells on the moved ports' nets and swaps cells on the output stream's slowest paths between RVT and LVT in place, and nothing else: it adds no cell, so no register either. Every other cell and net is ``dont_touch`` during its repair, so the clock trees stay as routed. The drivers are sized up until their slew keeps a 30% margin below the 320 ps limit, then for setup with a 10 ps margin. Every RVT cell other than a register, clock gate or tie cell on a path to an output stream port within 25 ps of failing then goes to LVT in place; the kit's LVT and RVT cells share outline and pins, so such a cell keeps its place and wires, and counts as resized but not as moved. The drivers are then sized again for setup with a 40 ps margin, for the extraction's longer delays on long wires.
+The revision moves pins, resizes cells on the output stream's paths and on nets whose slew is thin, and swaps cells between RVT and LVT in place, and nothing else: it adds no cell, so no register either. The clock trees and every cell and net not named below are ``dont_touch`` during its repair, so the clock trees keep their cells and connections. The move stage sizes the ports' drivers up until their slew keeps a 30% margin below the 320 ps limit, and sizes one step up every buffer or inverter that drives a net with a pin at 85% of the limit or more in the base's extraction, since the revision's route lays every wire anew. It then sizes the drivers for setup with a 10 ps margin. Every RVT cell other than a register, clock gate or tie cell on a path to an output stream port within 25 ps of failing goes to LVT in place; the kit's LVT and RVT cells share outline and pins, so such a cell keeps its place and wires, and counts as resized but not as moved. The cells on the output stream's paths within 40 ps, the output skid's read-pointer fanout and multiplexers among them, are then sized for setup with a 40 ps margin, on a wire estimate with 1.5 times M6's resistance, which the extraction of a routed revision measured. After the route, the final stage swaps to LVT in place every RVT cell on a path within 10 ps of failing setup at SS and the driver of every net with a pin within 10% of the slew limit.
 
 A cell counts as moved when it keeps its name and changes its place. The 5% limit is taken of the base's top cells: the placed cells of the base database without the lanes, taps, decaps and fill (49,469 on base F; 42,925 on the earlier routed top of the run record "ECO revision on the earlier routed top"). ``reports/1_move_changes.txt`` gives the counts, and the move stage stops above the limit. In sign-off the goal ``cells_moved_pct`` takes the same share from the revision's own figures, its placed cells less the cells it added.
 

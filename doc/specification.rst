@@ -310,7 +310,7 @@ With the lane above, the top's die is 4w + 76 by 2h + 34, that is 551.2 x 344.0 
    * - East strip
      - The output skid buffer, with the two registers of each bit in the row of the bit's pin
 
-Cell area does not set these widths. In routed top F, the base revision with the repair stage of commit ec4b878, cells and taps take 18.8% of the 41,280 um2 beside the lanes (``make cell-report`` at commit ec4b878). Over a lane the top keeps M1 to M4 clear, and M5 clear but for a 1 um strip along the lane's pin edge for the pin stubs, so only M6 (horizontal) and M7 (vertical) cross the lanes. The strips and channels carry the rest of the top's wiring. The plan does not record a sizing of the strip and channel widths beyond this. ``make channel-check`` holds the final top to the outline above, and it passed on routed top F (``make channel-check`` at commit ec4b878).
+Cell area does not set these widths. In the top signed off at commit c1e2e30, cells and taps take 19.1% of the 41,280 um2 beside the lanes (``make cell-report`` at commit c1e2e30; 18.8% in routed top F of commit ec4b878). Over a lane the top keeps M1 to M4 clear, and M5 clear but for a 1 um strip along the lane's pin edge for the pin stubs, so only M6 (horizontal) and M7 (vertical) cross the lanes. The strips and channels carry the rest of the top's wiring. The plan does not record a sizing of the strip and channel widths beyond this. ``make channel-check`` holds the final top to the outline above, and it passed on the signed-off top (``make channel-check`` at commit c1e2e30).
 
 Pins
 ~~~~
@@ -353,7 +353,7 @@ Inside the lane the M5 straps above carry the current. The lane's drop is 0.93% 
      - 5.12 um
      - Straps across the die, VDD and VSS alternating every 2.56 um, which are the block's supply pins
 
-An M6 strap centred between two bits keeps 128 nm to each bit track. The next width in the kit's table would leave 64 nm where 72 nm is needed, so 0.288 um is the widest M6 strap. M7 uses the widest width in the kit's table, so its pitch is the one free choice. It was set by a pitch study on the routed top of commit a5264bd, which dropped 3.14% (VDD) and 2.86% (VSS) in sign-off with M7 straps every 20 um. Rebuilt on that top's placement, the grid dropped 2.26% at a pitch of 10.24 um and 1.77% (VDD) and 1.73% (VSS) at 5.12 um. At 2.56 um it dropped 1.57%, but its straps and vias took 24% of M6 and M7 and the global route of the first rebuilt top did not converge. The grid therefore uses 5.12 um, which the study put about 0.23% under the share. The Top power grid document gives the derivation. The current top did not repeat the study. On routed top F, which draws 716.5 mW at SS, the grid drops 1.57% (9.89 mV) on VDD and 1.70% (10.72 mV) on VSS, 0.30% under the share (sign-off of the top at commit ec4b878). M3 to M7 stay clear within 1.5 um of the west and east edges, so that no strap or via stack comes near the edge pins.
+An M6 strap centred between two bits keeps 128 nm to each bit track. The next width in the kit's table would leave 64 nm where 72 nm is needed, so 0.288 um is the widest M6 strap. M7 uses the widest width in the kit's table, so its pitch is the one free choice. It was set by a pitch study on the routed top of commit a5264bd, which dropped 3.14% (VDD) and 2.86% (VSS) in sign-off with M7 straps every 20 um. Rebuilt on that top's placement, the grid dropped 2.26% at a pitch of 10.24 um and 1.77% (VDD) and 1.73% (VSS) at 5.12 um. At 2.56 um it dropped 1.57%, but its straps and vias took 24% of M6 and M7 and the global route of the first rebuilt top did not converge. The grid therefore uses 5.12 um, which the study put about 0.23% under the share. The Top power grid document gives the derivation. The current top did not repeat the study. On the signed-off top, which draws 716.2 mW at SS, the grid drops 1.57% (9.89 mV) on VDD and 1.70% (10.72 mV) on VSS, 0.30% under the share (sign-off of the top at commit c1e2e30; the same drops on routed top F of commit ec4b878). M3 to M7 stay clear within 1.5 um of the west and east edges, so that no strap or via stack comes near the edge pins.
 
 Clock distribution
 ------------------
@@ -401,8 +401,13 @@ The lengths of the top's tree follow from the floorplan. A lane's clock pin lies
      - 76.4 ps
      - 41.5 ps, 23.6 ps
      - ``make flat-timing`` at commit ec4b878
+   * - Top rebuilt on the current RTL and signed off at commit c1e2e30, extracted
+     - 549.2 ps
+     - 69.5 ps
+     - 45.8 ps, 30.5 ps
+     - ``make flat-timing`` at commit c1e2e30
 
-At FF the routed top reaches 377.9 ps and 73.4 ps, 217.1 ps and 26.6 ps inside the limits. Timed as one design with the lanes, it meets setup by 11.1 ps at SS and hold by 4.8 ps at FF (``make flat-timing`` at commit ec4b878). The lanes' part of these figures comes from the lane's views, whose memories have a typical view only, so the flat figures are estimates.
+At FF the signed-off top reaches 372.7 ps and 72.4 ps, 222.3 ps and 27.6 ps inside the limits. Timed as one design with the lanes, it meets setup by 8.5 ps at SS and hold by 1.9 ps at FF (``make flat-timing`` at commit c1e2e30). The lanes' part of these figures comes from the lane's views, whose memories have a typical view only, so the flat figures are estimates.
 
 Port budgets
 ------------
@@ -448,7 +453,7 @@ Every lane port gets 40% of ``core_clk``'s period outside the lane (363.6 ps), a
 Size
 ----
 
-The plan sized the block at about 26,000 logic cells a lane, 16,000 in the top and 224,000 in all. The cell report (``make cell-report``) counts placed logic cells without buffers, ties and taps. On the final databases of commit ec4b878 (the lane signed off at commit 343e515 and routed top F), with ``FREQ_DEPTH`` at 8, its lowest accepted value, it gives the following (``make cell-report`` at commit ec4b878). These measured counts are the corrected planned sizes.
+The plan sized the block at about 26,000 logic cells a lane, 16,000 in the top and 224,000 in all. The cell report (``make cell-report``) counts placed logic cells without buffers, ties and taps. On the final databases of commit c1e2e30 (the lane, whose netlist every rebuild since commit 343e515 has repeated, and the top rebuilt on the current RTL), with ``FREQ_DEPTH`` at 8, its lowest accepted value, it gives the following (``make cell-report`` at commit c1e2e30). These measured counts are the corrected planned sizes.
 
 .. list-table::
    :header-rows: 1
@@ -463,14 +468,14 @@ The plan sized the block at about 26,000 logic cells a lane, 16,000 in the top a
      - 1,849 (7.1%)
    * - Top
      - 16,000
-     - 24,127
-     - 8,127 (50.8%)
+     - 24,647
+     - 8,647 (54.0%)
    * - Block, eight lanes and the top
      - 224,000
-     - 246,919
-     - 22,919 (10.2%)
+     - 247,439
+     - 23,439 (10.5%)
 
-Nothing was added to reach a size, and no function was cut to meet one. Both levels stay within the sign-off ceilings of 52,000 and 32,000 cells (review case R7). Sign-off counts 27,849 cells in the lane and 24,083 in the top, buffers and ties aside, and 31,413 and 25,424 after synthesis (sign-off of the lane at commit 343e515, sign-off of the top at commit ec4b878).
+Nothing was added to reach a size, and no function was cut to meet one. Both levels stay within the sign-off ceilings of 52,000 and 32,000 cells (review case R7). Sign-off counts 27,849 cells in the lane and 24,603 in the top, buffers and ties aside, and 31,413 and 25,944 after synthesis (sign-off of the lane at commit 343e515, sign-off of the top at commit c1e2e30).
 
 The lane's excess comes from the function as specified at the smallest table. The first synthesis at depth 8 gave 27,186 cells without buffers and ties, 4.6% over the plan, and each further step of 8 table entries costs about 5,200 cells (run record "Lane first synthesis and frequency table depth"). That synthesis had 6,227 flip-flops against the plan's 4,700, mainly because of the drain's four-beat output queue, its open beat and the table snapshot. The placed lane of the RTL freeze had 782 cells more (27,968), 258 of them flip-flops (run record "Lane floorplan and placement"). The lane on the current RTL, with the corrected assertions, has 27,849, which is 663 more than that first synthesis, and 6,485 registers, as many as the lane of the freeze (sign-off of the lane at commit 343e515). The first synthesis ran while the drain's retiming was in progress, and the RTL freeze completed it, but the split of these cells by unit was not measured.
 
