@@ -97,9 +97,9 @@ The project needs the tools of the `chip` machine, used where they are installed
 make ci
 ```
 
-`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It passed in a clean clone of commit 70884d5 in about 23 minutes on 3 cores beside the top's detailed route, and in a clean clone of b44e1f7 in 17 minutes on 6 cores. In a clean clone of commit 3889ec1 it passed at its second try: the first stopped in the sign-off command's mutants step, which could not start a bench script that it had just written ("Text file busy"), a transient of the command itself (see Known weaknesses).
+`.ci/run` calls it. It runs the model's self-test, regenerates the vectors and compares them with the committed ones, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the lane from RTL through detailed placement with the floorplan check, runs early sign-off on the placed lane, writes the placed lane's views and runs early sign-off on the top's synthesized netlist with them. It passed in a clean clone of commit b608ecb in 17 minutes on 3 cores beside the ECO revision's sign-off, in a clean clone of 70884d5 in about 23 minutes on 3 cores beside the top's detailed route, and in a clean clone of b44e1f7 in 17 minutes on 6 cores. In a clean clone of commit 3889ec1 it passed at its second try: the first stopped in the sign-off command's mutants step, which could not start a bench script that it had just written ("Text file busy"), a transient of the command itself (see Known weaknesses).
 
-Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutants, from the RTL alone, about 7 minutes on 2 cores), `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed and extracted database, which the final stage reads), `make top-eco-rev` (the ECO revision on the routed base: database, GDS, equivalence proof and picture) and `make top-eco-rev-views` (its hand-off views).
+Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutants, from the RTL alone, about 7 minutes on 2 cores), `make lane` (lane through placement, report and picture), `make lane-route` and `make lane-gds` (lane to its final database and GDS, with the slew repair on the routed database), `make lane-final-views` (the lane's hand-off views), `make top` (top through placement on those views, with early sign-off), `make top-route` and `make top-gds` (top to its final database and GDS), `make top-eco` (the top's repair on its routed and extracted database, which the final stage reads), `make top-port-timing` (worst setup and hold of each port group of the final top in each mode, for the integration notes), `make top-eco-rev` (the ECO revision on the routed base: database, GDS, equivalence proof and picture) and `make top-eco-rev-views` (its hand-off views).
 
 `make views` builds every hand-off view (lane, base top and ECO revision: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode), and `make signoff` rebuilds both levels and the ECO revision, runs `signoff run` on each and then the project's own checks. The top's `signoff run` finds the lane's result in `build/signoff/dce_lane`.
 
