@@ -76,7 +76,16 @@ b608ecb:
 - PASS: lock, size, structure, bench (17 of 17), equiv, crossings, design,
   coverage, frozen (4 of 4), gatesim (24 of 24), rtl, placement, mutants,
   grid, macros, power, parasitics, corners, lvs, exceptions, constrained,
-  clocks (13 of 13), sdc, ir.
+  clocks (13 of 13), sdc, ir, routing (6 of 6), drc (3 of 3, 2,462 s),
+  levels, goals (4 of 4) and faults (3 of 3).
+- FAIL ``record``: three figures moved from those recorded for the
+  revision of b44e1f7 on the earlier base (cells moved 0.633% against
+  0.615%, setup, and 25,944 cells after synthesis against 25,424, the new
+  RTL's). The run was made without ``--record``; a passing run with it
+  writes the new figures.
+- Verdict: ``SIGNOFF FAIL dce_top_eco (not signed off): 29 passed; failed:
+  slack, electrical, record``. Hold +1.168 ps at FF, power 716.45 mW (an
+  estimate), 1.0634e6 um of wire.
 
 Changes for the next revision build (5445995)
 ---------------------------------------------
