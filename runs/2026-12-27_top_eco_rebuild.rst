@@ -107,5 +107,40 @@ Changes for the next revision build (5445995)
   final extraction's slew check (limit 320 ps, scan_en and test_mode at 0)
   then listed no pin.
 
-The revision build with these changes was started at 21:36 UTC; its
-result is in the section below if it ended before the landing.
+Revision of 5445995
+-------------------
+
+``make top-eco-rev-views`` on the same base with the stages of 5445995:
+
+- Move stage (204 s): 69 drivers of nets with a pin at 272 ps or more in
+  the base, 67 sized one step up; 485 cells on the output stream's paths
+  opened to the sizing; 470 cells new or resized and 775 swapped in
+  threshold in place; 399 cells moved (0.78%, limit 5%). The wider fill
+  window around so many cells cleared 183,548 fill cells, which the stage
+  placed again. Its estimate: setup +5.9 ps at SS (the pessimistic
+  estimate), as in the probe.
+- Route of the whole die (4,589 s): 0 markers, 0 antenna violations, one
+  attempt.
+- Final stage (164 s): setup -4.3 ps at SS before the swaps; 62 cells on
+  paths within 10 ps swapped to LVT, and 6 drivers of nets within 10% of
+  the slew limit (the worst 305.1 ps at ``output14751/A``, under the
+  limit); then::
+
+     slow  setup WNS     3.1 ps  TNS       0.0 ps  hold WNS    19.0 ps  TNS       0.0 ps
+     fast  setup WNS   153.8 ps  TNS       0.0 ps  hold WNS     6.6 ps  TNS       0.0 ps
+
+  The worst setup path is ``u_output.u_skid.read_q`` to
+  ``m_axis_tdata[321]``. Stream ports: ``m_axis_*`` outputs +3.1 ps at SS
+  and +74.7 ps at FF, ``m_axis_tready`` +51.4 and +38.0 ps, ``s_axis_*``
+  inputs +30.4 and +18.3 ps, ``s_axis_tready`` +242.3 and +68.0 ps.
+
+The two rows for this revision were taken out of ``signoff/pending`` and
+``signoff run signoff/dce_top_eco.toml --record -j 14`` was started at
+22:59 UTC on this revision.
+
+By 23:15 UTC that run had passed lock, size, structure, bench (17 of 17),
+equiv, crossings, design, coverage, gatesim (24 of 24), frozen (4 of 4),
+rtl, grid, mutants, power, placement, macros, electrical (13 of 13),
+parasitics, corners, slack (30 of 30; setup +2.8 ps at SS,
+``u_output.u_skid.read_q`` to ``m_axis_tdata[321]``), lvs, exceptions,
+constrained, clocks (13 of 13) and sdc.

@@ -4,7 +4,7 @@ Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-se
 
 <img src="runs/dce_top_routed.png" width="440" alt="Routed top: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
 
-The top picture is the signed-off top rebuilt on the current RTL (`flow/top/image.py` on its final database, flow of be20505): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, the pass-through stages stand in the middle columns' channels, and the reset pin sits at the east end of the south edge. The ECO revision's picture, `runs/dce_top_eco_routed.png`, is of the revision rebuilt on that base (b608ecb, not signed off), with the output stream's pins along the east part of the north edge. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
+The top picture is the signed-off top rebuilt on the current RTL (`flow/top/image.py` on its final database, flow of be20505): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, the pass-through stages stand in the middle columns' channels, and the reset pin sits at the east end of the south edge. The ECO revision's picture, `runs/dce_top_eco_routed.png`, is of the revision rebuilt on that base with the flow of 5445995 (sign-off not finished), with the output stream's pins along the east part of the north edge. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
@@ -16,7 +16,7 @@ Figures on this page name the commit of the run that made them.
 - The lane's 19 assertions are armed in every sign-off build, idle in scan shift until a reset, and hold through one-cycle resets in mid-traffic (R53, record `runs/2026-12-27_lane_assertions.rst`). Sign-off's faults check plants a broken lane assertion and the two old stream forms (`tests/cases/faults`) in every run of lane, top and ECO revision.
 - The lane synthesizes to the same netlist as before its assertion change. Rebuilt from synthesis at 70884d5, its views equal the committed copy, and its full `signoff run` gave **SIGNOFF PASS** with 30 items passed (`runs/signoff/dce_lane.txt`).
 - The top was rebuilt from synthesis on the new RTL, with the reset pin moved to the east strip's gap of the south edge, and is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 30 items passed on the database of the be20505 flow (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_reset_rebuild.rst`). Two runs before it failed: the first on slew and FF hold, the second on setup (-2.5 ps, a slew buffer that also fed its net's near load) and on the router's patches that the final stage lost; the repair stage's slew buffers now drive only the loads beyond them, and the final stage extracts in a session of its own.
-- The ECO revision was rebuilt on the signed-off base (b608ecb) and is **not signed off** (record `runs/2026-12-27_top_eco_rebuild.rst`): its `signoff run` failed `slack`, setup -13.6 ps at SS at one output port, `m_axis_tdata[70]` (85 ps in its 200 um wire to the north edge behind the output skid's read-pointer fanout, with the revision's 455 ps stream budgets), and `electrical`, slew 344.5 ps at `xfer_out[335]`'s output buffer, whose net the revision's route of the whole die made slower; every other check passed (frozen, lvs, clocks, ir among them). Commit 5445995 sizes the read-pointer fanout on a wire estimate that the route measured, and swaps the drivers of slow nets to LVT after the route; its revision build was not through sign-off at this landing. Both misses stand in `signoff/pending`; the revision's figures in the table below come from the base before the stream change (b44e1f7). A full pass of `make signoff` on the current commit is open.
+- The ECO revision was rebuilt on the signed-off base (record `runs/2026-12-27_top_eco_rebuild.rst`). Its first build there (b608ecb) failed `slack` (-13.6 ps at `m_axis_tdata[70]`, 85 ps in its 200 um wire behind the output skid's read-pointer fanout, with the revision's 455 ps stream budgets) and `electrical` (344.5 ps at `xfer_out[335]`'s buffer, a net that the revision's route of the whole die made slower). The move stage of 5445995 sizes the read-pointer fanout on a wire estimate that the route measured and sizes the drivers of thin-slew nets, and the final stage swaps cells of thin setup paths and drivers of slow nets to LVT in place. The revision built with it reads +3.1 ps at SS in the flow, and its full `signoff run --record` had passed every check it had reached at the time of this page, slack (setup +2.8 ps at SS), electrical, frozen, lvs and clocks among them, with ir, routing, drc, goals and faults still running: the revision is **not yet signed off**. A full pass of `make signoff` on the current commit is open.
 
 | Item | State |
 |---|---|
@@ -28,7 +28,7 @@ Figures on this page name the commit of the run that made them.
 | Top floorplan, grid, placement, scan, clock trees, repair | rebuilt from synthesis on the current RTL with the reset pin in the east strip (`runs/2026-12-27_reset_rebuild.rst`) |
 | Top global and detailed route, GDS, full `signoff run` | routed with 0 markers (6,081 s), repaired on the routed database (0 markers, 3,098 s); **SIGNOFF PASS**, 30 items, at c1e2e30 on the database of the be20505 flow (`runs/signoff/dce_top.txt`) |
 | Top repair on the routed database | threshold swaps in place; LVT buffers halfway along the nets still near the slew limit, driving only the loads beyond them, with a route of the whole die (0 markers); launching registers of thin hold paths to RVT in the final stage |
-| ECO revision | rebuilt on the signed-off base (move 184 s, route of the whole die 4,642 s, 0 markers, equivalence proved): `signoff run` fails `slack` (-13.6 ps at `m_axis_tdata[70]`) and `electrical` (one pin at 344.5 ps), both in `signoff/pending`; the move and final stages of 5445995 aim at both, not yet through sign-off. The revision on the base before the stream change was signed off (b44e1f7, `runs/signoff/dce_top_eco.txt`) |
+| ECO revision | rebuilt on the signed-off base: the build of b608ecb failed setup and slew in sign-off; the build of 5445995 (move 204 s, route of the whole die 4,589 s, 0 markers, equivalence proved, setup +3.1 ps in the flow) passed slack, electrical, frozen, lvs and clocks in a full `signoff run` that had not ended at this page's commit (`runs/2026-12-27_top_eco_rebuild.rst`). The revision on the base before the stream change was signed off (b44e1f7, `runs/signoff/dce_top_eco.txt`) |
 
 ## RTL freeze
 
