@@ -3,7 +3,7 @@ Majalengka-DCE integration notes
 
 ``dce_top`` is a hard block of 551.232 x 343.980 um in ASAP7 that encodes eight table columns at once. It takes rows on a 512-bit AXI4-Stream, returns the encoded pages of its eight lanes on a second 512-bit stream, and carries a 529-bit pass-through bus across the die. These notes are for the chip team that places it in the appliance chip. The ports and stream rules are in the interface document (Majalengka-DCE interface), and the behaviour, floorplan and budgets are derived in the specification (Majalengka-DCE specification).
 
-The block comes in two revisions with the same RTL. The base revision has the output stream on the east edge. The ECO revision moves every ``m_axis_*`` port to the east half of the north edge, in the same pin order, for a floorplan that places the page writer north of the block, and gives ``s_axis_*`` and ``m_axis_*`` 455 ps outside the block instead of 364 ps. Every other pin, budget and supply is the same in both. The base revision is signed off on the current RTL (sign-off of the top at commit c1e2e30). The ECO revision was signed off at commit b44e1f7 on the base before the change of the streams' reset behaviour, and is not yet signed off on the current base (its open misses are listed in the project's README). The tables give the base revision's figures on the current RTL and the ECO revision's of b44e1f7.
+The block comes in two revisions with the same RTL. The base revision has the output stream on the east edge. The ECO revision moves every ``m_axis_*`` port to the east half of the north edge, in the same pin order, for a floorplan that places the page writer north of the block, and gives ``s_axis_*`` and ``m_axis_*`` 455 ps outside the block instead of 364 ps. Every other pin, budget and supply is the same in both. The base revision is signed off on the current RTL (sign-off of the top at commit c1e2e30). The ECO revision is signed off on the current base as well (sign-off of the revision built with the flow of commit 5445995). The tables give the base revision's figures on the current RTL; the ECO revision's port and clock figures in them are still those of its build at commit b44e1f7 on the base before the change of the streams' reset behaviour, and its sign-off on the current base reads a worst setup of +2.8 ps at SS, on ``m_axis_tdata[321]``, and a worst hold of +4.8 ps (+2.1 ps in scan shift mode) at FF.
 
 Clocks and reset
 ----------------

@@ -138,9 +138,11 @@ The two rows for this revision were taken out of ``signoff/pending`` and
 ``signoff run signoff/dce_top_eco.toml --record -j 14`` was started at
 22:59 UTC on this revision.
 
-By 23:15 UTC that run had passed lock, size, structure, bench (17 of 17),
-equiv, crossings, design, coverage, gatesim (24 of 24), frozen (4 of 4),
-rtl, grid, mutants, power, placement, macros, electrical (13 of 13),
-parasitics, corners, slack (30 of 30; setup +2.8 ps at SS,
-``u_output.u_skid.read_q`` to ``m_axis_tdata[321]``), lvs, exceptions,
-constrained, clocks (13 of 13) and sdc.
+The run ended with **SIGNOFF PASS** (31 items passed; not applicable:
+antenna, rebuilt, record; ``runs/signoff/dce_top_eco.txt``), 29 minutes on
+14 jobs. Its figures, which ``--record`` wrote to ``runs/signoff.csv``:
+setup +2.838 ps at SS (``u_output.u_skid.read_q`` to
+``m_axis_tdata[321]``), hold +4.835 ps at FF in functional mode and
++2.085 ps in scan shift mode, cells moved 0.784% (goal at most 5%), IR drop
+1.70% (VSS) and 1.57% (VDD), 716.44 mW at SS (an estimate), 1.063e6 um of
+wire, ``drc`` on 392 of 1,960 windows in 1,566 s.

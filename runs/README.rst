@@ -578,10 +578,10 @@ Every run that decided something has a record in this folder. The table lists th
      - ``2026-12-27_reset_rebuild.rst``
    * - 2026-12-27 ECO revision rebuilt on the signed-off base
      - ECO revision
-     - routed (0 markers), equivalence proved; sign-off fails on setup at one output port and slew at one buffer input
-     - -13.6 (SS, m_axis_tdata[70])
-     - -13.6
-     - +6.5 (FF, flow)
+     - b608ecb: sign-off fails on setup at one output port (-13.6 ps) and slew at one buffer input; 5445995: routed (0 markers), equivalence proved, SIGNOFF PASS (31 items)
+     - +2.8 (SS, 5445995)
+     - 0
+     - +2.1 (FF, shift)
      - 0
      - 0 markers
      - 

@@ -29,16 +29,16 @@ dce_top,timed_endpoints,42416
 dce_top,wire_length_um,1.00087e+06
 dce_top_eco,bench_ingest_stall_cycles,0
 dce_top_eco,bench_page_interval_cycles,517
-dce_top_eco,cell_area_um2,7404.48
-dce_top_eco,cells_moved_pct,0.614526
+dce_top_eco,cell_area_um2,7531.47
+dce_top_eco,cells_moved_pct,0.78389
 dce_top_eco,core_area_um2,188573
 dce_top_eco,die_area_um2,189613
 dce_top_eco,excepted_endpoints,0
 dce_top_eco,exceptions,4
-dce_top_eco,hold_slack_ns,0.004034
+dce_top_eco,hold_slack_ns,0.002085
 dce_top_eco,period_ns,0.90909
-dce_top_eco,power_mw,716.771
-dce_top_eco,setup_slack_ns,0.014819
-dce_top_eco,synth_cells,25424
+dce_top_eco,power_mw,716.439
+dce_top_eco,setup_slack_ns,0.002838
+dce_top_eco,synth_cells,25944
 dce_top_eco,timed_endpoints,42416
-dce_top_eco,wire_length_um,1.06413e+06
+dce_top_eco,wire_length_um,1.06302e+06

@@ -16,7 +16,7 @@ Figures on this page name the commit of the run that made them.
 - The lane's 19 assertions are armed in every sign-off build, idle in scan shift until a reset, and hold through one-cycle resets in mid-traffic (R53, record `runs/2026-12-27_lane_assertions.rst`). Sign-off's faults check plants a broken lane assertion and the two old stream forms (`tests/cases/faults`) in every run of lane, top and ECO revision.
 - The lane synthesizes to the same netlist as before its assertion change. Rebuilt from synthesis at 70884d5, its views equal the committed copy, and its full `signoff run` gave **SIGNOFF PASS** with 30 items passed (`runs/signoff/dce_lane.txt`).
 - The top was rebuilt from synthesis on the new RTL, with the reset pin moved to the east strip's gap of the south edge, and is **signed off**: its full `signoff run` gave **SIGNOFF PASS** with 30 items passed on the database of the be20505 flow (`runs/signoff/dce_top.txt`, record `runs/2026-12-27_reset_rebuild.rst`). Two runs before it failed: the first on slew and FF hold, the second on setup (-2.5 ps, a slew buffer that also fed its net's near load) and on the router's patches that the final stage lost; the repair stage's slew buffers now drive only the loads beyond them, and the final stage extracts in a session of its own.
-- The ECO revision was rebuilt on the signed-off base (record `runs/2026-12-27_top_eco_rebuild.rst`). Its first build there (b608ecb) failed `slack` (-13.6 ps at `m_axis_tdata[70]`, 85 ps in its 200 um wire behind the output skid's read-pointer fanout, with the revision's 455 ps stream budgets) and `electrical` (344.5 ps at `xfer_out[335]`'s buffer, a net that the revision's route of the whole die made slower). The move stage of 5445995 sizes the read-pointer fanout on a wire estimate that the route measured and sizes the drivers of thin-slew nets, and the final stage swaps cells of thin setup paths and drivers of slow nets to LVT in place. The revision built with it reads +3.1 ps at SS in the flow, and its full `signoff run --record` had passed every check it had reached at the time of this page, slack (setup +2.8 ps at SS), electrical, frozen, lvs and clocks among them, with ir, routing, drc, goals and faults still running: the revision is **not yet signed off**. A full pass of `make signoff` on the current commit is open.
+- The ECO revision was rebuilt on the signed-off base and is **signed off**: its full `signoff run` gave **SIGNOFF PASS** at 5445995's flow (`runs/signoff/dce_top_eco.txt`, record `runs/2026-12-27_top_eco_rebuild.rst`). Its first build on this base (b608ecb) failed `slack` (-13.6 ps at `m_axis_tdata[70]`) and `electrical` (344.5 ps at `xfer_out[335]`'s buffer): the move stage now sizes the output skid's read-pointer fanout on a wire estimate that the route measured and sizes the drivers of thin-slew nets, and the final stage swaps cells of thin setup paths and drivers of slow nets to LVT in place. A full pass of `make signoff` on the current commit is open.
 
 | Item | State |
 |---|---|
@@ -28,7 +28,7 @@ Figures on this page name the commit of the run that made them.
 | Top floorplan, grid, placement, scan, clock trees, repair | rebuilt from synthesis on the current RTL with the reset pin in the east strip (`runs/2026-12-27_reset_rebuild.rst`) |
 | Top global and detailed route, GDS, full `signoff run` | routed with 0 markers (6,081 s), repaired on the routed database (0 markers, 3,098 s); **SIGNOFF PASS**, 30 items, at c1e2e30 on the database of the be20505 flow (`runs/signoff/dce_top.txt`) |
 | Top repair on the routed database | threshold swaps in place; LVT buffers halfway along the nets still near the slew limit, driving only the loads beyond them, with a route of the whole die (0 markers); launching registers of thin hold paths to RVT in the final stage |
-| ECO revision | rebuilt on the signed-off base: the build of b608ecb failed setup and slew in sign-off; the build of 5445995 (move 204 s, route of the whole die 4,589 s, 0 markers, equivalence proved, setup +3.1 ps in the flow) passed slack, electrical, frozen, lvs and clocks in a full `signoff run` that had not ended at this page's commit (`runs/2026-12-27_top_eco_rebuild.rst`). The revision on the base before the stream change was signed off (b44e1f7, `runs/signoff/dce_top_eco.txt`) |
+| ECO revision | rebuilt on the signed-off base (move 204 s, route of the whole die 4,589 s, 0 markers, equivalence proved): **SIGNOFF PASS** on the revision of 5445995 (`runs/signoff/dce_top_eco.txt`); the first build on this base (b608ecb) failed setup and slew (`runs/2026-12-27_top_eco_rebuild.rst`) |
 
 ## RTL freeze
 
@@ -62,13 +62,13 @@ The RTL is frozen at commit acb139e: the review cases R10 to R13 and the layout 
 | core_clk insertion and skew, flat | 595 ps, 100 ps | met, routed and extracted: 549.2 ps and 69.5 ps at SS, 372.7 ps and 72.4 ps at FF (lanes' figures from their views, which rest on the memories' typical-only timing: estimates) | `make flat-timing` on the final netlists | c1e2e30 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.93%; top 1.70% (VSS; VDD 1.57%) | `signoff run` (ir) | e21d416 (lane), c1e2e30 (top) |
 | Top power at SS | | 716.2 mW with the eight lanes, an estimate | full `signoff run` of the rebuilt top | c1e2e30 |
-| ECO revision: output stream on the north edge's east half, same order | every `m_axis_*` port | 518 pins on M7 from 451.1 to 549.7 um, west to east in the base's south-to-north order (checked by the final stage) | `make top-eco-rev-views` | b44e1f7 |
-| ECO revision: instances moved | at most 5% of the top's | 304 (0.61% of 49,469); 0 added, 0 removed, 1,049 resized | full `signoff run signoff/dce_top_eco.toml` (goals, frozen) | b44e1f7 |
-| ECO revision: setup and hold, extracted, 5% OCV, 455 ps on the streams | met | setup +14.8 ps (SS); hold +5.6 ps (FF, func), +4.0 ps (FF, shift) | same | b44e1f7 |
-| ECO revision: equivalent to the base, lanes and clock trees frozen | equivalent | proved (311,646 points, `scripts/eco_equiv.py`); sign-off's frozen check 4 of 4 | `make top-eco-rev` and the same run | b44e1f7 |
-| ECO revision: IR drop, power at SS | 2.0% top | 1.70%; 716.8 mW, an estimate | same | b44e1f7 |
+| ECO revision: output stream on the north edge's east half, same order | every `m_axis_*` port | 518 pins on M7 from 451.1 to 549.7 um, west to east in the base's south-to-north order (checked by the final stage) | `make top-eco-rev-views` | 5445995 |
+| ECO revision: instances moved | at most 5% of the top's | 399 (0.78% by the move stage's count; sign-off's goal 0.784%); 0 added, 0 removed | full `signoff run signoff/dce_top_eco.toml` (goals, frozen) | 5445995 |
+| ECO revision: setup and hold, extracted, 5% OCV, 455 ps on the streams | met | setup +2.8 ps (SS); hold +4.8 ps (FF, func), +2.1 ps (FF, shift) | same | 5445995 |
+| ECO revision: equivalent to the base, lanes and clock trees frozen | equivalent | proved (314,908 points, `scripts/eco_equiv.py`); sign-off's frozen check 4 of 4 | `make top-eco-rev` and the same run | 5445995 |
+| ECO revision: IR drop, power at SS | 2.0% top | 1.70% (VSS; VDD 1.57%); 716.4 mW, an estimate | same | 5445995 |
 
-The ECO revision's rows that name b44e1f7 describe the revision on the base before the stream change (R54), which the current RTL no longer builds; the revision rebuilt on the current base misses setup (see Status). The lane's rows hold for the current RTL, whose lane netlist is unchanged.
+ The lane's rows hold for the current RTL, whose lane netlist is unchanged.
 
 Paths through the SRAMs rest on their typical-only views, so every timing figure that involves them is an estimate.
 
@@ -149,5 +149,5 @@ Other targets: `make mutant-proofs` (the proofs of the two surviving lane mutant
 - The top bench times its reset windows from tick 1 at power-on, while `core_rst_n` is already sampled low at the edge before, so the first window is one cycle looser than every later one.
 - Sign-off reads hold a few picoseconds below the flow's own timing: on the signed-off top the flow read +5.7 ps at FF and sign-off +1.9 ps (func, output hop to skid) and +1.2 ps (shift, `xfer_in[134]`). The final stage swaps the launching registers of paths within 5 ps at FF to RVT; the flow's margin is that guess, not a measured bound, and the shift-mode margin is thin.
 - The repair stage's slew buffers need a detailed route of the whole die (44 to 57 minutes on 14 threads); on the rebuilt top it ended with 0 markers, unlike the buffering routes of top F, which stopped on DRT-1231.
-- The ECO revision's output ports are marginal on the rebuilt base: at the move stage, on placement parasitics with M6's resistance, the worst port read +1.4 ps (+30.8 ps on top F), and after the route `m_axis_tdata[70]` read -13.8 ps at SS, its 200 um wire 85 ps against 51 to 60 ps estimated for such wires (extraction about 1.5 times the estimate). The sizing of the move stage adds no repeater on the ports' nets, and the output skid's read-pointer fanout (five buffers before the 518 multiplexers) is the base's.
-- The ECO revision's move stage clears fill 10 um and forty rows around each changed cell, so the legaliser may take a port driver up to about 10 um from where it stood (`output14434` went 7.7 um west).
+- The ECO revision's output ports are marginal on the rebuilt base: sign-off reads +2.8 ps at SS at `m_axis_tdata[321]`. Its move stage sizes the output skid's read-pointer fanout and multiplexers on a wire estimate with 1.5 times M6's resistance, measured on one routed revision only, and adds no repeater on the ports' 200 um nets; the revision's route of the whole die moves long paths by tens of picoseconds (the reset path to `s_axis_tready` lost 25 ps in the first build), which the final stage's swaps to LVT then take back in place.
+- The ECO revision's move stage clears fill 10 um and forty rows around each changed cell (183,548 fill cells, placed again after the legalisation), so the legaliser may take a changed cell up to about 10 um from where it stood (`output14434` went 7.7 um west in the first build).
