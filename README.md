@@ -4,7 +4,7 @@ Majalengka-DCE is an eight-lane adaptive dictionary column encoder for a time-se
 
 <img src="runs/dce_top_routed.png" width="440" alt="Routed top: eight lanes (blue), the central channel's collector and ingest logic, the output skid in the east strip and the pass-through spines"> <img src="runs/dce_lane_routed.png" width="110" alt="Routed lane">
 
-The top picture is the signed-off top rebuilt on the current RTL (`flow/top/image.py` on its final database, flow of be20505): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, the pass-through stages stand in the middle columns' channels, and the reset pin sits at the east end of the south edge. The ECO revision's picture, `runs/dce_top_eco_routed.png`, is of the revision rebuilt on that base with the flow of 5445995 (sign-off not finished), with the output stream's pins along the east part of the north edge. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
+The top picture is the signed-off top rebuilt on the current RTL (`flow/top/image.py` on its final database, flow of be20505): the collector and ingest logic fill the central channel, the output skid climbs the east strip to the output pins, the pass-through stages stand in the middle columns' channels, and the reset pin sits at the east end of the south edge. The ECO revision's picture, `runs/dce_top_eco_routed.png`, is of the signed-off revision rebuilt on that base with the flow of 5445995, with the output stream's pins along the east part of the north edge. The lane picture is the signed-off lane of e21d416, which the rebuilds since have repeated.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and stream rules are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
